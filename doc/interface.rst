@@ -98,11 +98,17 @@ Selection
 
 For each path the selector has an active copy, whose words are sent, and a pending copy, which it will take. Both copies are written to delay banks of 85 words per path, and a word is sent only when every copy that the path waits for holds it. The copies therefore stay word-aligned, and a change of copy at an SPE start loses or repeats no byte. That is a hitless switch.
 
-A copy is waited for when it is in the normal pointer state, its line has no defect, and its last J1 pair with the other copy was confirmed within reach. It joins at a confirmed pair and leaves on AIS-P, LOP-P, a line defect, a new pointer that cuts or stretches its SPE, an overrun of its bank, or a pair that fails. When a pair fails, the copy that is not active leaves.
+A copy is waited for when it is in the normal pointer state, its line has no defect, and its J1 pairing with the other copy is confirmed within reach. It joins at the pair that confirms the pairing and leaves on AIS-P, LOP-P, a line defect, a new pointer that cuts or stretches its SPE, an overrun of its bank, or a pairing that fails. When a pairing fails, the copy that is not active leaves.
 
-A path with no waited-for copy takes the first copy that reaches a J1 in the normal pointer state with no line defect, and that copy joins alone at that J1. This is how a path starts after a reset with only one working copy, and how a path beyond reach resumes. The other copy joins later at a confirmed pair.
+When both copies are waited for and one of them holds 84 words of the path that have not been sent, two writes before an overrun of its 85 words, while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The full copy goes on without loss. This happens when the delay of the later copy drifts beyond reach or its words stop before its defect is flagged, and it keeps the good copy from an overrun.
 
-J1 pairing. The J1 of each SPE is paired with the nearest J1 of the other copy, which is the other copy's J1 written less than 98 words (half an SPE) before it. The pair is confirmed when the B3 bytes of the two SPEs are equal. The B3 bytes compared are those that each copy received in the SPE before the pair, or, where a copy had a fault since, those of the pair's own SPEs, which arrive 21 words after the J1. In that second case a pair within reach lets the copy be waited for from the later J1, and the copy leaves again if the B3 bytes then differ, because the later copy would otherwise overrun its bank before the check. The differential delay is the number of words that the later copy's J1 word is written after the earlier one's. A path is within reach when the delay is at most 82 words (about 52 us). A failed pair, a delay beyond reach, or an overrun flags the path beyond reach, and a later confirmed pair within reach clears the flag.
+A path with no waited-for copy takes the first copy that reaches a J1 in the normal pointer state with no line defect, and that copy joins alone at that J1. This is how a path starts after a reset with only one working copy, and how a path beyond reach resumes. The other copy joins later, when its pairing is confirmed.
+
+J1 pairing. The J1 of each SPE is paired with the nearest J1 of the other copy, which is the other copy's J1 written less than 98 words (half an SPE) before it. The differential delay is the number of words that the later copy's J1 word is written after the earlier one's. A path is within reach when the delay is at most 82 words (about 52 us). A pair matches when the B3 bytes of the two copies are equal. The B3 bytes compared are those that each copy received in the SPE before the pair, or, where a copy had a fault since, those of the pair's own SPEs, which arrive 21 words after the J1.
+
+The pairing is confirmed by 8 matching pairs in a row at one delay within reach, and it stays confirmed while later pairs match at that delay. A matching pair at another delay, a pair that does not match and the first pair after a fault of either copy start the count again, and a waited-for copy stays waited for all the same. The pairing fails on 4 pairs in a row that do not match, and at once on a delay beyond reach or when no J1 of the other copy comes within half an SPE. A single B3 error on either copy therefore neither fails a good pairing nor confirms a wrong one. Two unrelated SPEs match in one pair out of 256.
+
+A failed pairing, a delay beyond reach, a copy that leaves because the other copy is about to overrun, or an overrun flags the path beyond reach. A later confirmation within reach clears the flag.
 
 Conditions. Each copy of each path is judged once a frame:
 
@@ -238,7 +244,7 @@ Register map
      - ``PATH_DELAY``
      - RO
      - 0x0000
-     - One for each path. Bits 7:0 the differential delay in words, bit 8 set when B is the later copy, bit 15 set when the last pair was confirmed.
+     - One for each path. Bits 7:0 the differential delay in words, bit 8 set when B is the later copy, bit 15 set while the pairing is confirmed.
 
 ``PATH_STATUS`` bits:
 
@@ -272,7 +278,7 @@ Accesses that meet
 Resets alone
 ------------
 
-A core reset (``rst_n``) returns every register, context and selection to its reset value, and the banks' contents become don't-care. While it is asserted, ingress words are dropped, ``egress_valid`` is 0, and register requests are not acknowledged. After its release the monitor initializes its 144 contexts (about 150 cycles). Register requests are served from the first cycle after the release, and ``STATUS`` bit 0 shows when the initialization is done. Paths then start as after power-up. The first copy to reach a J1 in the normal pointer state joins alone and becomes active, and the other copy joins at its first confirmed pair. Copy A is the selected copy, so a path that started on B moves to A at the next SPE start that both hold, without a hit.
+A core reset (``rst_n``) returns every register, context and selection to its reset value, and the banks' contents become don't-care. While it is asserted, ingress words are dropped, ``egress_valid`` is 0, and register requests are not acknowledged. After its release the monitor initializes its 144 contexts (about 150 cycles). Register requests are served from the first cycle after the release, and ``STATUS`` bit 0 shows when the initialization is done. Paths then start as after power-up. The first copy to reach a J1 in the normal pointer state joins alone and becomes active, and the other copy joins when its pairing is confirmed, at the eighth matching pair. Copy A is the selected copy, so a path that started on B moves to A at the next SPE start that both hold, without a hit.
 
 A register port reset (``reg_rst_n``) returns the handshake to idle: ``reg_ack`` falls and a request in progress is dropped. A write that the core had already taken completes, and one that it had not taken is not made, so no write is partial. The registers and the traffic are not disturbed. While it is asserted, requests are ignored. A request may start in the first ``reg_clk`` cycle after the release.
 

@@ -98,11 +98,11 @@ Read scheduler
 Alignment
 ^^^^^^^^^
 
-Alignment is anchored on J1. For each path and copy the scheduler keeps a held-word count, a read pointer and the J1 records of the SPE starts held in the bank (the word address and the byte count of a flushed word). Eight pair engines, one for the words of each bank, pair each J1 with the nearest J1 of the other copy. The B3 bytes are taken from the bank writes: a pair compares the B3 bytes that each copy held at its J1, and when either of these was written before a fault of its copy, or is missing, the pair waits for the B3 bytes of its own two SPEs.
+Alignment is anchored on J1. For each path and copy the scheduler keeps a held-word count, a read pointer and the J1 records of the SPE starts held in the bank (the word address and the byte count of a flushed word). Eight pair engines, one for the words of each bank, pair each J1 with the nearest J1 of the other copy. The B3 bytes are taken from the bank writes. A pair compares the B3 bytes that each copy held at its J1, and when either of these was written before a fault of its copy, or is missing, the pair waits for the B3 bytes of its own two SPEs. Each path record keeps a run of matching pairs at one delay (4 bits) and a run of pairs that do not match (3 bits). The pairing is confirmed when the first run reaches 8 and fails when the second reaches 4.
 
-A path with no waited-for copy takes the first copy that writes a J1 in the normal state with no line defect, and that copy joins alone with its read pointer on the J1. The other copy joins when its pair with the waited copy closes within reach, or, on a path beyond reach, when the pair is confirmed. Its read pointer is set to its own J1 word plus the number of words that the waited copy has read past its J1, so that both stand on the same word of the pair, and its count is its words written since its J1 less that number. The count goes below zero when the joining copy is the later one, and the path then waits until that copy holds the word. A pair that closes without B3 bytes to compare lets the copy join at once and is confirmed or failed by the B3 bytes of its own SPEs. When it fails, the copy that is not active leaves again. The read pointer and count are formed by a join engine that serves the 12 paths of a lane, one join at a time over five cycles, while the path is not picked.
+A path with no waited-for copy takes the first copy that writes a J1 in the normal state with no line defect, and that copy joins alone with its read pointer on the J1. The other copy joins at the pair that confirms the pairing, which is always a pair whose B3 bytes are compared at the later J1, because a fault of either copy restarts the run. Its read pointer is set to its own J1 word plus the number of words that the waited copy has read past its J1, so that both stand on the same word of the pair, and its count is its words written since its J1 less that number. The count goes below zero when the joining copy is the later one, and the path then waits until that copy holds the word. When the pairing fails, the copy that is not active leaves. The read pointer and count are formed by a join engine that serves the 12 paths of a lane, one join at a time over five cycles, while the path is not picked.
 
-A copy is waited for while it is in the normal pointer state, its line has no defect and its last pair closed within reach. It leaves on AIS-P, LOP-P, a line defect, a new pointer that cuts or stretches its SPE, an overrun, or a pair that fails. A copy that is not waited for continues to write its bank, and its count holds the words written since its last J1, up to ``WORDS_PER_PATH``. Its read pointer stands on that J1 until it joins.
+A copy is waited for while it is in the normal pointer state, its line has no defect and its pairing is confirmed within reach. It leaves on AIS-P, LOP-P, a line defect, a new pointer that cuts or stretches its SPE, an overrun, a pairing that fails, or when the other copy is about to overrun. A copy that is not waited for continues to write its bank, and its count holds the words written since its last J1, up to ``WORDS_PER_PATH``. Its read pointer stands on that J1 until it joins.
 
 Eligibility and the pick
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -116,7 +116,7 @@ The pick register holds the word offset of the picked copy and of its pending co
 Switch point and fill
 ^^^^^^^^^^^^^^^^^^^^^
 
-The active copy takes the pending copy only when the picked word is an SPE start. This condition is formed once a cycle for the picked path, after the 48-to-1 select, and not once for each path. The first change of the B-step is then a matter of a few gates.
+The active copy takes the pending copy only when the picked word is an SPE start and both copies of the path are waited for. This condition is formed once a cycle for the picked path, after the 48-to-1 select, and not once for each path. The first change of the B-step is then a matter of a few gates. While a switch may come, the path is requested only when the banks of both copies are free of writes, because the word that starts the switch is read from the pending copy.
 
 When the active copy fails in the middle of an SPE and the other copy is waited for, the rest of that SPE is paced by the other copy and sent as all-ones words with the byte counts that the SPE would have had. The other copy becomes active at its next J1. Such a failure is a hit in any case, but the SPE keeps its length.
 
@@ -125,7 +125,7 @@ Beyond reach and overrun
 
 Reach is not a condition for sending. A path beyond reach waits for its active copy alone. A switch to the other copy starts reading that copy at the next J1 of that copy, which is a hit.
 
-A write of a waited-for copy to a path whose held count already equals ``WORDS_PER_PATH`` is an overrun. It raises the overrun event of that bank, which the register file counts, and the copy stops being waited for.
+When both copies are waited for and the held count of one reaches ``WORDS_PER_PATH`` - 1 while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The copy that holds the words is kept, because it is the other copy that stalls the path, and it takes two more writes of that copy to overrun, about 130 cycles, in which the path is picked. At a delay of 82 words the earlier copy holds at most 83 words while the later one lacks the next word, so the rule never acts within reach. A write of a waited-for copy to a path whose held count already equals ``WORDS_PER_PATH`` is an overrun. It raises the overrun event of that bank, which the register file counts, and the copy stops being waited for. With the rule before it, an overrun is left only for a path that is not picked for 85 word times.
 
 Bank load
 ^^^^^^^^^
@@ -137,9 +137,9 @@ Path monitor
 
 The monitor serves the 96 combinations of path and copy in turn, once a frame each, which leaves about 138 cycles for each judgment. A judgment is a read-modify-write of the context of that path and copy in the context RAM and takes a few cycles. It reads the frame summary of the path from the pointer interpreter, clears its sticky bits, and updates the B3 error counts, the signal fail and signal degrade windows and the AIS-P and LOP-P state. The declaration and clearing of the conditions, and the selection rules, are given in Interface, section Selection. The 48 selector contexts hold the selection state of each path, such as the wait-to-restore count. The selected copy itself is kept only in scheduler flops.
 
-The differential delay is taken from the J1 words of the two copies by the scheduler's pair engines, which report it with the reach flag. The J1 of each SPE is paired with the nearest J1 of the other copy, and the pair is confirmed when the two B3 bytes agree. A pair that fails, a delay beyond reach or an overrun flags the path as beyond reach, and a later confirmed pair within reach clears the flag.
+The differential delay is taken from the J1 words of the two copies by the scheduler's pair engines, which report it with the reach flag. The J1 of each SPE is paired with the nearest J1 of the other copy, and the pairing is confirmed by 8 pairs in a row whose B3 bytes agree at one delay. A pairing that fails, a delay beyond reach, a copy dropped ahead of an overrun, or an overrun flags the path as beyond reach, and a later confirmation within reach clears the flag.
 
-B3 confirmation is needed because a nearest J1 is not always the right one. A true delay of more than one frame less the reach (about 73 us) and less than one frame shows a nearest J1 within reach, but on the neighbouring SPE. The B3 bytes of neighbouring SPEs differ, and the pair fails. The check has two limits. The B3 byte of an SPE is the parity of the whole previous SPE, its own B3 included. If the parity of the remaining bytes is zero in every frame, every SPE carries the same B3, and such a delay is not detected. A B3 error on either copy also fails the pair, so that the path is beyond reach until the next confirmed pair one frame later.
+B3 confirmation is needed because a nearest J1 is not always the right one. A true delay of more than one frame less the reach (about 73 us) and less than one frame shows a nearest J1 within reach, but on the neighbouring SPE. The B3 bytes of neighbouring SPEs differ, and the pair fails. The check has two limits. The B3 byte of an SPE is the parity of the whole previous SPE, its own B3 included. If the parity of the remaining bytes is zero in every frame, every SPE carries the same B3, and such a delay is not detected. A single comparison would also fail a good pair on any B3 error of either copy, which at a bit error ratio of 1e-6 happens about 0.064 times a second per path and copy, and it would accept an unrelated pair once in 256. A run of 8 matches to confirm and 4 mismatches to fail removes both. A wrong pair is then accepted with a probability of 256^-8, and a good pair fails only on four B3 errors in consecutive frames. A repaired copy joins 8 frames (1 ms) after its first pair, which the wait-to-restore time covers.
 
 Memories
 --------
@@ -358,8 +358,8 @@ The B-step is a metal-only revision with two changes. Every instance, master and
      - Function
      - Provision in the base
    * - Switch at the next aligned word
-     - Within reach, the active copy takes the pending copy at the next word that both hold, not at the next J1.
-     - Only the SPE-start term of the switch condition changes. It is formed once for the picked path, after the 48-to-1 select.
+     - Within reach, the active copy takes the pending copy at the next word that both hold, not at the next J1. A path beyond reach still switches at the other copy's next J1, with a hit.
+     - The switch condition is the SPE start of the picked word and a bit that says both copies of the picked path are waited for, which a path beyond reach never has. The B-step removes only the SPE-start term. The condition is formed once for the picked path, after the 48-to-1 select.
    * - Sticky overrun bit
      - ``STATUS`` bit 15 is set by any of the eight bank overrun events and cleared by writing 1.
      - Bit 15 is reserved and reads 0. The eight overrun events exist because the base counts them, and the write strobe and read select of ``STATUS`` exist.

@@ -50,6 +50,9 @@ module read_scheduler
   localparam logic [OFFSET_WIDTH-1:0] HALF_SPE = OFFSET_WIDTH'(SPE_WORDS / 2 - 1);
   localparam int SPE_STEP = SPE_WORDS % WORDS_PER_PATH;
   localparam int B3_WORD = 21;
+  localparam logic [3:0] CONFIRM_RUN = 4'd8;
+  localparam logic [2:0] FAIL_RUN = 3'd4;
+  localparam logic [COUNT_WIDTH-1:0] GUARD_COUNT = COUNT_WIDTH'(WORDS_PER_PATH - 1);
 
   typedef struct packed {
     logic [1:0][7:0]         b3;
@@ -63,16 +66,19 @@ module read_scheduler
     logic [OFFSET_WIDTH-1:0] delay;
     logic                    later;
     logic                    confirmed;
+    logic [3:0]              run;
+    logic [2:0]              miss;
   } pair_record_t;
 
   typedef struct packed {
     pair_record_t record;
     logic         confirmed;
     logic         failed;
-    logic         joined;
   } pair_result_t;
 
   // pair of j1 words, checked by the B3 bytes that each copy held at its J1
+  // a run of 8 matching pairs at one delay confirms the pairing, and a run of 4 mismatches fails it, so a single B3 error
+  // neither breaks a good pairing nor confirms a wrong one
   function automatic pair_result_t pair_step(
     input pair_record_t                 state,
     input logic [1:0]                   hit,
@@ -96,6 +102,13 @@ module read_scheduler
     logic                         check_done;
     logic                         check_match;
     logic [1:0]                   b3_valid;
+    logic                         pair_later;
+    logic                         same_delay;
+    logic                         beyond_now;
+    logic                         mismatch;
+    logic                         run_match;
+    logic [3:0]                   run_next;
+    logic [2:0]                   miss_next;
 
     next = state;
     // a B3 kept from before a fault belongs to no SPE next to the J1
@@ -113,6 +126,9 @@ module read_scheduler
       b3_match = state.open_b3 == state.b3[closer];
       pair_delay = state.count + OFFSET_WIDTH'(hit[state.copy]);
     end
+    pair_later = both ? 1'b0 : closer;
+    same_delay = pair_delay == state.delay && pair_later == state.later;
+    beyond_now = closing && pair_delay > REACH;
     opening = (first[0] || first[1]) && !closing;
     timeout = state.open && hit[state.copy] && !first[state.copy] && state.count == HALF_SPE && !closing;
     out_of_reach = state.open && hit[state.copy] && !first[state.copy] && state.count == REACH && !closing;
@@ -140,31 +156,47 @@ module read_scheduler
       next.count = '0;
     end else if (closing) begin
       next.open = 1'b0;
-      next.check = !b3_usable;
+      next.check = !b3_usable && !beyond_now;
       next.delay = pair_delay;
-      next.later = both ? 1'b0 : closer;
-      next.confirmed = matched;
+      next.later = pair_later;
     end else if (timeout) begin
       next.open = 1'b0;
       next.delay = state.count + OFFSET_WIDTH'(1);
       next.later = !state.copy;
-      next.confirmed = 1'b0;
     end
 
-    // without a B3 from the previous SPEs, the pair waits for the B3 bytes of its own SPEs
+    // without a B3 from the previous SPEs, the pair waits for the B3 bytes of its own SPEs and can only start a run
     check_done = next.check && next.b3_seen == 2'b11;
     check_match = next.b3[0] == next.b3[1];
     if (check_done) begin
       next.check = 1'b0;
-      next.confirmed = check_match;
     end
 
+    // runs of matching and mismatching pairs
+    run_match = (closing && b3_usable && b3_match && !beyond_now) || (check_done && check_match);
+    mismatch = (closing && b3_usable && !b3_match && !beyond_now) || (check_done && !check_match);
+    run_next = state.run;
+    miss_next = state.miss;
+    if (run_match) begin
+      miss_next = '0;
+      if (closing && same_delay && state.run != 4'd0) begin
+        run_next = (state.run == CONFIRM_RUN) ? CONFIRM_RUN : state.run + 4'd1;
+      end else begin
+        run_next = 4'd1;
+      end
+    end else if (mismatch) begin
+      run_next = '0;
+      miss_next = (state.miss == FAIL_RUN) ? FAIL_RUN : state.miss + 3'd1;
+    end else if (closing || timeout || out_of_reach || (state.open && opening)) begin
+      run_next = '0;
+    end
+    next.run = run_next;
+    next.miss = miss_next;
+    next.confirmed = run_next == CONFIRM_RUN;
+
     result.record = next;
-    result.confirmed = (matched && pair_delay <= REACH) || (check_done && check_match && next.delay <= REACH);
-    result.failed = (closing && b3_usable && !(matched && pair_delay <= REACH))
-                    || (check_done && !(check_match && next.delay <= REACH))
-                    || out_of_reach || timeout || (state.open && opening);
-    result.joined = closing && pair_delay <= REACH && (!b3_usable || b3_match);
+    result.confirmed = closing && matched && !beyond_now && run_next == CONFIRM_RUN;
+    result.failed = (mismatch && miss_next == FAIL_RUN) || beyond_now || out_of_reach || timeout || (state.open && opening);
     return result;
   endfunction
 
@@ -378,7 +410,6 @@ module read_scheduler
     logic [1:0][2:0]              last_bytes_q;
     logic                         pair_confirmed_q;
     logic                         pair_failed_q;
-    logic                         pair_joined_q;
     logic [1:0]                   stale_q;
     pair_record_t                 pair_q;
 
@@ -391,6 +422,7 @@ module read_scheduler
     path_next_t                   n;
     logic [1:0]                   holds_word;
     logic [1:0]                   leave;
+    logic [1:0]                   starved;
     logic                         lost_active;
     logic                         swap_now;
     logic                         committed;
@@ -445,9 +477,8 @@ module read_scheduler
     assign select_hit = select_write && select_path == 6'(p);
     assign pending_n = select_hit ? select_copy : pending_q;
 
-    // a pair closed within reach joins at once, unless the path is beyond reach, which waits for the confirmation
     assign join_copy = waited_q[0];
-    assign join_request = join_q || pair_confirmed_q || (pair_joined_q && !beyond_q);
+    assign join_request = join_q || pair_confirmed_q;
     assign path_join_ready[p] = join_request && !pair_failed_q && (waited_q[0] ^ waited_q[1])
                                 && !fault_q[join_copy] && count_q[join_copy] != FULL_COUNT;
     assign join_now = join_served[p] && lane_join_ok[LANE] && path_join_ready[p] && !first[0] && !first[1];
@@ -523,21 +554,26 @@ module read_scheduler
         end
       end
 
+      // a copy that lacks the next word while the other is two writes from an overrun stalls the path, so it leaves
+      for (int c = 0; c < 2; c++) begin
+        starved[c] = waited_q == 2'b11 && !holds_word[c] && $signed(count_q[1 - c]) >= $signed(GUARD_COUNT);
+      end
+
       // reach
       n.beyond = beyond_q;
       if (pair_confirmed_q) begin
         n.beyond = 1'b0;
       end
-      if (pair_failed_q || overrun_now != 2'b00) begin
+      if (pair_failed_q || overrun_now != 2'b00 || starved != 2'b00) begin
         n.beyond = 1'b1;
       end
 
       // leaving copies
       for (int c = 0; c < 2; c++) begin
-        leave[c] = n.waited[c] && (fault_q[c] || overrun_now[c]
+        leave[c] = n.waited[c] && (fault_q[c] || overrun_now[c] || starved[c]
                    || (waited_q[c] && ((first[c] && first_valid_q[c]) || (last[c] && last_valid_q[c])))
                    || (waited_q == 2'b11 && hit[c] && event_cut[4 * c + LANE])
-                   || (n.beyond && 1'(c) != (n.active ^ n.fill)));
+                   || (n.beyond && 1'(c) != (n.active ^ n.fill) && !starved[1 - c]));
       end
       lost_active = leave[n.active];
       n.waited = n.waited & ~leave;
@@ -612,7 +648,7 @@ module read_scheduler
       end
     end
 
-    assign path_enable = hit != 2'b00 || committed || select_hit || pair_confirmed_q || pair_failed_q || pair_joined_q
+    assign path_enable = hit != 2'b00 || committed || select_hit || pair_confirmed_q || pair_failed_q
                          || join_q || (waited_q & fault_q) != 2'b00 || fault != fault_q;
 
     clock_gate u_path_gate (
@@ -642,7 +678,6 @@ module read_scheduler
         last_bytes_q <= '0;
         pair_confirmed_q <= 1'b0;
         pair_failed_q <= 1'b0;
-        pair_joined_q <= 1'b0;
         stale_q <= '1;
         fault_q <= '1;
       end else begin
@@ -664,7 +699,6 @@ module read_scheduler
         last_bytes_q <= last_bytes_n;
         pair_confirmed_q <= hit != 2'b00 && pair_result.confirmed;
         pair_failed_q <= hit != 2'b00 && pair_result.failed;
-        pair_joined_q <= hit != 2'b00 && pair_result.joined;
         stale_q <= stale_n;
         fault_q <= fault;
       end
