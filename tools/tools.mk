@@ -67,3 +67,20 @@ xcheck:
 	  || { tail -20 $(XCHECK_DIR)/sim.log; exit 1; }
 	grep -E '^XCHECK [0-9]+ unknown' $(XCHECK_DIR)/sim.log
 	grep -q '^XCHECK PASS' $(XCHECK_DIR)/sim.log
+
+# scan shift through every chain
+SCAN_DIR = build/scan
+SCAN_NETLIST = $(FLOW_BUILD)/6_final.v
+SCAN_TIMEOUT = 900
+
+.PHONY: scan-shift
+scan-shift:
+	@mkdir -p $(SCAN_DIR)
+	rm -f $(SCAN_DIR)/chains.json $(SCAN_DIR)/chains.svh $(SCAN_DIR)/streams.txt $(SCAN_DIR)/sim.log $(SCAN_DIR)/sim.status $(SCAN_DIR)/report.txt
+	python3 scripts/scan_chains.py trace $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --no-end '$(SYNCHRONIZER_FIRST_STAGE)' --out $(SCAN_DIR) $(addprefix --model ,$(SIM_MODELS))
+	{ echo '--timescale 1ns/1ps'; echo '-DFUNCTIONAL'; echo '+incdir+$(SCAN_DIR)'; printf '%s\n' $(SIM_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv; } > $(SCAN_DIR)/files.f
+	@# zero-delay cells suffice, since poppy settles the clock tree before a flop output moves (Icarus loses bits here), and a race would only shorten a chain and fail
+	timeout $(SCAN_TIMEOUT) $(SIM) sim -f $(SCAN_DIR)/files.f --top scan_shift_tb --seed 1 -nospecify --threads 3 \
+	  +streams=$(SCAN_DIR)/streams.txt > $(SCAN_DIR)/sim.log 2>&1; echo $$? > $(SCAN_DIR)/sim.status
+	python3 scripts/scan_chains.py check --out $(SCAN_DIR) --log $(SCAN_DIR)/sim.log --streams $(SCAN_DIR)/streams.txt \
+	  --status $(SCAN_DIR)/sim.status
