@@ -125,7 +125,7 @@ Beyond reach and overrun
 
 Reach is not a condition for sending. A path beyond reach waits for its active copy alone. A switch to the other copy starts reading that copy at the next J1 of that copy, which is a hit.
 
-When both copies are waited for and the held count of one reaches ``WORDS_PER_PATH`` - 1 while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The copy that holds the words is kept, because it is the other copy that stalls the path, and it takes two more writes of that copy to overrun, about 130 cycles, in which the path is picked. At a delay of 82 words the earlier copy holds at most 83 words while the later one lacks the next word, so the rule never acts within reach. A write of a waited-for copy to a path whose held count already equals ``WORDS_PER_PATH`` is an overrun. It raises the overrun event of that bank, which the register file counts, and the copy stops being waited for. With the rule before it, an overrun is left only for a path that is not picked for 85 word times.
+When both copies are waited for and the held count of one reaches ``WORDS_PER_PATH`` - 1 while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The copy that holds the words is kept, because it is the other copy that stalls the path, and it takes two more writes of that copy to overrun, about 130 cycles, in which the path is picked. At a delay of 81 words the earlier copy holds at most 83 words while the later one lacks the next word, so the rule never acts within reach. A write of a waited-for copy to a path whose held count already equals ``WORDS_PER_PATH`` is an overrun. It raises the overrun event of that bank, which the register file counts, and the copy stops being waited for. With the rule before it, an overrun is left only for a path that is not picked for 85 word times.
 
 Bank load
 ^^^^^^^^^
@@ -165,7 +165,7 @@ Memories
 Reach
 ^^^^^
 
-One word of a path arrives every 13,250 / 196 = 67.6 cycles, or 0.638 us. The bank holds 85 words of the path, which is 54.2 us. When the later copy writes its J1 word, the earlier copy holds its J1 word and all words written since, which is the delay plus one. A margin of two words is kept for words that wait for the pick. The largest delay within reach is therefore 85 - 1 - 2 = 82 words, or 52.3 us. This is less than half a frame (62.5 us), so the nearest J1 is the right one for any true delay within reach. At a depth of 512 words the reach is 39 words, about 25 us.
+One word of a path arrives every 13,250 / 196 = 67.6 cycles, or 0.638 us. The bank holds 85 words of the path, which is 54.2 us. When the later copy writes its J1 word, the earlier copy holds its J1 word and all words written since, which is the delay plus one. Within the SPE the lead grows by one more word, because the last word of every SPE holds 3 bytes and the earlier copy starts its next word one byte early. A margin of two words is kept for words that wait for the pick, and the overrun guard acts when the earlier copy holds 84 words. The largest delay within reach is therefore 85 - 2 - 2 = 81 words, or 51.7 us. This is less than half a frame (62.5 us), so the nearest J1 is the right one for any true delay within reach. At a depth of 512 words the reach is 38 words, about 24 us.
 
 SRAM timing
 ^^^^^^^^^^^

@@ -46,7 +46,8 @@ module read_scheduler
   localparam int COUNT_WIDTH = OFFSET_WIDTH + 1;
   localparam logic [OFFSET_WIDTH-1:0] LAST_OFFSET = OFFSET_WIDTH'(WORDS_PER_PATH - 1);
   localparam logic [COUNT_WIDTH-1:0] FULL_COUNT = COUNT_WIDTH'(WORDS_PER_PATH);
-  localparam logic [OFFSET_WIDTH-1:0] REACH = OFFSET_WIDTH'(WORDS_PER_PATH - 3);
+  // the earlier copy leads by up to the delay plus two words, and the guard acts at one word short of full
+  localparam logic [OFFSET_WIDTH-1:0] REACH = OFFSET_WIDTH'(WORDS_PER_PATH - 4);
   localparam logic [OFFSET_WIDTH-1:0] HALF_SPE = OFFSET_WIDTH'(SPE_WORDS / 2 - 1);
   localparam int SPE_STEP = SPE_WORDS % WORDS_PER_PATH;
   localparam int B3_WORD = 21;
