@@ -5,7 +5,7 @@ FLOW_SCRIPTS = $(FLOW_DIR)/scripts
 STAMP = $(FLOW_BUILD)/stamps
 OPENROAD ?= openroad
 
-.PHONY: floorplan place spare cts route gds picture picture-final check-floorplan clean-flow FORCE
+.PHONY: floorplan place spare cts route gds picture picture-final check-floorplan check-final clean-flow FORCE
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
@@ -123,6 +123,11 @@ $(FLOW_BUILD)/6_final.gds: $(STAMP)/6_gds.sum
 
 check-floorplan: $(FLOW_BUILD)/3_place.def
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/3_place.def --config flow/config.mk \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
+# the routed layout: spare share and spread, band density after the tree, chains with the spares
+check-final: $(FLOW_BUILD)/6_final.def
+	python3 scripts/check_floorplan.py --final --def $(FLOW_BUILD)/6_final.def --config flow/config.mk \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
 clean-flow:

@@ -90,6 +90,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--config", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
+# the routed layout: fill cells left out, spare cells checked, chains not balanced after the spares joined them
+parser.add_argument("--final", action="store_true")
 args = parser.parse_args()
 
 failures = []
@@ -147,13 +149,18 @@ site_h = min(lefs[c["master"]]["size"][1] for c in components.values() if lefs[c
 core = (min(r[0] for r in rows), min(r[1] for r in rows), die[2] - min(r[0] for r in rows),
         die[3] - min(r[1] for r in rows))
 macros = {n: c for n, c in components.items() if lefs[c["master"]]["class"] == "BLOCK"}
-cells = {n: c for n, c in components.items() if lefs[c["master"]]["class"] != "BLOCK"}
+fill_masters = set(settings.get("FILL_CELLS", "").split())
+cells = {n: c for n, c in components.items() if lefs[c["master"]]["class"] != "BLOCK" and c["master"] not in fill_masters}
 cell_area = sum(area(box(c)) for c in cells.values())
 macro_area = sum(area(box(c)) for c in macros.values())
 utilization = 100.0 * (cell_area + macro_area) / area(core)
 target = float(settings["CORE_UTILIZATION"])
-check("utilization", abs(utilization - target) <= 3.0,
-      f"{utilization:.1f}% of a {core[2] - core[0]:.0f} x {core[3] - core[1]:.0f} um core, target {target:g}% +-3")
+if args.final:
+    print(f"INFO utilization {utilization:.1f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core "
+          f"in a {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um die")
+else:
+    check("utilization", abs(utilization - target) <= 3.0,
+          f"{utilization:.1f}% of a {core[2] - core[0]:.0f} x {core[3] - core[1]:.0f} um core, target {target:g}% +-3")
 aspect = (core[2] - core[0]) / (core[3] - core[1])
 check("aspect", abs(aspect - float(settings["CORE_ASPECT_RATIO"])) <= 0.05, f"core aspect {aspect:.3f}, long east-west")
 
@@ -294,7 +301,7 @@ def source(net_name, through):
     return None
 
 
-buffer_through = [(r"sg13g2_buf_\d+$", "A", False), (r"sg13g2_inv_\d+$", "A", True)]
+buffer_through = [(r"sg13g2_(buf|dlygate4sd\d)_\d+$", "A", False), (r"sg13g2_inv_\d+$", "A", True)]
 clock_through = buffer_through + [(r"sg13g2_slgcp_1$", "CLK", False)]
 
 scan_flops = {n for n, c in components.items() if "SCD" in lefs[c["master"]]["pins"]}
@@ -318,7 +325,7 @@ for n in scan_flops:
         continue
     owner, term = drivers.get(net_name, (None, None))
     inverted = False
-    while owner not in (None, "PIN") and re.match(r"sg13g2_(buf|inv)_\d+$", components[owner]["master"]):
+    while owner not in (None, "PIN") and re.match(r"sg13g2_(buf|inv|dlygate4sd\d)_\d+$", components[owner]["master"]):
         inverted ^= components[owner]["master"].startswith("sg13g2_inv")
         owner, term = drivers.get(pin_net.get((owner, "A"), ""), (None, None))
     next_flop[(owner, term)] = n if not inverted else None
@@ -345,10 +352,33 @@ for k in range(chain_count):
 missed = len(scan_flops - on_chain)
 clk_lengths = lengths.get("clk", [])
 reg_lengths = lengths.get("reg_clk", [])
+balanced = args.final or (clk_lengths and max(clk_lengths) - min(clk_lengths) <= 1)
 check("scan chains", not chain_faults and not missed and len(clk_lengths) == chain_count - reg_chains
-      and len(reg_lengths) == reg_chains and clk_lengths and max(clk_lengths) - min(clk_lengths) <= 1,
+      and len(reg_lengths) == reg_chains and clk_lengths and balanced,
       f"clk chains {sorted(clk_lengths)}, reg_clk chains {reg_lengths}, {missed} scan flops on no chain, "
       + ("; ".join(chain_faults[:4]) or "no faults"))
+
+# spare cells
+if args.final:
+    spares = {n: c for n, c in cells.items() if unescape(n).startswith("spare_")}
+    spare_area = sum(area(box(c)) for c in spares.values())
+    share = 100.0 * spare_area / cell_area
+    check("spare share", 0.0 < share <= 3.0, f"{len(spares)} cells, {spare_area:.0f} um2, {share:.2f}% of cell area (at most 3%)")
+    spare_flops = [n for n in spares if n in scan_flops]
+    ninths = defaultdict(int)
+    for n in spare_flops:
+        b = box(components[n])
+        column = min(2, int(3 * (b[0] - core[0]) / (core[2] - core[0])))
+        row = min(2, int(3 * (b[1] - core[1]) / (core[3] - core[1])))
+        ninths[(row, column)] += 1
+    empty = [(r, c) for r in range(3) for c in range(3) if ninths[(r, c)] == 0]
+    check("spare spread", spare_flops and not empty,
+          f"{len(spare_flops)} spare flops, per ninth south to north {[[ninths[(r, c)] for c in range(3)] for r in range(3)]}, "
+          f"{len(empty)} ninths without one")
+    off_chain = [n for n in spare_flops if n not in on_chain]
+    off_clock = [n for n in spare_flops if source(pin_net.get((n, "CLK"), ""), clock_through) != "clk"]
+    check("spare flops", spare_flops and not off_chain and not off_clock,
+          f"{len(off_chain)} off the scan chains, {len(off_clock)} not on a clk leaf")
 
 for item, passed, detail in results:
     print(f"{'PASS' if passed else 'FAIL'} {item}: {detail}")
