@@ -24,11 +24,11 @@ Structure
    * - ``ConditionMonitor``, ``choose``
      - Signal fail and signal degrade of one copy, and the selection rules with wait-to-restore.
    * - ``PathSelectorModel``
-     - Delay banks, J1 pairing, differential delay, reach, overruns, active and pending copy, egress words and the register map.
+     - Delay banks, J1 pairing with its runs of matching and non-matching pairs, differential delay, reach, the overrun guard, overruns, active and pending copy, egress words and the register map.
    * - ``egress_spes``
      - Splits the egress words of one path into SPEs, for checking.
 
-``PathSelectorModel(bank_depth=1024)`` gives ``WORDS_PER_PATH`` = 85 and a reach of ``WORDS_PER_PATH`` - 3 = 82 words. The ``watched`` argument limits the paths that the receivers interpret, to shorten single-path cases.
+``PathSelectorModel(bank_depth=1024)`` gives ``WORDS_PER_PATH`` = 85 and a reach of ``WORDS_PER_PATH`` - 4 = 81 words. Within an SPE the earlier copy leads by up to the delay plus 2 words, as the transport overhead columns and the 3-byte last word of an SPE fall at different times on the two copies. At a delay of 81 words the earlier copy therefore holds at most 83 unsent words, one below the 84 at which the overrun guard acts. The ``watched`` argument limits the paths that the receivers interpret, to shorten single-path cases.
 
 Generator
 ---------
@@ -66,19 +66,27 @@ The interface page leaves the following points open. The model takes the reading
 - A decrement at offset 0 carries J1 in H3, and the next J1 follows at offset 782.
 - B3 is SPE byte 87, the POH byte in the row after J1. The first SPE after the normal state is entered is not checked.
 - Signal fail and signal degrade windows are consecutive fixed windows of frames, counted from the first judgment. The condition is declared in the frame in which the count reaches the threshold, and cleared at the end of a window whose count stayed below it. A line defect counts when it was present at any time since the last judgment.
-- The nearest J1 is the other copy's last J1 when fewer than 98 words (half an SPE) have been written since it. Otherwise the pair is formed at the other copy's next J1. The delay is the other copy's word count since its J1 word, taken after both copies have written in that tick.
+- The nearest J1 is the other copy's last J1 when fewer than 98 words (half an SPE) have been written since it and it is not paired yet. Otherwise the pair is formed at the other copy's next J1. The delay is the other copy's word count since its J1 word, taken after both copies have written in that tick.
+- A J1 that is still unpaired when its own copy has written 98 words since it fails the pairing, whatever the other copy did before. The 98 words are counted on the J1's own copy. A copy in a fault sends no J1, and neither does a copy still in loss of pointer after a reset, so the path is flagged beyond reach at the first unpaired J1 of the other copy.
+- A fault of a copy is a line defect, AIS-P, LOP-P or a new pointer that cuts or stretches its SPE. The B3 byte that a copy received in an SPE is kept for its next J1 unless a fault comes in between. A pair compares the two kept B3 bytes at the later J1. When either copy has none, the pair waits for the B3 bytes of its own two SPEs and is concluded when the later of them arrives.
+- Pairs at the same delay with the same later copy form a run. A pair at delay 0 belongs to the run whichever copy was later. A matching pair at another delay, or after a non-matching pair, starts the run at 1. A fault of either copy, a failed pairing, the overrun guard and an overrun reset the run to 0, so that a copy that left rejoins only at a new eighth matching pair.
+- A pair at a delay beyond reach fails the pairing whatever its B3 bytes and leaves the count of non-matching pairs as it was. Bits 8:0 of ``PATH_DELAY`` show the last concluded pair, matching or not, and bit 15 is set while the run is at 8 or more. Anything that restarts the run therefore clears bit 15 until the eighth new match, although a waited-for copy stays waited for until the pairing fails. At delay 0, bit 8 may change within a run while bit 15 stays set.
 - A path with no waited-for copy takes the first copy whose J1 word is written in the normal pointer state with no line defect. That copy becomes active and joins alone at that word. When both copies write such a word in the same tick, copy A is taken. Words that a copy left behind are sent before the join.
+- A copy that joins at the confirming pair gets a read pointer on the same word of the pair's SPE as the copy that is already waited for. When the joining copy is the later one, the path then waits until it holds that word.
 - A copy that leaves keeps the words it had already written. The next word that it does not hold is where the fill starts when the other copy is waited for.
 - An SPE cut short by a new pointer ends in a flushed word of 1 to 3 bytes, unless the cut falls on a word boundary. On the active copy with the other copy waited for, that word is not sent and the fill starts there. Otherwise it is sent as the last word of the SPE.
-- A pending copy that is not waited for is taken only once it joins. Until then the active copy goes on.
-- A path beyond reach waits for its active copy alone, and a pending copy that is not active is taken at its own next J1. A failed pair, a delay beyond reach or an overrun makes the copy that is not active leave. When the active copy leaves too, the path resumes as one with no waited-for copy.
+- A pending copy that is not waited for is taken only once it joins. Until then the active copy goes on. A pending copy that joins at a pair is taken at that pair's SPE start when both copies still hold it.
+- The overrun guard is checked in every tick after both copies have written and before any word of that tick is sent.
+- The guard is applied as written at every delay, but within reach it does not act on steady copies. With copy B 4,043 ticks behind copy A at offset 0, the delay is 81 words, and B joins at its eighth pair and stays joined. One tick more gives 82 words. The first pair then fails, B never joins and the guard is not reached, also at 4,084 ticks, where A would hold 84 words with B joined.
+- When the guard removes the active copy, the full copy stays joined and waited for although the path is beyond reach. It paces fill words to the end of the SPE and becomes active at its next SPE start, as after any mid-SPE leave of the active copy.
+- A path beyond reach otherwise waits for its active copy alone, and a pending copy that is not active is taken at its own next J1. A failed pairing or an overrun makes the copy that is not active leave. When the active copy leaves too, the path resumes as one with no waited-for copy. A copy that returns from a fault of more than half an SPE and is selected again before its eighth matching pair is therefore taken with a hit.
 - Fill words carry all ones in the bytes that the byte count covers and zero in the unused low bytes. Their byte counts are those of the other copy's words, so the SPE leaves as 196 words.
 - Wait-to-restore counts judgments in automatic mode only. A force command clears the count.
 
 Limits
 ------
 
-The model leaves out the clock and reset behaviour of the block: the register handshake and its crossing, core and register port resets, context initialization (``STATUS`` bit 0 always reads 1), clock gating and scan. Idle cycles are accepted in the streams but a frame judgment is taken every 9,720 ticks, whatever the ingress timing. A bank overrun is detected from the word count, and the overwritten bank contents are not modeled. The SS bits of H1 are ignored.
+The model leaves out the clock and reset behaviour of the block: the register handshake and its crossing, core and register port resets, context initialization (``STATUS`` bit 0 always reads 1), clock gating and scan. Idle cycles are accepted in the streams but a frame judgment is taken every 9,720 ticks, whatever the ingress timing. A bank overrun is detected from the word count, and the overwritten bank contents are not modeled. Since a word leaves in the tick in which it becomes eligible, the overrun guard always acts first and the model never counts an overrun. The SS bits of H1 are ignored.
 
 Running
 -------
@@ -95,8 +103,8 @@ A short use of the model:
    sys.path.insert(0, "model")
    from path_selector_model import FrameGenerator, PathSelectorModel, ingress_stream
 
-   a = ingress_stream(FrameGenerator(offsets=0), 6)
-   b = ingress_stream(FrameGenerator(offsets=0), 6, delay=960)
+   a = ingress_stream(FrameGenerator(offsets=0), 10)
+   b = ingress_stream(FrameGenerator(offsets=0), 10, delay=960)
    model = PathSelectorModel(watched=(0,))
    model.run(a, b)
    model.read_register(0x0C0)   # PATH_DELAY of path 0: 0x8114
@@ -117,5 +125,11 @@ Every expected value in ``tests/test_model.py`` is worked by hand from the frame
      - 196 words per SPE with byte counts of 4 and a last 3, B3 error counts for a payload error and an error in B3 itself
    * - Conditions
      - Signal fail and signal degrade over windows, defects, selection priorities, wait-to-restore count
-   * - Selector
-     - Egress SPE format on all paths, hitless switch with the copies 20 words apart, delay of 85 us flagged beyond reach (nearest J1 63 words off), reach edge at 78 and 86 words, all-ones fill after a mid-SPE line defect, both copies in AIS-P, revertive and non-revertive wait-to-restore, one-copy NDF and rejoin, failure beyond reach with one hit, overrun when the later copy stalls, start with one working copy, the other copy joining later at a confirmed pair, a failed pair with copy B active, an NDF cut on the active copy filled to 196 words, and an NDF cut on the only copy ending in a short word
+   * - One copy
+     - Copy A alone on all 48 paths while B's line is defective, with egress SPE format and content, a new pointer on A that cuts an SPE on a word boundary and A starting alone again at its next J1, start with one working copy flagged beyond reach, an NDF cut on the only copy ending in a short word, and both copies in AIS-P
+   * - Pairing
+     - B joining at the eighth matching pair with the copies 20 words apart, and after a line defect at 63 and 78 words on two paths, reach edge at 78, 81 and 82 words with no guard action at 81, a delay of 85 us flagged beyond reach (nearest J1 63 words off), a delay of 100 us flagged from the first unpaired J1 and never confirmed although 7 pairs in a row are forced to match, one corrupted B3 byte on either copy that clears ``PATH_DELAY`` bit 15 until 8 new matches and changes nothing else, and four in a row that fail the pairing with A or with B active
+   * - Switching
+     - Hitless forced switches to B and back, all-ones fill after a mid-SPE line defect, revertive and non-revertive wait-to-restore with A taken back with a hit while the path is beyond reach after its defect, a one-copy NDF that clears bit 15 and rejoins at the new delay, failure beyond reach with one hit, and an NDF cut on the active copy filled to 196 words
+   * - Overrun guard
+     - B stalling or drifting out of reach leaves while A goes on whole with no overrun, and A stalling as the active copy ahead of its defect leaves with fill paced by B

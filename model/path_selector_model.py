@@ -1,6 +1,9 @@
 import math
+import struct
 from dataclasses import dataclass, field
+from functools import lru_cache, reduce
 from itertools import zip_longest
+from operator import xor
 
 ROWS = 9
 COLUMNS = 90
@@ -20,7 +23,10 @@ WORDS_PER_SPE = (SPE_BYTES + 3) // 4
 PERIOD_SPLIT = (ROWS - POINTER_ROW) * SPE_COLUMNS
 
 BANK_DEPTH = 1024
-REACH_MARGIN = 3
+REACH_MARGIN = 4
+HALF_SPE = WORDS_PER_SPE // 2
+CONFIRM_PAIRS = 8
+FAIL_PAIRS = 4
 
 NDF_NORMAL_BITS = 0b0110
 NDF_ENABLED_BITS = 0b1001
@@ -105,6 +111,13 @@ def payload_byte(path, spe, index):
     return (index * 151 + spe * 89 + path * 53 + ((index * (spe + 3)) >> 4)) & 0xFF
 
 
+# payload of one SPE with B3 left 0, and its BIP-8
+@lru_cache(maxsize=None)
+def spe_payload(payload, path, spe):
+    content = bytes(payload(path, spe, index) if index != B3_INDEX else 0 for index in range(SPE_BYTES))
+    return content, reduce(xor, content)
+
+
 def fill_word(byte_count):
     return (0xFFFFFFFF << (8 * (4 - byte_count))) & 0xFFFFFFFF
 
@@ -140,9 +153,14 @@ class PathSource:
                 data[base + OVERHEAD_COLUMNS:base + COLUMNS] = b"\xff" * SPE_COLUMNS
                 continue
 
-            positions = PERIOD_POSITION[row]
-            for column in range(OVERHEAD_COLUMNS + stuff, COLUMNS):
-                data[base + column] = self._next_byte(positions[column] == self.offset)
+            # at most one J1 in a row, since the row's positions are consecutive
+            start = OVERHEAD_COLUMNS + stuff
+            j1_column = OVERHEAD_COLUMNS + self.offset - PERIOD_POSITION[row][OVERHEAD_COLUMNS]
+            if start <= j1_column < COLUMNS:
+                data[base + start:base + j1_column] = self._next_bytes(j1_column - start)
+                self._start_spe()
+                start = j1_column
+            data[base + start:base + COLUMNS] = self._next_bytes(COLUMNS - start)
         return data
 
     def _pointer(self, kind, event, data, base):
@@ -178,27 +196,35 @@ class PathSource:
 
     def _next_byte(self, j1):
         if j1:
-            self.spe += 1
-            self.index = 0
-            self.content = self._spe_content(self.spe)
-            self.sent[self.spe] = bytearray()
-        if self.index >= SPE_BYTES:
-            return 0
+            self._start_spe()
+        return self._next_bytes(1)[0]
 
-        value = self.content[self.index] ^ self.errors.get((self.spe, self.index), 0)
-        self.index += 1
-        self.sent[self.spe].append(value)
-        return value
+    def _start_spe(self):
+        self.spe += 1
+        self.index = 0
+        self.content = self._spe_content(self.spe)
+        self.sent[self.spe] = bytearray()
+
+    # bytes past the end of a stretched SPE are 0
+    def _next_bytes(self, count):
+        first = self.index
+        taken = max(0, min(count, SPE_BYTES - first))
+        chunk = bytearray(self.content[first:first + taken])
+        for (spe, index), mask in self.errors.items():
+            if spe == self.spe and first <= index < first + taken:
+                chunk[index - first] ^= mask
+        if taken:
+            self.index += taken
+            self.sent[self.spe].extend(chunk)
+        return chunk + bytes(count - taken)
 
     # B3 is the BIP-8 of the whole previous SPE as the path source made it, so a
     # pointer change on one line or a line error never changes the other copy
     def _spe_content(self, spe):
-        content = bytearray(self.payload(self.path, spe, index) for index in range(SPE_BYTES))
+        payload, bip = spe_payload(self.payload, self.path, spe)
+        content = bytearray(payload)
         content[B3_INDEX] = self.previous_bip
-        bip = 0
-        for value in content:
-            bip ^= value
-        self.previous_bip = bip
+        self.previous_bip = bip ^ self.previous_bip
         return content
 
 
@@ -217,26 +243,19 @@ class FrameGenerator:
     def next_frame(self):
         number = self.frame_number
         self.frame_number += 1
-        columns = [source.frame(self.events.get((number, source.path))) for source in self.sources]
-
-        words = []
-        for row, group, slot in FRAME_MAP:
-            position = row * COLUMNS + group
-            first = LANES * slot
-            words.append(
-                (columns[first][position] << 24)
-                | (columns[first + 1][position] << 16)
-                | (columns[first + 2][position] << 8)
-                | columns[first + 3][position]
-            )
-        return words
+        # byte 48 x position + path of the frame is that path's byte at that position
+        frame = bytearray(WORDS_PER_FRAME * 4)
+        for source in self.sources:
+            frame[source.path::PATHS] = source.frame(self.events.get((number, source.path)))
+        return list(struct.unpack(f">{WORDS_PER_FRAME}I", frame))
 
 
 def ingress_stream(generator, frames, delay=0, line_defect=()):
     stream = [(False, 0, False, False)] * delay
     for _ in range(frames):
-        for index, word in enumerate(generator.next_frame()):
-            stream.append((True, word, index == 0, False))
+        words = generator.next_frame()
+        stream.append((True, words[0], True, False))
+        stream.extend((True, word, False, False) for word in words[1:])
 
     for start, end in line_defect:
         for tick in range(start, min(end, len(stream))):
@@ -612,8 +631,10 @@ def choose(selected, monitors, force, settings, wait):
 @dataclass
 class J1Record:
     index: int
+    previous_b3: int = None
     b3: int = None
     valid: bool = True
+    paired: bool = False
 
 
 @dataclass
@@ -642,23 +663,30 @@ class PathState:
     limit: list = field(default_factory=lambda: [0, 0])
     joined: list = field(default_factory=lambda: [False, False])
     records: list = field(default_factory=lambda: [None, None])
+    last_b3: list = field(default_factory=lambda: [None, None])
     pairs: list = field(default_factory=list)
+    matches: int = 0
+    mismatches: int = 0
+    run: tuple = None
     monitors: tuple = field(default_factory=lambda: (ConditionMonitor(), ConditionMonitor()))
     active: int = COPY_A
     pending: int = COPY_A
     beyond_reach: bool = False
     delay: int = 0
     later_b: bool = False
-    confirmed: bool = False
     wait: int = 0
     wait_running: bool = False
     in_spe: bool = False
     egress: list = field(default_factory=list)
 
     def waited(self, copy):
-        if self.beyond_reach and copy != self.active:
+        if self.read[copy] >= self.limit[copy]:
             return False
-        return self.read[copy] < self.limit[copy]
+
+        # beyond reach a joined copy is still waited for once the active copy has left
+        if self.beyond_reach and copy != self.active:
+            return self.joined[copy] and self.read[self.active] >= self.limit[self.active]
+        return True
 
 
 class PathSelectorModel:
@@ -716,7 +744,7 @@ class PathSelectorModel:
             return self.path_status(address - PATH_STATUS)
         if PATH_DELAY <= address < PATH_DELAY + PATHS:
             path = self.paths[address - PATH_DELAY]
-            return (min(path.delay, 0xFF) | path.later_b << 8 | path.confirmed << 15)
+            return (min(path.delay, 0xFF) | path.later_b << 8 | (path.matches >= CONFIRM_PAIRS) << 15)
         return 0
 
     def path_status(self, number):
@@ -746,7 +774,7 @@ class PathSelectorModel:
             valid, data, frame_start, defect = cycle
             if defect and not self.line_defect[copy]:
                 for path in self.paths:
-                    self._leave(path, copy, health=True)
+                    self._fault(path, copy)
                 touched.update(range(PATHS))
             self.line_defect[copy] = bool(defect)
             self.defect_seen[copy] |= bool(defect)
@@ -762,21 +790,25 @@ class PathSelectorModel:
                         j1_writes.append((path, copy, record))
                 elif kind == "b3":
                     record = path.records[copy]
-                    if record and record.b3 is None:
-                        record.b3 = value
-                        self._resolve(path)
+                    if record:
+                        path.last_b3[copy] = value
+                        if record.b3 is None:
+                            record.b3 = value
+                            self._resolve(path)
                 elif kind == "state":
                     if value != POINTER_NORMAL:
-                        self._leave(path, copy, health=True)
+                        self._fault(path, copy)
                 else:
-                    self._leave(path, copy, health=False)
+                    self._fault(path, copy)
 
-        # pairs are formed after both copies have written in this tick
+        # pairs and the overrun guard act after both copies have written in this tick
         for path, copy, record in j1_writes:
             self._pair(path, copy, record)
 
         for number in touched:
-            self._drain(self.paths[number])
+            path = self.paths[number]
+            self._guard(path)
+            self._drain(path)
 
         self.ticks += 1
         if self.ticks % self.frame_ticks == 0:
@@ -794,10 +826,11 @@ class PathSelectorModel:
         if path.joined[copy] and len(bank) - path.read[copy] >= self.words_per_path:
             self._overrun(path, copy)
         bank.append(word)
+        self._expire(path, copy)
         if not word.first or not self.healthy(path, copy):
             return None
 
-        record = J1Record(len(bank) - 1)
+        record = J1Record(len(bank) - 1, path.last_b3[copy])
         if path.records[copy]:
             path.records[copy].valid = False
         path.records[copy] = record
@@ -810,7 +843,7 @@ class PathSelectorModel:
                 self._join(path, copy, record.index)
 
         # beyond reach the pending copy is taken at its own J1, with a hit
-        elif path.beyond_reach and copy != path.active and path.pending == copy:
+        elif path.beyond_reach and copy != path.active and path.pending == copy and not path.joined[copy]:
             old = path.active
             path.joined[old] = False
             path.limit[old] = min(path.limit[old], path.read[old])
@@ -823,55 +856,102 @@ class PathSelectorModel:
         path.limit[copy] = math.inf
         path.read[copy] = index
 
-    def _leave(self, path, copy, health):
+    def _leave(self, path, copy):
         # words written before the copy left are still sent, so the leave takes effect at its write pointer
         if path.joined[copy]:
             path.joined[copy] = False
             path.limit[copy] = len(path.banks[copy])
-        if health and path.records[copy]:
+
+    # line defect, AIS-P, LOP-P or a new pointer
+    def _fault(self, path, copy):
+        self._leave(path, copy)
+        if path.records[copy]:
             path.records[copy].valid = False
             path.records[copy] = None
+        path.last_b3[copy] = None
+        path.matches = 0
 
     def _overrun(self, path, copy):
         bank = LANES * copy + path.path % LANES
         self.overruns[bank] = min(0xFFFF, self.overruns[bank] + 1)
         path.joined[copy] = False
         path.limit[copy] = path.read[copy]
-        self._out_of_reach(path)
+        self._out_of_reach(path, 1 - path.active)
 
-    def _out_of_reach(self, path):
+    def _out_of_reach(self, path, leaving):
         path.beyond_reach = True
-        self._leave(path, 1 - path.active, health=False)
+        path.matches = 0
+        self._leave(path, leaving)
+
+    def _fail(self, path):
+        self._out_of_reach(path, 1 - path.active)
+
+    # one copy two writes short of an overrun while the other lacks the next word
+    def _guard(self, path):
+        if not (path.waited(COPY_A) and path.waited(COPY_B)):
+            return
+        for copy in (COPY_A, COPY_B):
+            other = 1 - copy
+            full = len(path.banks[copy]) - path.read[copy] >= self.words_per_path - 1
+            if full and path.read[other] >= len(path.banks[other]):
+                self._out_of_reach(path, other)
+                return
+
+    # a J1 that the other copy's J1 did not meet within half an SPE either side
+    def _expire(self, path, copy):
+        record = path.records[copy]
+        if record is None or record.paired or len(path.banks[copy]) - 1 - record.index < HALF_SPE:
+            return
+        record.paired = True
+        self._fail(path)
 
     def _pair(self, path, copy, record):
         other = 1 - copy
         partner = path.records[other]
-        if partner is None or not partner.valid or not record.valid:
+        if partner is None or partner.paired or not record.valid:
             return
         since = len(path.banks[other]) - 1 - partner.index
-        if since >= WORDS_PER_SPE // 2:
+        if since >= HALF_SPE:
             return
 
+        record.paired = partner.paired = True
         records = (record, partner) if copy == COPY_A else (partner, record)
         path.pairs.append(Pair(records, copy, since))
         self._resolve(path)
 
+    # B3 bytes of the SPEs before the pair, or of its own SPEs after a fault
     def _resolve(self, path):
         for pair in list(path.pairs):
             first, second = pair.records
             if not (first.valid and second.valid):
                 path.pairs.remove(pair)
+            elif first.previous_b3 is not None and second.previous_b3 is not None:
+                path.pairs.remove(pair)
+                self._conclude(path, pair, first.previous_b3 == second.previous_b3)
             elif first.b3 is not None and second.b3 is not None:
                 path.pairs.remove(pair)
-                self._conclude(path, pair)
+                self._conclude(path, pair, first.b3 == second.b3)
 
-    def _conclude(self, path, pair):
-        path.confirmed = pair.records[COPY_A].b3 == pair.records[COPY_B].b3
+    def _conclude(self, path, pair, match):
         path.delay = pair.delay
         path.later_b = pair.later == COPY_B
+        if pair.delay > self.reach:
+            self._fail(path)
+            return
 
-        if not path.confirmed or pair.delay > self.reach:
-            self._out_of_reach(path)
+        if not match:
+            path.matches = 0
+            path.mismatches += 1
+            if path.mismatches >= FAIL_PAIRS:
+                self._fail(path)
+            return
+
+        # a run at another delay starts again at 1, and the joined copies stay
+        path.mismatches = 0
+        run = (pair.delay, path.later_b and pair.delay > 0)
+        path.matches = path.matches + 1 if run == path.run else 1
+        path.run = run
+        if path.matches < CONFIRM_PAIRS:
             return
         path.beyond_reach = False
 

@@ -10,7 +10,7 @@ from path_selector_model import (  # noqa: E402
     PATH_STATUS, POINTER_AIS, POINTER_LOP, POINTER_NORMAL, CONTROL, WTR_HIGH, WTR_LOW,
     ConditionMonitor, FrameGenerator, Packer, PathSelectorModel, PathSource,
     PointerInterpreter, Receiver, Settings, choose, egress_spes, ingress_stream,
-    pointer_bytes,
+    payload_byte, pointer_bytes,
 )
 
 FRAME = 9720
@@ -323,16 +323,39 @@ def test_wait_to_restore_counts_clean_frames():
 
 # whole selector
 
+IDLE = (False, 0, False, False)
+WAITED_A = 0x4
+WAITED_B = 0x8
+BEYOND_REACH = 0x10
+CONFIRMED = 0x8000
+
+
 def streams(frames, delay_b=0, offsets_a=0, offsets_b=0, defect_a=(), events_a=None, events_b=None,
-            defect_b=()):
+            defect_b=(), errors_a=None, errors_b=None):
     generator_a = FrameGenerator(offsets_a)
     generator_b = FrameGenerator(offsets_b)
-    for generator, events in ((generator_a, events_a), (generator_b, events_b)):
+    for generator, events, errors in ((generator_a, events_a, errors_a), (generator_b, events_b, errors_b)):
         for (frame, path), event in (events or {}).items():
             generator.schedule(frame, path, *event)
+        for path, masks in (errors or {}).items():
+            generator.sources[path].errors = dict(masks)
     a = ingress_stream(generator_a, frames, line_defect=defect_a)
     b = ingress_stream(generator_b, frames, delay=delay_b, line_defect=defect_b)
     return generator_a, generator_b, a, b
+
+
+def run_frames(model, a, b, start, stop, path=0, commands=None):
+    history = []
+    for frame in range(start, stop):
+        for address, value in (commands or {}).get(frame, ()):
+            model.write_register(address, value)
+        model.run(a[frame * FRAME:(frame + 1) * FRAME], b[frame * FRAME:(frame + 1) * FRAME])
+        history.append((model.read_register(PATH_STATUS + path), model.read_register(PATH_DELAY + path)))
+    return history
+
+
+def with_defect(stream, start, end):
+    return stream[:start] + [(valid, data, first, True) for valid, data, first, _ in stream[start:end]] + stream[end:]
 
 
 def assert_in_order(words, sent):
@@ -345,43 +368,101 @@ def assert_in_order(words, sent):
     return numbers[0], len(complete)
 
 
-def test_egress_spe_format():
-    _, _, a, b = streams(5, delay_b=960, offsets_a=[7 * path for path in range(48)],
-                         offsets_b=[11 * path for path in range(48)])
+# every SPE but the one in progress whole and in sequence, so no byte is lost or repeated
+def assert_hitless(words, sent):
+    spes = egress_spes(words)
+    assert not any(word.fill for word in words)
+    assert all(counts == [4] * 195 + [3] for _, counts in spes[:-1])
+    return assert_in_order(words, sent)
+
+
+def copy_changes(words):
+    return [index for index in range(1, len(words)) if words[index].copy != words[index - 1].copy]
+
+
+def b3_bytes(path, count):
+    values = [0]
+    for spe in range(count):
+        content = [payload_byte(path, spe, index) for index in range(783)]
+        content[87] = values[-1]
+        values.append(bip8(content))
+    return values
+
+
+def test_only_copy_a_on_all_paths():
+    offsets = [7 * path for path in range(48)]
+    events_a = {(6, 29): ("ndf", 100)}
+    generator_a, _, a, b = streams(8, delay_b=960, offsets_a=offsets, offsets_b=offsets, events_a=events_a,
+                                   defect_b=[(0, 8 * FRAME)])
     model = PathSelectorModel()
     model.run(a, b)
 
-    assert len(model.egress) > 48 * 196
+    # SPEs 2 to 6 whole on every path and SPE 7 in progress
     for path in model.paths:
-        starts = [index for index, word in enumerate(path.egress) if word.spe_start]
-        assert len(starts) >= 2
-        for start, end in zip(starts, starts[1:]):
-            check_spe_words(path.egress[start:end])
-        assert not any(word.fill for word in path.egress)
+        words = path.egress
+        assert all(word.copy == COPY_A and not word.fill for word in words)
+        spes = egress_spes(words)
+        sent = generator_a.sources[path.path].sent
+        assert [bytes(data) for data, _ in spes[:5]] == [bytes(sent[number]) for number in range(2, 7)]
+        assert len(spes) == 6
+        assert model.read_register(PATH_STATUS + path.path) & 0x1F == 0b10100
+        if path.path != 29:
+            assert all(counts == [4] * 195 + [3] for _, counts in spes[:5])
+
+    # the new pointer of path 29 cuts SPE 5 after 580 + 100 bytes, on a word boundary,
+    # and a starts alone again at the J1 of SPE 6
+    spes = egress_spes(model.paths[29].egress)
+    assert len(generator_a.sources[29].sent[5]) == 680
+    assert spes[3][1] == [4] * 170
+    assert spes[4][1] == [4] * 195 + [3]
 
 
 def test_hitless_switch_twenty_words_apart():
-    generator_a, generator_b, a, b = streams(9, delay_b=960)
+    generator_a, _, a, b = streams(16, delay_b=960)
     model = PathSelectorModel(watched=(0,))
-    model.run(a[:4 * FRAME], b[:4 * FRAME])
+    history = run_frames(model, a, b, 0, 10)
 
-    # b runs 80 column groups behind, which is 80 bytes of each path
-    assert model.read_register(PATH_DELAY + 0) == 0x8000 | 0x100 | 20
-    assert model.read_register(PATH_STATUS + 0) & 0x1F == 0b01100
+    # b runs 80 column groups behind, which is 80 bytes of each path; the pairs from
+    # frame 2 on all match, and b joins at the eighth
+    assert history[8] == (0b00100, 0x100 | 20)
+    assert history[9] == (0b01100, CONFIRMED | 0x100 | 20)
 
     model.write_register(PATH_CONTROL + 0, 2)
-    model.run(a[4 * FRAME:7 * FRAME], b[4 * FRAME:7 * FRAME])
+    model.run(a[10 * FRAME:13 * FRAME], b[10 * FRAME:13 * FRAME])
     assert model.read_register(PATH_STATUS + 0) & 0x3 == 0b11
     model.write_register(PATH_CONTROL + 0, 1)
-    model.run(a[7 * FRAME:], b[7 * FRAME:])
+    model.run(a[13 * FRAME:], b[13 * FRAME:])
     assert model.read_register(PATH_STATUS + 0) & 0x3 == 0b00
 
     words = model.paths[0].egress
-    changes = [index for index in range(1, len(words)) if words[index].copy != words[index - 1].copy]
+    changes = copy_changes(words)
     assert len(changes) == 2
     assert all(words[index].spe_start for index in changes)
-    assert not any(word.fill for word in words)
-    assert_in_order(words, generator_a.sources[0].sent)
+    assert assert_hitless(words, generator_a.sources[0].sent) == (2, 13)
+
+
+def test_recovered_copy_joins_when_confirmed():
+    # b's J1 is 252 and 312 bytes after a's, so 63 and 78 words of a
+    offsets_b = [252, 312] + [0] * 46
+    generator_a, _, a, b = streams(16, offsets_b=offsets_b, defect_b=[(0, 3 * FRAME)])
+    model = PathSelectorModel(watched=(0, 1))
+    commands = {11: [(PATH_CONTROL, 2), (PATH_CONTROL + 1, 2)], 13: [(PATH_CONTROL, 1), (PATH_CONTROL + 1, 1)]}
+    statuses = {0: [], 1: []}
+    for frame in range(16):
+        run_frames(model, a, b, frame, frame + 1, commands=commands)
+        for path in (0, 1):
+            statuses[path].append(model.read_register(PATH_STATUS + path))
+
+    # b's first J1 after the defect is in frame 3 and its eighth matching pair in frame 10
+    for path, delay in ((0, 63), (1, 78)):
+        assert [status & 0xC for status in statuses[path][2:12]] == [WAITED_A] * 8 + [WAITED_A | WAITED_B] * 2
+        assert model.read_register(PATH_DELAY + path) == CONFIRMED | 0x100 | delay
+
+        words = model.paths[path].egress
+        changes = copy_changes(words)
+        assert [words[index].copy for index in changes] == [COPY_B, COPY_A]
+        assert all(words[index].spe_start for index in changes)
+        assert assert_hitless(words, generator_a.sources[path].sent) == (2, 13)
 
 
 def test_beyond_reach_at_85_us():
@@ -391,30 +472,38 @@ def test_beyond_reach_at_85_us():
 
     # the nearest J1 of b is the one of the previous SPE, 63 words ahead of a's
     status = model.read_register(PATH_STATUS + 0)
-    assert status & 0x10
-    assert status & 0xC == 0b0100
+    assert status & BEYOND_REACH
+    assert status & 0xC == WAITED_A
     assert model.read_register(PATH_DELAY + 0) == 63
     assert all(word.copy == COPY_A for word in model.paths[0].egress)
     assert_in_order(model.paths[0].egress, generator_a.sources[0].sent)
 
 
-def test_reach_edge():
-    _, _, a, b = streams(6, delay_b=4277)
+@pytest.mark.parametrize("delay_b, words, beyond", [
+    (3888, 78, False),
+    (4043, 81, False),
+    (4044, 82, True),
+], ids=["78", "81", "82"])
+def test_reach_edge(delay_b, words, beyond):
+    _, _, a, b = streams(12, delay_b=delay_b)
     model = PathSelectorModel(watched=(0,))
-    model.run(a, b)
-    assert model.read_register(PATH_DELAY + 0) == 0x8100 | 86
-    assert model.read_register(PATH_STATUS + 0) & 0x10
+    history = run_frames(model, a, b, 0, 12)
 
-    _, _, a, b = streams(6, delay_b=3888)
-    model = PathSelectorModel(watched=(0,))
-    model.run(a, b)
-    assert model.read_register(PATH_DELAY + 0) == 0x8100 | 78
-    assert not model.read_register(PATH_STATUS + 0) & 0x10
+    # 4,043 ticks is the last delay of 81 words, at which a holds up to 83 words after b joins,
+    # one short of the guard. One tick more gives 82, and the first pair, in frame 2, fails.
+    statuses = [status & 0x1C for status, _ in history[2:]]
+    delays = [delay for _, delay in history[2:]]
+    if beyond:
+        assert statuses == [BEYOND_REACH | WAITED_A] * 10
+        assert delays == [0x100 | words] * 10
+    else:
+        assert statuses == [WAITED_A] * 7 + [WAITED_A | WAITED_B] * 3
+        assert delays == [0x100 | words] * 7 + [CONFIRMED | 0x100 | words] * 3
 
 
 def test_fill_after_mid_spe_failure():
-    start = 5 * FRAME + 5000
-    generator_a, generator_b, a, b = streams(9, delay_b=960, defect_a=[(start, 9 * FRAME)])
+    start = 10 * FRAME + 5000
+    generator_a, generator_b, a, b = streams(14, delay_b=960, defect_a=[(start, 14 * FRAME)])
     model = PathSelectorModel(watched=(0,))
     model.run(a, b)
 
@@ -448,55 +537,61 @@ def test_both_copies_failed_send_nothing():
 
 
 def test_revertive_wait_to_restore():
-    defect = [(4 * FRAME + 100, 5 * FRAME + 5000)]
-    generator_a, _, a, b = streams(10, delay_b=960, defect_a=defect)
+    defect = [(11 * FRAME + 100, 12 * FRAME + 5000)]
+    generator_a, generator_b, a, b = streams(22, delay_b=960, defect_a=defect)
     for revertive in (1, 0):
         model = PathSelectorModel(watched=(0,))
         model.write_register(CONTROL, revertive)
         model.write_register(WTR_LOW, 3)
         model.write_register(WTR_HIGH, 0)
+        history = run_frames(model, a, b, 0, 22 if revertive else 17)
+        pending = [(status >> 1) & 1 for status, _ in history]
+        running = [(status >> 5) & 1 for status, _ in history]
 
-        pending = []
-        running = []
-        for frame in range(10):
-            model.run(a[frame * FRAME:(frame + 1) * FRAME], b[frame * FRAME:(frame + 1) * FRAME])
-            status = model.read_register(PATH_STATUS + 0)
-            pending.append((status >> 1) & 1)
-            running.append((status >> 5) & 1)
+        # judgments 12 and 13 see the defect, and 14 to 16 count the wait
+        if not revertive:
+            assert pending == [0] * 11 + [1] * 6
+            assert running == [0] * 17
+            continue
+        assert pending == [0] * 11 + [1] * 4 + [0] * 7
+        assert running == [0] * 13 + [1] * 2 + [0] * 7
 
-        # judgments 5 and 6 see the defect, and 7 to 9 count the wait
-        if revertive:
-            assert pending == [0] * 4 + [1] * 4 + [0] * 2
-            assert running == [0] * 6 + [1] * 2 + [0] * 2
-            words = [word for word in model.paths[0].egress if not word.fill]
-            changes = [index for index in range(1, len(words)) if words[index].copy != words[index - 1].copy]
-            assert len(changes) == 2
-            assert all(words[index].spe_start for index in changes)
-            assert words[-1].copy == COPY_A
-            assert_in_order(words[changes[1] - 196:], generator_a.sources[0].sent)
-        else:
-            assert pending == [0] * 4 + [1] * 6
-            assert running == [0] * 10
+        # b's J1 in frame 11 meets no J1 of a, so the path is beyond reach until a's eighth
+        # matching pair, in frame 20. Selected again, a is taken at its own J1 in frame 16 with
+        # a hit. b, 80 column groups behind, then holds 710 bytes of its SPE 15 and sends 177 words.
+        assert [status & 0x1D for status, _ in history[11:22]] == [0b11001] * 5 + [0b10100] * 4 + [0b01100] * 2
+        assert [delay for _, delay in history[11:22]] == [0x100 | 20] * 9 + [CONFIRMED | 0x100 | 20] * 2
+        words = [word for word in model.paths[0].egress if not word.fill]
+        changes = copy_changes(words)
+        assert len(changes) == 2
+        assert all(words[index].spe_start for index in changes)
+        assert words[-1].copy == COPY_A
+        cut = egress_spes(words[changes[0]:changes[1]])[-1][0]
+        assert bytes(cut) == bytes(generator_b.sources[0].sent[15][:708])
+        assert assert_in_order(words[changes[1]:], generator_a.sources[0].sent)[0] == 16
 
 
 def test_one_copy_new_pointer_and_rejoin():
-    events_b = {(5, 0): ("ndf", 100)}
-    generator_a, _, a, b = streams(11, delay_b=960, offsets_a=300, offsets_b=300, events_b=events_b)
+    events_b = {(11, 0): ("ndf", 100)}
+    generator_a, _, a, b = streams(21, delay_b=960, offsets_a=300, offsets_b=300, events_b=events_b)
     model = PathSelectorModel(watched=(0,))
-    model.run(a[:8 * FRAME], b[:8 * FRAME])
+    history = run_frames(model, a, b, 0, 18)
 
-    # b's J1 moves from row 6, column 42 to row 4, column 16, and leads a's by 127 bytes
-    assert model.read_register(PATH_DELAY + 0) == 0x8000 | 30
+    # b's J1 moves from row 6, column 42 to row 4, column 16, and leads a's by 127 bytes.
+    # The new pointer clears bit 15, and b leaves until its eighth matching pair at the new
+    # delay, in frame 18.
+    assert history[10] == (0b01100, CONFIRMED | 0x100 | 19)
+    assert history[11:] == [(0b00100, 30)] * 7
+    history += run_frames(model, a, b, 18, 19)
+    assert history[18] == (0b01100, CONFIRMED | 30)
+
     model.write_register(PATH_CONTROL + 0, 2)
-    model.run(a[8 * FRAME:], b[8 * FRAME:])
-
+    model.run(a[19 * FRAME:], b[19 * FRAME:])
     words = model.paths[0].egress
     assert model.read_register(PATH_STATUS + 0) & 0xF == 0b1111
-    assert not any(word.fill for word in words)
-    changes = [index for index in range(1, len(words)) if words[index].copy != words[index - 1].copy]
+    changes = copy_changes(words)
     assert len(changes) == 1 and words[changes[0]].spe_start
-    _, count = assert_in_order(words, generator_a.sources[0].sent)
-    assert count >= 8
+    assert assert_hitless(words, generator_a.sources[0].sent)[1] >= 17
 
 
 def test_failure_beyond_reach_takes_one_hit():
@@ -506,7 +601,7 @@ def test_failure_beyond_reach_takes_one_hit():
     model.run(a, b)
 
     words = model.paths[0].egress
-    changes = [index for index in range(1, len(words)) if words[index].copy != words[index - 1].copy]
+    changes = copy_changes(words)
     assert len(changes) == 1 and words[changes[0]].spe_start
     assert not any(word.fill for word in words)
 
@@ -517,27 +612,161 @@ def test_failure_beyond_reach_takes_one_hit():
     assert first == 6
 
 
-def test_overrun_when_later_copy_stalls():
-    generator_a, _, a, b = streams(9, delay_b=960)
-    stall = 5 * FRAME
-    b = b[:stall] + [(False, 0, False, False)] * FRAME + b[stall:]
-    model = PathSelectorModel(watched=(0, 1))
-    model.run(a, b)
+def drift(stream, start, every):
+    late = []
+    for index, tick in enumerate(stream[start:]):
+        if index % every == 0:
+            late.append(IDLE)
+        late.append(tick)
+    return stream[:start] + late
 
-    assert [model.read_register(OVERRUN_COUNT + bank) for bank in range(8)] == [1, 1, 0, 0, 0, 0, 0, 0]
+
+@pytest.mark.parametrize("trouble, flagged", [("stall", 11), ("drift", 12)])
+def test_guard_drops_later_copy(trouble, flagged):
+    generator_a, _, a, b = streams(14, delay_b=960)
+    start = 11 * FRAME + 2000
+    if trouble == "stall":
+        b = b[:start] + [IDLE] * (FRAME // 2) + b[start:]
+    else:
+        b = drift(b, start, 3)
+    model = PathSelectorModel(watched=(0,))
+    history = run_frames(model, a, b, 0, 14)
+
+    # a holds 84 words about 3,200 ticks after b's words stop, or halfway through frame 12
+    # when b runs at three quarters of the rate, before the next pair shows the delay
+    assert [status & 0x1F for status, _ in history[10:flagged]] == [0b01100] * (flagged - 10)
+    assert [status & 0x1F for status, _ in history[flagged:]] == [0b10100] * (14 - flagged)
     assert [model.read_register(OVERRUN_COUNT + bank) for bank in range(8)] == [0] * 8
-
-    # b now trails by a frame and 20 words, so its nearest J1 carries the wrong SPE
-    assert model.read_register(PATH_STATUS + 0) & 0x1F == 0b10100
-    assert model.read_register(PATH_DELAY + 0) == 0x100 | 20
     words = model.paths[0].egress
     assert all(word.copy == COPY_A for word in words)
+    assert assert_hitless(words, generator_a.sources[0].sent) == (2, 11)
+
+
+def test_guard_drops_stalled_active_copy():
+    _, generator_b, a, b = streams(14, delay_b=960)
+    start = 11 * FRAME + 2000
+    a = with_defect(a[:start] + [IDLE] * (FRAME * 3 // 4) + a[start:], 11 * FRAME + 9000, 14 * FRAME)
+    model = PathSelectorModel(watched=(0,))
+    history = run_frames(model, a, b, 0, 14)
+
+    # a's words stop and its defect comes only after b holds 84, so a leaves by the guard,
+    # the rest of the SPE is fill paced by b, and b goes on from its next SPE
+    assert history[10][0] & 0x1F == 0b01100
+    assert history[13][0] & 0x1F == 0b11011
+    assert [model.read_register(OVERRUN_COUNT + bank) for bank in range(8)] == [0] * 8
+    words = model.paths[0].egress
+    starts = [index for index, word in enumerate(words) if word.spe_start]
+    broken = [(begin, end) for begin, end in zip(starts, starts[1:]) if any(word.fill for word in words[begin:end])]
+    assert len(broken) == 1
+    begin, end = broken[0]
+    check_spe_words(words[begin:end])
+    assert all(word.copy == COPY_B and not word.fill for word in words[end:])
+    assert assert_in_order(words[end:], generator_b.sources[0].sent)[0] == 11
+
+
+@pytest.mark.parametrize("copy", [COPY_A, COPY_B], ids=["a", "b"])
+def test_single_b3_error_keeps_pairing(copy):
+    errors = {0: {(11, 87): 0x01}}
+    generator_a, _, a, b = streams(21, delay_b=960, errors_a=errors if copy == COPY_A else None,
+                                   errors_b=errors if copy == COPY_B else None)
+    model = PathSelectorModel(watched=(0,))
+    history = run_frames(model, a, b, 0, 21, commands={13: [(PATH_CONTROL, 2)]})
+
+    # the B3 of SPE 11 is compared at the pair of SPE 12, in frame 12. Bit 15 clears there and
+    # returns at the eighth matching pair after it, in frame 20, while both copies stay waited
+    # for and the forced switch in frame 14 is hitless.
+    assert all(status & 0x1C == 0b01100 for status, _ in history[9:])
+    assert [delay for _, delay in history[9:]] == (
+        [CONFIRMED | 0x100 | 20] * 3 + [0x100 | 20] * 8 + [CONFIRMED | 0x100 | 20])
+    assert model.paths[0].matches == 8
+    words = model.paths[0].egress
+    changes = copy_changes(words)
+    assert len(changes) == 1 and words[changes[0]].spe_start
+    assert assert_hitless(words, generator_a.sources[0].sent) == (2, 18)
+
+
+@pytest.mark.parametrize("b_active", [False, True], ids=["a_active", "b_active"])
+def test_four_b3_errors_fail_pairing(b_active):
+    errors_b = {0: {(spe, 87): 0x01 for spe in range(11, 15)}}
+    generator_a, generator_b, a, b = streams(17, delay_b=960, errors_b=errors_b)
+    model = PathSelectorModel(watched=(0,))
+    commands = {10: [(PATH_CONTROL, 2)]} if b_active else None
+    history = run_frames(model, a, b, 0, 17, commands=commands)
+
+    # the pairs of SPEs 12 to 15 differ, and the fourth fails the pairing in frame 15
+    active = 0b11 if b_active else 0b00
+    assert [status & 0x1F for status, _ in history[11:15]] == [0b01100 | active] * 4
+    left = WAITED_B if b_active else WAITED_A
+    assert [status & 0x1F for status, _ in history[15:]] == [BEYOND_REACH | left | active] * 2
+    assert history[16][1] == 0x100 | 20
+
+    # b's corrupted B3 bytes leave egress while b is active
+    words = model.paths[0].egress
+    if b_active:
+        changes = copy_changes(words)
+        assert len(changes) == 1 and words[changes[0]].spe_start
+        assert_hitless(words, generator_b.sources[0].sent)
+    else:
+        assert all(word.copy == COPY_A for word in words)
+        assert_hitless(words, generator_a.sources[0].sent)
+
+
+def test_neighbouring_spe_never_confirmed():
+    # 100 us puts b's J1 of SPE n 39 words before a's J1 of SPE n + 1. The pair in a's
+    # frame f compares a's B3 of SPE f - 1 with b's of SPE f - 2, so b's B3 of SPEs 5 to 11
+    # is set to that of the next SPE for the pairs of frames 7 to 13.
+    b3 = b3_bytes(0, 13)
+    errors_b = {0: {(spe, 87): b3[spe] ^ b3[spe + 1] for spe in range(5, 12)}}
+    generator_a, _, a, b = streams(16, delay_b=7776, errors_b=errors_b)
+    model = PathSelectorModel(watched=(0,))
+    history = []
+    matches = []
+    for frame in range(16):
+        history += run_frames(model, a, b, frame, frame + 1)
+        matches.append(model.paths[0].matches)
+
+    # a's first J1, in frame 2, meets no J1 of b, which starts 0.8 frame later, and the path
+    # is beyond reach from then on
+    assert matches[3:] == [0] * 4 + list(range(1, 8)) + [0] * 2
+    assert [status & 0x1C for status, _ in history[2:]] == [BEYOND_REACH | WAITED_A] * 14
+    assert all(delay == 39 for _, delay in history[3:])
+    words = model.paths[0].egress
+    assert all(word.copy == COPY_A for word in words)
+    assert_hitless(words, generator_a.sources[0].sent)
+
+
+def test_cut_on_active_copy_fills_to_196_words():
+    events_a = {(11, 0): ("ndf", 100)}
+    generator_a, generator_b, a, b = streams(21, delay_b=960, offsets_a=300, offsets_b=300,
+                                             events_a=events_a)
+    model = PathSelectorModel(watched=(0,))
+    history = run_frames(model, a, b, 0, 21)
+
+    # a alone from SPE 2, so SPE 10 is the ninth; a cuts it after 583 bytes,
+    # 145 words and a flushed word of 3 bytes that is not sent
+    words = model.paths[0].egress
     spes = egress_spes(words)
-    assert sum(len(data) != 783 for data, _ in spes[:-1]) == 1
+    sent_a, sent_b = generator_a.sources[0].sent, generator_b.sources[0].sent
+    assert bytes(spes[0][0]) == bytes(sent_a[2])
+    cut = 8 * 196
+    spe = words[cut:cut + 196]
+    check_spe_words(spe)
+    assert [word.copy for word in spe] == [COPY_A] * 145 + [COPY_B] * 51
+    assert [word.fill for word in spe] == [False] * 145 + [True] * 51
+    assert [word.data for word in spe[145:]] == [0xFFFFFFFF] * 50 + [0xFFFFFF00]
+    assert bytes(spes[8][0][:580]) == bytes(sent_a[10][:580])
 
-
-def copy_changes(words):
-    return [index for index in range(1, len(words)) if words[index].copy != words[index - 1].copy]
+    # a's J1 now leads by 200 bytes and 80 column groups that cross 3 overhead groups:
+    # 277 bytes, 69 words. Bit 15 clears with the new pointer, a joins at its eighth pair, in
+    # frame 18, and as the selected copy it is taken at b's J1 of that pair.
+    assert history[11] == (0b01001, 0x100 | 69)
+    assert [status & 0x1F for status, _ in history[12:21]] == [0b01001] * 6 + [0b01100] * 3
+    assert [delay for _, delay in history[12:21]] == [0x100 | 69] * 6 + [CONFIRMED | 0x100 | 69] * 3
+    assert words[cut + 196].spe_start
+    assert all(word.copy == COPY_B and not word.fill for word in words[cut + 196:cut + 8 * 196])
+    assert [bytes(data) for data, _ in spes[9:16]] == [bytes(sent_b[number]) for number in range(11, 18)]
+    assert all(word.copy == COPY_A and not word.fill for word in words[cut + 8 * 196:])
+    assert assert_in_order(words[cut + 8 * 196:], sent_a) == (18, 2)
 
 
 def test_one_working_copy_starts_alone():
@@ -551,93 +780,9 @@ def test_one_working_copy_starts_alone():
     assert all(word.copy == COPY_B and not word.fill for word in words)
     assert assert_in_order(words, generator_b.sources[0].sent) == (2, 3)
 
-    # b active and waited alone, and selected since a is in signal fail
-    assert model.read_register(PATH_STATUS + 0) & 0x1F == 0b01011
-
-
-def test_other_copy_joins_later_at_confirmed_pair():
-    generator_a, _, a, b = streams(10, delay_b=960, defect_b=[(0, 4 * FRAME)])
-    model = PathSelectorModel(watched=(0,))
-    model.run(a[:4 * FRAME], b[:4 * FRAME])
-
-    # a alone from its frame 2, b not waited while its line is defective
-    assert model.read_register(PATH_STATUS + 0) & 0x1F == 0b00100
-    assert model.read_register(PATH_DELAY + 0) == 0
-
-    # b's first J1 after the defect is in its frame 4, 20 words after a's
-    model.run(a[4 * FRAME:6 * FRAME], b[4 * FRAME:6 * FRAME])
-    assert model.read_register(PATH_STATUS + 0) & 0x1F == 0b01100
-    assert model.read_register(PATH_DELAY + 0) == 0x8000 | 0x100 | 20
-
-    model.write_register(PATH_CONTROL + 0, 2)
-    model.run(a[6 * FRAME:], b[6 * FRAME:])
-    words = model.paths[0].egress
-    changes = copy_changes(words)
-    assert len(changes) == 1 and words[changes[0]].spe_start
-    assert not any(word.fill for word in words)
-    first, count = assert_in_order(words, generator_a.sources[0].sent)
-    assert (first, count) == (2, 7)
-
-
-def test_failed_pair_leaves_copy_not_active():
-    # a's B3 of SPE 6 is corrupted while b is active
-    generator_a, generator_b = FrameGenerator(0), FrameGenerator(0)
-    generator_a.sources[0].errors = {(6, 87): 0x01}
-    a = ingress_stream(generator_a, 8)
-    b = ingress_stream(generator_b, 8, delay=960)
-    model = PathSelectorModel(watched=(0,))
-    model.run(a[:4 * FRAME], b[:4 * FRAME])
-    model.write_register(PATH_CONTROL + 0, 2)
-    model.run(a[4 * FRAME:7 * FRAME], b[4 * FRAME:7 * FRAME])
-
-    # the pair of SPE 6 fails at b's B3 in its frame 6, and a leaves
+    # b active and waited alone, selected since a is in signal fail, and beyond reach
+    # since a sends no J1
     assert model.read_register(PATH_STATUS + 0) & 0x1F == 0b11011
-    assert model.read_register(PATH_DELAY + 0) == 0x100 | 20
-
-    # the pair of SPE 7 is confirmed and a joins again
-    model.run(a[7 * FRAME:], b[7 * FRAME:])
-    assert model.read_register(PATH_STATUS + 0) & 0x1F == 0b01111
-    assert model.read_register(PATH_DELAY + 0) == 0x8000 | 0x100 | 20
-
-    # b goes on without a hit: one switch, at SPE 5
-    words = model.paths[0].egress
-    changes = copy_changes(words)
-    assert len(changes) == 1 and words[changes[0]].spe_start
-    assert not any(word.fill for word in words)
-    assert assert_in_order(words, generator_b.sources[0].sent) == (2, 5)
-    assert assert_in_order(words[changes[0]:], generator_b.sources[0].sent)[0] == 5
-
-
-def test_cut_on_active_copy_fills_to_196_words():
-    events_a = {(6, 0): ("ndf", 100)}
-    generator_a, generator_b, a, b = streams(10, delay_b=960, offsets_a=300, offsets_b=300,
-                                             events_a=events_a)
-    model = PathSelectorModel(watched=(0,))
-    model.run(a, b)
-
-    # a alone from SPE 2, so SPE 5 is the fourth; a cuts it after 583 bytes,
-    # 145 words and a flushed word of 3 bytes that is not sent
-    words = model.paths[0].egress
-    spes = egress_spes(words)
-    sent_a, sent_b = generator_a.sources[0].sent, generator_b.sources[0].sent
-    assert bytes(spes[0][0]) == bytes(sent_a[2])
-    cut = 3 * 196
-    spe = words[cut:cut + 196]
-    check_spe_words(spe)
-    assert [word.copy for word in spe] == [COPY_A] * 145 + [COPY_B] * 51
-    assert [word.fill for word in spe] == [False] * 145 + [True] * 51
-    assert [word.data for word in spe[145:]] == [0xFFFFFFFF] * 50 + [0xFFFFFF00]
-    assert bytes(spes[3][0][:580]) == bytes(sent_a[5][:580])
-
-    # b sends SPE 6, and a joins at the pair of SPE 6 and is taken at SPE 7. a's J1 leads
-    # by 200 bytes and 80 column groups that cross 3 overhead groups: 277 bytes, 69 words
-    assert model.read_register(PATH_DELAY + 0) == 0x8000 | 0x100 | 69
-    assert words[cut + 196].spe_start
-    assert all(word.copy == COPY_B and not word.fill for word in words[cut + 196:cut + 392])
-    assert bytes(spes[4][0]) == bytes(sent_b[6])
-    assert all(word.copy == COPY_A and not word.fill for word in words[cut + 392:])
-    assert assert_in_order(words[cut + 392:], sent_a) == (7, 2)
-    assert model.read_register(PATH_STATUS + 0) & 0x1F == 0b01100
 
 
 def test_cut_on_only_copy_ends_short():
