@@ -650,7 +650,7 @@ module read_scheduler
     end
 
     assign path_enable = hit != 2'b00 || committed || select_hit || pair_confirmed_q || pair_failed_q
-                         || join_q || (waited_q & fault_q) != 2'b00 || fault != fault_q;
+                         || join_q || (waited_q & fault_q) != 2'b00 || fault != fault_q || starved != 2'b00;
 
     clock_gate u_path_gate (
       .clk         (clk),
@@ -943,9 +943,10 @@ module read_scheduler
   logic             any_grant;
 
   // a path whose bank was busy when its turn came is served first, because the writes of a lane can keep step with the pointer and starve it
+  // hungry paths take turns too, or after a stall of every path the high numbers overrun while the low ones drain
   assign hungry_request = request & hungry;
   assign upper_request = request & upper_mask;
-  assign grant_hungry = lowest_one(hungry_request);
+  assign grant_hungry = (hungry_request & upper_mask) != '0 ? lowest_one(hungry_request & upper_mask) : lowest_one(hungry_request);
   assign grant_upper = lowest_one(upper_request);
   assign grant_lower = lowest_one(request);
   assign any_grant = request != '0;
