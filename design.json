@@ -32,17 +32,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=idle",
+      "+test=latency,lone_copy",
+      "+test=idle,start_copy,reach_fail,far_delay",
       "+test=offset",
       "+test=midspe_fail",
-      "+test=both_failed",
-      "+test=far_delay",
-      "+test=reach_fail",
+      "+test=both_failed,late_join",
       "+test=revertive",
       "+test=resets",
       "+test=registers",
-      "+test=pointers"
+      "+test=pointers",
+      "+test=switch_busy,overrun_guard",
+      "+test=b3_errors"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,9 +11,15 @@ module path_selector_tb;
   localparam int FRAME_EGRESS_WORDS = 9408;
   localparam int LATENCY_BOUND = 9;
   localparam int ERROR_BYTE = 400;
+  localparam int B3_BYTE = 87;
   localparam int SEQUENCE_BASE = 1000;
-  localparam int STEADY_FRAME = 3;
   localparam int NOT_ARRIVED = 32'h7FFFFFFF;
+
+  // pointers are taken in frame 2, so every path sends from frame 3 on its first copy, and the other copy
+  // joins at the eighth matching pair, in frame 9
+  localparam int STEADY_FRAME = 3;
+  localparam int JOINED_FRAME = 10;
+  localparam int CONFIRM_PAIRS = 8;
 
   // register map
   localparam logic [9:0] ADDRESS_ID = 10'h000;
@@ -47,7 +53,6 @@ module path_selector_tb;
   } pointer_action_t;
 
   real period_ns;
-  string test_name;
 
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -196,6 +201,7 @@ module path_selector_tb;
   bit          burst_active [2];
   int          burst_idle [2];
   int          burst_pace [2];
+  int          stretch [2];
 
   // framer model, per copy and path
   int              pointer [2][PATHS];
@@ -212,10 +218,21 @@ module path_selector_tb;
   int              spe_sequence [2][PATHS];
   int              spe_index [2][PATHS];
   logic [7:0]      spe_error [2][PATHS];
+  logic [7:0]      spe_b3 [2][PATHS];
+
+  // B3 sent in place of the true one, for the SPEs of frames b3_first to b3_last
+  int              b3_first [2][PATHS];
+  int              b3_last [2][PATHS];
+  int              b3_step [2][PATHS];
+  logic [7:0]      b3_flip [2][PATHS];
 
   // what each copy sent, for the checker
   int          error_sequence [2][PATHS][8];
   logic [7:0]  error_value [2][PATHS][8];
+  int          b3_sequence [2][PATHS][8];
+  logic [7:0]  b3_sent [2][PATHS][8];
+  int          cut_sequence [2][PATHS][4];
+  int          cut_length [2][PATHS][4];
   int          arrival_sequence [2][PATHS][4];
   int          arrival [2][PATHS][4][SPE_WORDS];
 
@@ -230,6 +247,8 @@ module path_selector_tb;
     value = spe_byte(path, serial, index);
     if (index == ERROR_BYTE)
       value = value ^ spe_error[copy][path];
+    if (index == B3_BYTE)
+      value = spe_b3[copy][path];
     arrival[copy][path][serial % 4][index / 4] = copy_gated[copy] ? NOT_ARRIVED : edge_count + 1;
     spe_index[copy][path] = index + 1;
     if (index + 1 == SPE_BYTES)
@@ -285,7 +304,17 @@ module path_selector_tb;
     if (pec_action[copy][path] == POINTER_INCREMENT && position == 0)
       return 8'h5A;
     if (position == j1_position[copy][path]) begin
+      if (spe_open[copy][path]) begin
+        serial = spe_sequence[copy][path];
+        cut_sequence[copy][path][serial % 4] = serial;
+        cut_length[copy][path][serial % 4] = spe_index[copy][path];
+      end
       serial = sequence_base[copy] + pec_frame[copy][path];
+      spe_b3[copy][path] = b3_value(path, serial);
+      if (pec_frame[copy][path] >= b3_first[copy][path] && pec_frame[copy][path] <= b3_last[copy][path])
+        spe_b3[copy][path] = b3_value(path, serial + b3_step[copy][path]) ^ b3_flip[copy][path];
+      b3_sequence[copy][path][serial % 8] = serial;
+      b3_sent[copy][path][serial % 8] = spe_b3[copy][path];
       spe_open[copy][path] = 1'b1;
       spe_sequence[copy][path] = serial;
       spe_index[copy][path] = 0;
@@ -339,8 +368,10 @@ module path_selector_tb;
   endfunction
 
   // idle cycles carry junk, and a frame start without valid, which the port must ignore
+  // a copy with a stretch spreads its frame over that many more cycles, as a slow line clock would
   function automatic void drive_copy(int copy);
     logic [31:0] word;
+    int period;
     if (!copy_running[copy]) begin
       ingress_valid[copy] = 1'b0;
       ingress_frame_start[copy] = 1'b0;
@@ -353,12 +384,13 @@ module path_selector_tb;
       burst_idle[copy] = FRAME_CYCLES - FRAME_WORDS;
       burst_pace[copy] = pace[copy];
     end
+    period = FRAME_CYCLES + stretch[copy];
     if (burst_active[copy] && burst_idle[copy] > 0)
       burst_idle[copy] = burst_idle[copy] - 1;
     else
-      pace[copy] = pace[copy] + (burst_active[copy] ? FRAME_CYCLES : FRAME_WORDS);
-    if (pace[copy] >= FRAME_CYCLES) begin
-      pace[copy] = pace[copy] - FRAME_CYCLES;
+      pace[copy] = pace[copy] + (burst_active[copy] ? period : FRAME_WORDS);
+    if (pace[copy] >= period) begin
+      pace[copy] = pace[copy] - period;
       if (burst_active[copy] && word_index[copy] == FRAME_WORDS - 1) begin
         burst_active[copy] = 1'b0;
         pace[copy] = burst_pace[copy];
@@ -390,6 +422,8 @@ module path_selector_tb;
   int          egress_next [PATHS];
   int          egress_sequence [PATHS];
   int          egress_word [PATHS];
+  int          egress_bytes [PATHS];
+  int          first_serial [PATHS];
   int          path_words [PATHS];
   int          hit_events [PATHS];
   int          short_spes [PATHS];
@@ -446,15 +480,26 @@ module path_selector_tb;
     return word;
   endfunction
 
-  // a word whose error byte was corrupted on either copy matches that copy's version
+  function automatic logic [31:0] sent_word(int copy, int path, int serial, int index, int count);
+    logic [31:0] word;
+    int slot;
+    slot = serial % 8;
+    word = expected_word(path, serial, index, count, 8'h00);
+    if (ERROR_BYTE / 4 == index && error_sequence[copy][path][slot] == serial)
+      word = expected_word(path, serial, index, count, error_value[copy][path][slot]);
+    if (B3_BYTE / 4 == index && B3_BYTE % 4 < count && b3_sequence[copy][path][slot] == serial)
+      word[31 - 8 * (B3_BYTE % 4) -: 8] = b3_sent[copy][path][slot];
+    return word;
+  endfunction
+
+  // a word whose error byte or B3 was changed on either copy matches that copy's version
   function automatic bit word_matches(int path, int serial, int index, int count, logic [31:0] data);
     if (data == expected_word(path, serial, index, count, 8'h00))
       return 1'b1;
-    if (ERROR_BYTE / 4 != index)
+    if (ERROR_BYTE / 4 != index && B3_BYTE / 4 != index)
       return 1'b0;
     for (int copy = 0; copy < 2; copy++)
-      if (error_sequence[copy][path][serial % 8] == serial &&
-          data == expected_word(path, serial, index, count, error_value[copy][path][serial % 8]))
+      if (data == sent_word(copy, path, serial, index, count))
         return 1'b1;
     return 1'b0;
   endfunction
@@ -493,6 +538,22 @@ module path_selector_tb;
     end
   endfunction
 
+  // an SPE that ends short must have been cut by a new pointer, and carries no more bytes than were sent of it
+  function automatic void check_cut_length(int path);
+    int serial;
+    serial = egress_sequence[path];
+    if (serial < 0 || egress_filling[path])
+      return;
+    for (int copy = 0; copy < 2; copy++)
+      if (cut_sequence[copy][path][serial % 4] == serial) begin
+        if (egress_bytes[path] > cut_length[copy][path][serial % 4])
+          fail($sformatf("path %0d SPE %0d cut after %0d bytes, but copy %s sent only %0d of it", path, serial,
+                         egress_bytes[path], copy ? "B" : "A", cut_length[copy][path][serial % 4]));
+        return;
+      end
+    fail($sformatf("path %0d SPE %0d cut after %0d bytes without a new pointer", path, serial, egress_bytes[path]));
+  endfunction
+
   function automatic void spe_start_word(int path, logic [31:0] data, int count);
     bit event_seen;
     int serial;
@@ -503,6 +564,8 @@ module path_selector_tb;
       if (egress_open[path] && !allow_cut[path] && !allow_hit[path])
         fail($sformatf("path %0d SPE %0d ended after %0d words", path, egress_sequence[path],
                        egress_word[path] + 1));
+      if (allow_cut[path] && !allow_hit[path])
+        check_cut_length(path);
     end
     if (count != 4)
       fail($sformatf("path %0d SPE start with byte count %0d", path, count));
@@ -527,6 +590,8 @@ module path_selector_tb;
       egress_next[path] = serial + 1;
       if (serial >= 0)
         measure_word(path, serial, 0);
+      if (serial >= 0 && first_serial[path] < 0)
+        first_serial[path] = serial;
     end
     if (event_seen)
       hit_events[path]++;
@@ -534,6 +599,7 @@ module path_selector_tb;
     egress_cut[path] = 1'b0;
     egress_filling[path] = 1'b0;
     egress_word[path] = 0;
+    egress_bytes[path] = count;
   endfunction
 
   function automatic void spe_body_word(int path, logic [31:0] data, int count);
@@ -546,6 +612,7 @@ module path_selector_tb;
     end
     index = egress_word[path] + 1;
     egress_word[path] = index;
+    egress_bytes[path] += count;
     serial = egress_sequence[path];
     if (index >= SPE_WORDS) begin
       fail($sformatf("path %0d SPE %0d longer than %0d words", path, serial, SPE_WORDS));
@@ -738,6 +805,7 @@ module path_selector_tb;
   logic [15:0] watch_forbidden [PATHS];
   logic [15:0] watch_required [PATHS];
   logic [15:0] watch_low_seen [PATHS];
+  logic [15:0] watch_high_seen [PATHS];
   int          watch_rounds = 0;
 
   task automatic watch_paths();
@@ -752,6 +820,7 @@ module path_selector_tb;
           fail($sformatf("PATH_STATUS %0d reads %04h, which must not have bits %04h nor lack bits %04h", path, data,
                          watch_forbidden[path], watch_required[path]));
         watch_low_seen[path] |= ~data;
+        watch_high_seen[path] |= data;
       end
       watch_rounds++;
     end
@@ -762,12 +831,26 @@ module path_selector_tb;
       watch_forbidden[path] = forbidden;
       watch_required[path] = required;
       watch_low_seen[path] = '0;
+      watch_high_seen[path] = '0;
+    end
+  endfunction
+
+  function automatic void watch_paths_set(int first, int last, logic [15:0] forbidden, logic [15:0] required);
+    for (int path = first; path <= last; path++) begin
+      watch_forbidden[path] = forbidden;
+      watch_required[path] = required;
     end
   endfunction
 
   task automatic expect_left(input int path, input int copy, input string what);
-    if (!watch_low_seen[path][WAITED_A + copy])
-      fail($sformatf("%s: copy %s of path %0d was never seen to leave", what, copy ? "B" : "A", path));
+    if (!watch_high_seen[path][WAITED_A + copy] || !watch_low_seen[path][WAITED_A + copy])
+      fail($sformatf("%s: copy %s of path %0d was never seen waited for and then not", what, copy ? "B" : "A", path));
+  endtask
+
+  task automatic expect_confirmed(input int first, input int last, input bit confirmed, input string what);
+    for (int path = first; path <= last; path++)
+      expect_reg(ADDRESS_PATH_DELAY + 10'(path), 16'h8000, confirmed ? 16'h8000 : 16'h0000,
+                 $sformatf("%s, PATH_DELAY %0d", what, path));
   endtask
 
   task automatic wait_init_done();
@@ -811,20 +894,6 @@ module path_selector_tb;
                        path_words[path] - since[path], 150 * frames));
   endtask
 
-  // the resets fall only once the clocks have run a few cycles, so that the reset synchronizers'
-  // outputs fall too and every asynchronous reset inside sees its edge
-  task automatic power_up();
-    #(4.3 * period_ns);
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    reset_applied = 1'b1;
-    #(7.3 * period_ns);
-    reg_rst_n = 1'b1;
-    #(2.6 * period_ns);
-    rst_n = 1'b1;
-    wait_cycles(3);
-  endtask
-
   task automatic start_copies(int b_skew);
     copy_running[0] = 1'b1;
     wait_cycles(b_skew);
@@ -836,6 +905,80 @@ module path_selector_tb;
       error_mask[copy][path] = mask;
   endtask
 
+  // B3 of the SPEs whose pointers come in frames first_frame to last_frame: that of SPE serial + step, inverted in flip
+  function automatic void set_b3(int copy, int first, int last, int first_frame, int last_frame, logic [7:0] flip,
+                                 int step);
+    for (int path = first; path <= last; path++) begin
+      b3_first[copy][path] = first_frame;
+      b3_last[copy][path] = last_frame;
+      b3_flip[copy][path] = flip;
+      b3_step[copy][path] = step;
+    end
+  endfunction
+
+  // framer model and checker back to their start, for each test of a run
+  function automatic void reset_model(int base);
+    for (int copy = 0; copy < 2; copy++) begin
+      ingress_data[copy] = '0;
+      ingress_valid[copy] = 1'b0;
+      ingress_frame_start[copy] = 1'b0;
+      line_defect[copy] = 1'b0;
+      copy_running[copy] = 1'b0;
+      copy_gated[copy] = 1'b0;
+      burst_request[copy] = 1'b0;
+      burst_active[copy] = 1'b0;
+      stretch[copy] = 0;
+      pace[copy] = 0;
+      word_index[copy] = 0;
+      frame_count[copy] = -1;
+      sequence_base[copy] = base;
+      for (int path = 0; path < PATHS; path++) begin
+        pointer[copy][path] = 100;
+        pending_action[copy][path] = POINTER_NORMAL;
+        pending_pointer[copy][path] = 100;
+        pec_action[copy][path] = POINTER_NORMAL;
+        j1_position[copy][path] = -1;
+        spe_open[copy][path] = 1'b0;
+        ais_on[copy][path] = 1'b0;
+        invalid_on[copy][path] = 1'b0;
+        error_mask[copy][path] = 8'h00;
+        b3_first[copy][path] = 1;
+        b3_last[copy][path] = 0;
+        b3_step[copy][path] = 0;
+        b3_flip[copy][path] = 8'h00;
+        for (int slot = 0; slot < 8; slot++) begin
+          error_sequence[copy][path][slot] = -1;
+          b3_sequence[copy][path][slot] = -1;
+        end
+        for (int slot = 0; slot < 4; slot++) begin
+          arrival_sequence[copy][path][slot] = -1;
+          cut_sequence[copy][path][slot] = -1;
+        end
+      end
+    end
+    for (int path = 0; path < PATHS; path++) begin
+      for (int slot = 0; slot < 4; slot++)
+        balance_sequence[path][slot] = -1;
+      allow_hit[path] = 1'b0;
+      allow_cut[path] = 1'b0;
+      allow_fill[path] = 1'b0;
+      allow_ones[path] = 1'b0;
+      expect_silent[path] = 1'b0;
+      path_words[path] = 0;
+      hit_events[path] = 0;
+      short_spes[path] = 0;
+      fill_spes[path] = 0;
+      first_serial[path] = -1;
+    end
+    total_words = 0;
+    measure_latency = 1'b0;
+    latency_words = 0;
+    latency_max = 0;
+    watch_rounds = 0;
+    watch_reset('0, '0);
+    restart_checker();
+  endfunction
+
   task automatic core_reset_pulse(real hold_ns);
     #(period_ns * 0.37);
     rst_n = 1'b0;
@@ -845,7 +988,6 @@ module path_selector_tb;
   endtask
 
   // tests
-  int watchdog_frames;
   int trace_path;
   int words_before_mark [PATHS];
   int words_before [PATHS];
@@ -870,10 +1012,17 @@ module path_selector_tb;
       pointer[1][path] = pointer[0][path] + 4 * (path % 2 == 0 ? 2 + path / 2 % 12 : -3 - path / 2 % 12);
     end
     start_copies(21);
+
+    // odd paths have B earlier, so B reaches the first J1 and starts alone
     wait_frame(STEADY_FRAME);
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001F, path % 2 == 0 ? 16'h0004 : 16'h0009, "workload, first copy alone");
+
+    // both copies waited for, and every path moved to A
+    wait_frame(JOINED_FRAME);
     start_words = total_words;
     mark_words(words_before_mark);
-    wait_frame(STEADY_FRAME + 1);
+    wait_frame(JOINED_FRAME + 1);
     figure_words = total_words - start_words;
     $display("FIGURE egress_words_per_frame %0d", figure_words);
     if (figure_words < FRAME_EGRESS_WORDS)
@@ -901,10 +1050,10 @@ module path_selector_tb;
       pointer[1][measured[i]] = 104 + 50 * i;
     end
     start_copies(21);
-    wait_frame(STEADY_FRAME);
+    wait_frame(JOINED_FRAME);
     mark_words(words_before_mark);
     measure_latency = 1'b1;
-    wait_frame(STEADY_FRAME + 1, 2000);
+    wait_frame(JOINED_FRAME + 1, 2000);
     measure_latency = 1'b0;
     foreach (measured[i])
       if (path_words[measured[i]] - words_before_mark[measured[i]] < SPE_WORDS)
@@ -940,7 +1089,7 @@ module path_selector_tb;
   task automatic test_offset();
     set_pointers(0, PATHS - 1, 60, 5, 80);
     start_copies(21);
-    wait_frame(STEADY_FRAME);
+    wait_frame(JOINED_FRAME);
     for (int path = 0; path < PATHS; path += 23) begin
       expect_delay(path, 20, 1'b1, 1'b1);
       expect_path_status(path, 16'h003F, 16'h000C, "offset at start-up");
@@ -948,16 +1097,21 @@ module path_selector_tb;
 
     // switch to B
     force_paths(0, PATHS - 1, 16'h0002);
-    wait_frame(STEADY_FRAME + 2, 1500);
+    wait_frame(JOINED_FRAME + 2, 1500);
     for (int path = 0; path < PATHS; path += 3)
       expect_path_status(path, 16'h001F, 16'h000F, "offset after the switch to B");
 
-    // new pointer on A alone: even paths cut its SPE, odd paths stretch it
+    // new pointer on A alone in frame 12: even paths cut its SPE, odd paths stretch it
     for (int path = 0; path < PATHS; path++) begin
       pending_pointer[0][path] = pointer[0][path] + (path % 2 == 0 ? -40 : 40);
       pending_action[0][path] = POINTER_NEW;
     end
-    wait_frame(STEADY_FRAME + 4);
+
+    // A rejoins at its eighth matching pair, in frame 19
+    wait_frame(JOINED_FRAME + 2 + CONFIRM_PAIRS - 1);
+    for (int path = 0; path < 4; path++)
+      expect_path_status(path, 16'h001F, 16'h000B, "offset, seven pairs after the new pointer");
+    wait_frame(JOINED_FRAME + 2 + CONFIRM_PAIRS);
     for (int path = 0; path < 4; path++) begin
       expect_delay(path, path % 2 == 0 ? 30 : 10, 1'b1, 1'b1);
       expect_path_status(path, 16'h001F, 16'h000F, "offset after A rejoined");
@@ -966,7 +1120,7 @@ module path_selector_tb;
     // switch back to A
     force_paths(0, PATHS - 1, 16'h0001);
     mark_words(words_before_mark);
-    wait_frame(STEADY_FRAME + 6, 1500);
+    wait_frame(JOINED_FRAME + 2 + CONFIRM_PAIRS + 2, 1500);
     for (int path = 0; path < PATHS; path += 3)
       expect_path_status(path, 16'h001F, 16'h000C, "offset after the switch to A");
     expect_progress(0, PATHS - 1, words_before_mark, 1, "offset");
@@ -976,12 +1130,12 @@ module path_selector_tb;
   task automatic test_midspe_fail();
     set_pointers(0, PATHS - 1, 300, 0, 12);
     start_copies(21);
-    wait_frame(STEADY_FRAME, 2000);
+    wait_frame(JOINED_FRAME, 2000);
 
     // defect on A about half way through every SPE
     permit(0, PATHS - 1, 1'b0, 1'b0, 1'b1, 1'b0);
     line_defect[0] = 1'b1;
-    wait_frame(STEADY_FRAME + 1, 8000);
+    wait_frame(JOINED_FRAME + 1, 8000);
     permit(0, PATHS - 1, 1'b0, 1'b0, 1'b0, 1'b0);
     for (int path = 0; path < PATHS; path++)
       if (fill_spes[path] != 1)
@@ -993,19 +1147,21 @@ module path_selector_tb;
     for (int path = 0; path < PATHS; path += 47)
       expect_path_status(path, 16'h040D, 16'h0409, "midspe_fail with A failed");
 
-    // A rejoins and B stays active
+    // A pairs again from its J1 in frame 12, rejoins at the eighth pair, and B stays active
     line_defect[0] = 1'b0;
     mark_words(words_before_mark);
-    wait_frame(STEADY_FRAME + 3, 1000);
+    wait_frame(JOINED_FRAME + 2 + CONFIRM_PAIRS, 1000);
     for (int path = 0; path < PATHS; path += 47)
       expect_path_status(path, 16'h001F, 16'h000F, "midspe_fail after A rejoined");
-    expect_progress(0, PATHS - 1, words_before_mark, 1, "midspe_fail");
+    expect_progress(0, PATHS - 1, words_before_mark, CONFIRM_PAIRS, "midspe_fail");
   endtask
 
   task automatic test_both_failed();
+    // signal fail is kept out of reach of two errors a frame, as the run lasts more than one window
     set_pointers(0, PATHS - 1, 100, 7, 20);
     reg_write_value(ADDRESS_SD_WINDOW, 16'h0002);
     reg_write_value(ADDRESS_SD_THRESHOLD, 16'h0003);
+    reg_write_value(ADDRESS_SF_THRESHOLD, 16'h0020);
     set_error(1, 40, 40, 8'h01);
     set_error(1, 41, 41, 8'h03);
     start_copies(21);
@@ -1029,7 +1185,7 @@ module path_selector_tb;
         fail($sformatf("both_failed: path %0d sent %0d words in half a frame", path,
                        path_words[path] - words_before[path]));
 
-    // recover with a new data flag on both copies
+    // recover with a new data flag on both copies in frame 7, where A starts alone and B joins at the eighth pair
     for (int path = 0; path < 12; path++) begin
       expect_silent[path] = 1'b0;
       ais_on[0][path] = 1'b0;
@@ -1040,7 +1196,7 @@ module path_selector_tb;
       pending_pointer[1][path] = pointer[1][path];
     end
     mark_words(words_before_mark);
-    wait_frame(STEADY_FRAME + 5, 6000);
+    wait_frame(STEADY_FRAME + 4 + CONFIRM_PAIRS, 6000);
     expect_progress(0, PATHS - 1, words_before_mark, 1, "both_failed after recovery");
     for (int path = 0; path < 12; path += 11)
       expect_path_status(path, 16'h110C, 16'h000C, "both_failed after recovery");
@@ -1065,16 +1221,16 @@ module path_selector_tb;
       hit_events[path] = 0;
     wait_frame(STEADY_FRAME);
     mark_words(words_before_mark);
+
+    // A's first J1 finds no J1 of B within half an SPE on paths 0 to 19, and a delay beyond reach on 20 to 39
     for (int path = 0; path < 40; path += 3)
       expect_path_status(path, 16'h001D, 16'h0014, "far_delay beyond reach");
     for (int path = 40; path < PATHS; path += 3)
-      expect_path_status(path, 16'h001D, 16'h000C, "far_delay within reach");
+      expect_path_status(path, 16'h001D, 16'h0004, "far_delay within reach, before the eighth pair");
     for (int path = 0; path < 20; path += 7)
       expect_reg(ADDRESS_PATH_DELAY + 10'(path), 16'h8000, 16'h0000, "far_delay, 85 us pair");
     for (int path = 20; path < 40; path += 7)
-      expect_delay(path, 90, 1'b1, 1'b1);
-    for (int path = 40; path < PATHS; path += 3)
-      expect_delay(path, 80, 1'b1, 1'b1);
+      expect_delay(path, 90, 1'b1, 1'b0);
 
     // switch beyond reach
     permit(0, 3, 1'b1, 1'b1, 1'b0, 1'b0);
@@ -1093,6 +1249,19 @@ module path_selector_tb;
     mark_words(words_before_mark);
     wait_frame(STEADY_FRAME + 3, 3000);
     expect_progress(0, PATHS - 1, words_before_mark, 1, "far_delay");
+
+    // B joins within reach at its eighth pair, and a delay beyond reach stays unconfirmed
+    wait_frame(JOINED_FRAME);
+    for (int path = 40; path < PATHS; path += 3) begin
+      expect_path_status(path, 16'h001D, 16'h000C, "far_delay within reach");
+      expect_delay(path, 80, 1'b1, 1'b1);
+    end
+    for (int path = 0; path < 40; path += 3) begin
+      expect_path_status(path, 16'h001C, path inside {[0:3], [20:23]} ? 16'h0018 : 16'h0014,
+                         "far_delay beyond reach, later");
+      expect_reg(ADDRESS_PATH_DELAY + 10'(path), 16'h8000, 16'h0000, "far_delay beyond reach, later");
+    end
+    expect_progress(0, PATHS - 1, words_before_mark, 1, "far_delay within reach");
   endtask
 
   task automatic test_reach_fail();
@@ -1130,14 +1299,14 @@ module path_selector_tb;
     logic [15:0] data;
     set_pointers(0, PATHS - 1, 30, 5, 16);
     start_copies(21);
-    wait_frame(STEADY_FRAME - 1, 4000);
+    wait_frame(JOINED_FRAME - 1, 4000);
     reg_write_value(ADDRESS_WTR_LOW, 16'h0002);
     reg_write_value(ADDRESS_WTR_HIGH, 16'h0000);
     reg_write_value(ADDRESS_SF_WINDOW, 16'h0001);
     reg_write_value(ADDRESS_SF_THRESHOLD, 16'h0006);
     reg_write_value(ADDRESS_SD_WINDOW, 16'h0001);
     reg_write_value(ADDRESS_SD_THRESHOLD, 16'h0001);
-    wait_frame(STEADY_FRAME);
+    wait_frame(JOINED_FRAME);
 
     // SF and SD on A, a force to B, a force to A against SF, SF on B
     set_error(0, 5, 6, 8'hFF);
@@ -1155,7 +1324,7 @@ module path_selector_tb;
       if (path inside {5, 6, 8, 9, 10, 20, 33, 34, 35, 36})
         watch_forbidden[path] = '0;
     watch_on = 1'b1;
-    wait_frame(STEADY_FRAME + 3);
+    wait_frame(JOINED_FRAME + 3);
     expect_path_status(5, 16'h0401, 16'h0401, "revertive, SF on A");
     expect_path_status(6, 16'h0401, 16'h0401, "revertive, SF on A");
     expect_path_status(9, 16'h0C01, 16'h0801, "revertive, SD on A");
@@ -1248,7 +1417,10 @@ module path_selector_tb;
   task automatic test_resets();
     logic [15:0] data;
     int words;
+    // B is earlier on paths 0 to 7, so they start on B and keep it once it is selected
     set_pointers(0, PATHS - 1, 50, 4, 12);
+    for (int path = 0; path < 8; path++)
+      pointer[1][path] = pointer[0][path] - 12;
     start_copies(21);
     wait_frame(STEADY_FRAME - 1, 6000);
     force_paths(0, 7, 16'h0002);
@@ -1288,7 +1460,9 @@ module path_selector_tb;
       expect_reg(ADDRESS_PATH_CONTROL + 10'(path), 16'hFFFF, 16'h0000, "PATH_CONTROL after core reset");
     wait_init_done();
     mark_words(words_before_mark);
-    wait_frame(STEADY_FRAME + 5, 5000);
+
+    // pointers are taken again in frame 7, and A joins at its eighth pair and takes over from B
+    wait_frame(STEADY_FRAME + 4 + CONFIRM_PAIRS, 6000);
     expect_progress(0, PATHS - 1, words_before_mark, 1, "resets, traffic after core reset");
     for (int path = 0; path < 8; path++)
       expect_path_status(path, 16'h000D, 16'h000C, "resets, A active after core reset");
@@ -1347,6 +1521,7 @@ module path_selector_tb;
     logic [15:0] data;
     logic [15:0] previous;
     int sum [8];
+    int burst_frame;
     logic [9:0] unmapped [17] = '{10'h009, 10'h00F, 10'h018, 10'h03F, 10'h070, 10'h07F, 10'h0B0, 10'h0BF,
                                   10'h0F0, 10'h0FF, 10'h100, 10'h141, 10'h201, 10'h3FF, 10'h142, 10'h243,
                                   10'h344};
@@ -1433,7 +1608,7 @@ module path_selector_tb;
     reg_write_value(ADDRESS_PATH_CONTROL + 10'd47, 16'h0000);
     set_pointers(0, PATHS - 1, 60, 5, 160);
     start_copies(21);
-    wait_frame(STEADY_FRAME);
+    wait_frame(JOINED_FRAME);
     expect_reg(ADDRESS_STATUS, 16'hFFFF, 16'h0019, "STATUS with traffic");
     for (int path = 0; path < PATHS; path += 2)
       expect_path_status(path, 16'hFFFF, 16'h000C, "registers with traffic");
@@ -1443,7 +1618,7 @@ module path_selector_tb;
     // status read while a switch takes place
     reg_write_value(ADDRESS_PATH_CONTROL, 16'h0002);
     previous = 16'h000C;
-    while (!previous[0] && (frame_count[0] < STEADY_FRAME + 2 || word_index[0] < 4000)) begin
+    while (!previous[0] && (frame_count[0] < JOINED_FRAME + 2 || word_index[0] < 4000)) begin
       reg_read(ADDRESS_PATH_STATUS, data);
       if ((data & 16'hFFD0) != 0 || data[3:2] != 2'b11 || (previous[0] && !data[0]) || (data[0] && !data[1]))
         fail($sformatf("PATH_STATUS 0 reads %04h after %04h during a switch", data, previous));
@@ -1453,12 +1628,15 @@ module path_selector_tb;
       fail($sformatf("PATH_STATUS 0 reads %04h after the switch to B", previous));
 
     // B sends one frame with all its idle cycles first, which is within its format but adds about 52
-    // words to its lag of 40, so A overruns on every path while bank 0 is read back to back
-    permit(0, PATHS - 1, 1'b1, 1'b1, 1'b1, 1'b1);
+    // words to its lag of 40, so A comes to hold 84 unsent words on every path and B leaves before A
+    // overruns, while bank 0 is read back to back
+    // path 0, where B is active, may finish its SPE with fill
+    permit(0, 0, 1'b1, 1'b1, 1'b1, 1'b1);
     for (int bank = 0; bank < 8; bank++)
       sum[bank] = 0;
     burst_request[1] = 1'b1;
     while (!burst_active[1]) @(negedge clk);
+    burst_frame = frame_count[1] + 1;
     while (burst_active[1]) begin
       reg_read(ADDRESS_OVERRUN_COUNT, data);
       sum[0] += int'(data);
@@ -1470,14 +1648,21 @@ module path_selector_tb;
         sum[bank] += int'(data);
       end
     for (int bank = 0; bank < 8; bank++)
-      if (sum[bank] != (bank < 4 ? 12 : 0))
-        fail($sformatf("OVERRUN_COUNT %0d summed to %0d, expected %0d", bank, sum[bank], bank < 4 ? 12 : 0));
+      if (sum[bank] != 0)
+        fail($sformatf("OVERRUN_COUNT %0d summed to %0d, expected 0", bank, sum[bank]));
+    for (int path = 1; path < PATHS; path++)
+      expect_path_status(path, 16'h001D, 16'h0014, "registers, B left before an overrun");
     wait_cycles(FRAME_CYCLES / 2);
-    permit(0, PATHS - 1, 1'b0, 1'b0, 1'b0, 1'b0);
+    permit(0, 0, 1'b0, 1'b0, 1'b0, 1'b0);
     mark_words(words_before_mark);
     wait_cycles(FRAME_CYCLES);
-    expect_progress(0, PATHS - 1, words_before_mark, 1, "registers, traffic after the overruns");
-    expect_path_status(1, 16'h001D, 16'h000C, "registers, B rejoined after the burst");
+    expect_progress(0, PATHS - 1, words_before_mark, 1, "registers, traffic after the burst");
+
+    // B pairs at its old delay from the frame after the burst, and rejoins at the eighth pair
+    wait_frame(burst_frame + CONFIRM_PAIRS + 1);
+    for (int path = 1; path < PATHS; path += 2)
+      expect_path_status(path, 16'h001D, 16'h000C, "registers, B rejoined after the burst");
+    expect_no_hits("registers", 0, 0);
   endtask
 
   task automatic test_pointers();
@@ -1496,8 +1681,14 @@ module path_selector_tb;
       reg_write_value(ADDRESS_PATH_CONTROL + 10'(forced[i]), 16'h0002);
     start_copies(21);
 
-    // paths watched from here on, the justified and forced ones a frame later, as offsets near 782 start late
+    // invalid pointers on B of path 8 from frame 3 keep its offset, so B still joins, and the eighth in
+    // frame 10 is loss of pointer
     wait_frame(STEADY_FRAME);
+    invalid_on[1][8] = 1'b1;
+
+    // every event below comes once both copies are waited for, and the justified and forced paths are watched
+    // two frames later, as offsets near 782 start late
+    wait_frame(JOINED_FRAME);
     watch_reset(16'hFF13, 16'h000C);
     foreach (justified[i]) begin
       watch_forbidden[justified[i]] = '0;
@@ -1517,8 +1708,7 @@ module path_selector_tb;
     watch_forbidden[10] = 16'hFF00;
     watch_on = 1'b1;
 
-    // loss of pointer on B of path 8, new pointers and AIS-P
-    invalid_on[1][8] = 1'b1;
+    // new pointers and AIS-P in frame 10, and an increment on A of path 31
     pending_action[1][5] = POINTER_NEW;
     pending_pointer[1][5] = pointer[1][5] + 40;
     pending_action[1][21] = POINTER_NEW;
@@ -1534,13 +1724,29 @@ module path_selector_tb;
     pending_action[1][10] = POINTER_NEW;
     pending_pointer[1][10] = pointer[1][10] - 60;
     permit(10, 10, 1'b1, 1'b1, 1'b0, 1'b0);
+    pending_action[0][31] = POINTER_INCREMENT;
+
+    // seven invalid pointers are no loss of pointer, the eighth is
+    wait_frame(JOINED_FRAME, 3000);
+    reg_read(ADDRESS_PATH_STATUS + 10'd8, data);
+    if (data[LOP_B] || !data[WAITED_B])
+      fail($sformatf("pointers, seven invalid pointers on B: PATH_STATUS 8 reads %04h", data));
+    wait_frame(JOINED_FRAME, 5000);
+    reg_read(ADDRESS_PATH_STATUS + 10'd8, data);
+    if (!data[LOP_B] || data[WAITED_B])
+      fail($sformatf("pointers, LOP-P on B: PATH_STATUS 8 reads %04h", data));
+    invalid_on[1][8] = 1'b0;
 
     // AIS-P only on the third frame of all ones
     for (int frame = 0; frame < 2; frame++) begin
-      wait_frame(STEADY_FRAME + frame, 6000);
+      wait_frame(JOINED_FRAME + frame, 6000);
       expect_path_status(7, 16'h1000, 16'h0000, $sformatf("pointers, %0d frames of all ones on B", frame + 1));
       expect_path_status(9, 16'h0100, 16'h0000, $sformatf("pointers, %0d frames of all ones on A", frame + 1));
     end
+
+    // a decrement two frames after an increment is no justification, so A of path 31 loses its SPE and leaves
+    wait_frame(JOINED_FRAME + 2);
+    pending_action[0][31] = POINTER_DECREMENT;
 
     // late starters watched too
     foreach (justified[i]) begin
@@ -1551,27 +1757,19 @@ module path_selector_tb;
       watch_forbidden[forced[i]] = forced[i] == 31 ? 16'hF000 : 16'hFF10;
       watch_required[forced[i]] = forced[i] == 31 ? 16'h0003 : 16'h000F;
     end
-    wait_frame(STEADY_FRAME + 2, 6000);
+    wait_frame(JOINED_FRAME + 2, 6000);
     expect_path_status(7, 16'h1008, 16'h1000, "pointers, AIS-P on B");
     expect_path_status(9, 16'h0104, 16'h0100, "pointers, AIS-P on A");
-    expect_path_status(5, 16'h200C, 16'h000C, "pointers, B rejoined after a new pointer");
-    expect_path_status(21, 16'h200C, 16'h000C, "pointers, B rejoined after a new pointer");
-    expect_delay(5, 14, 1'b1, 1'b1);
-    expect_path_status(6, 16'h000C, 16'h000C, "pointers, A rejoined after a new pointer");
-    expect_delay(6, 14, 1'b1, 1'b1);
     if (short_spes[10] < 1)
       fail("pointers: path 10 shows no SPE cut short by its new pointer");
     if (fill_spes[6] != 1)
       fail($sformatf("pointers: path 6 had %0d SPEs with fill", fill_spes[6]));
     permit(6, 6, 1'b0, 1'b0, 1'b0, 1'b0);
     permit(10, 10, 1'b0, 1'b0, 1'b0, 1'b0);
-    expect_left(5, 1, "pointers, new pointer on B");
-    expect_left(21, 1, "pointers, new pointer on B");
-    expect_left(6, 0, "pointers, new pointer on A");
 
     // justifications on every lane of both copies, more than three frames after the offsets were taken,
-    // and the AIS-P exits
-    wait_frame(STEADY_FRAME + 3);
+    // and the AIS-P exits, with valid pointers from frame 13
+    wait_frame(JOINED_FRAME + 3);
     pending_action[0][1] = POINTER_INCREMENT;
     pending_action[1][2] = POINTER_DECREMENT;
     pending_action[0][3] = POINTER_INCREMENT;
@@ -1579,39 +1777,38 @@ module path_selector_tb;
     pending_action[0][4] = POINTER_DECREMENT;
     foreach (justified[i])
       pending_action[i < 8 ? 0 : 1][justified[i]] = i % 8 < 4 ? POINTER_INCREMENT : POINTER_DECREMENT;
-    pending_action[0][31] = POINTER_INCREMENT;
-    wait_frame(STEADY_FRAME + 3, 6000);
     expect_path_status(9, 16'h0101, 16'h0101, "pointers, B active with AIS-P on A");
     ais_on[1][7] = 1'b0;
     ais_on[0][9] = 1'b0;
 
-    // a decrement two frames after an increment is no justification, so A of path 31 loses its SPE and leaves
-    wait_frame(STEADY_FRAME + 5);
-    pending_action[0][31] = POINTER_DECREMENT;
-    wait_frame(STEADY_FRAME + 7, 3000);
-    reg_read(ADDRESS_PATH_STATUS + 10'd8, data);
-    if (data[LOP_B])
-      fail($sformatf("pointers, seven invalid pointers on B: PATH_STATUS 8 reads %04h", data));
+    // the copies that took a new pointer in frame 10 rejoin at the eighth pair
+    wait_frame(JOINED_FRAME + CONFIRM_PAIRS, 6000);
     permit(9, 9, 1'b0, 1'b0, 1'b0, 1'b0);
-    expect_path_status(7, 16'h1008, 16'h0008, "pointers, B out of AIS-P");
-    expect_path_status(9, 16'h0105, 16'h0005, "pointers, A out of AIS-P");
+    expect_path_status(5, 16'h200C, 16'h000C, "pointers, B rejoined after a new pointer");
+    expect_path_status(21, 16'h200C, 16'h000C, "pointers, B rejoined after a new pointer");
+    expect_delay(5, 14, 1'b1, 1'b1);
+    expect_path_status(6, 16'h000C, 16'h000C, "pointers, A rejoined after a new pointer");
+    expect_delay(6, 14, 1'b1, 1'b1);
+    expect_left(5, 1, "pointers, new pointer on B");
+    expect_left(21, 1, "pointers, new pointer on B");
+    expect_left(6, 0, "pointers, new pointer on A");
     for (int path = 1; path <= 4; path++)
       expect_path_status(path, 16'h001D, 16'h000C, "pointers, justifications");
     foreach (justified[i])
       expect_path_status(justified[i], 16'h001F, i < 8 ? 16'h000C : 16'h000F, "pointers, justifications");
 
-    // a second justification on path 4, then loss of pointer seen and ended
-    wait_frame(STEADY_FRAME + 7);
+    // a second justification on path 4
+    wait_frame(JOINED_FRAME + CONFIRM_PAIRS + 1);
     pending_action[0][4] = POINTER_INCREMENT;
-    wait_frame(STEADY_FRAME + 7, 5000);
-    reg_read(ADDRESS_PATH_STATUS + 10'd8, data);
-    if (!data[LOP_B] || data[WAITED_B])
-      fail($sformatf("pointers, LOP-P on B: PATH_STATUS 8 reads %04h", data));
-    invalid_on[1][8] = 1'b0;
+
+    // B of path 8 has pointers from frame 13 and rejoins in frame 20, and the copies out of AIS-P and
+    // A of path 31 have them from frame 15 and rejoin in frame 22
     mark_words(words_before_mark);
-    wait_frame(STEADY_FRAME + 10, 7000);
+    wait_frame(JOINED_FRAME + 5 + CONFIRM_PAIRS);
     watch_on = 1'b0;
     expect_path_status(8, 16'h2008, 16'h0008, "pointers, B out of LOP-P");
+    expect_path_status(7, 16'h1008, 16'h0008, "pointers, B out of AIS-P");
+    expect_path_status(9, 16'h0105, 16'h0005, "pointers, A out of AIS-P");
     expect_path_status(4, 16'h001D, 16'h000C, "pointers, second justification");
     expect_path_status(31, 16'h001F, 16'h000F, "pointers, A rejoined after a new pointer");
     expect_left(31, 0, "pointers, decrement within three frames of an increment");
@@ -1626,56 +1823,367 @@ module path_selector_tb;
         fail($sformatf("pointers: path %0d had %0d hits", path, hit_events[path]));
   endtask
 
-  initial begin
-    for (int copy = 0; copy < 2; copy++) begin
-      ingress_data[copy] = '0;
-      ingress_valid[copy] = 1'b0;
-      ingress_frame_start[copy] = 1'b0;
-      line_defect[copy] = 1'b0;
-      copy_running[copy] = 1'b0;
-      copy_gated[copy] = 1'b0;
-      burst_request[copy] = 1'b0;
-      burst_active[copy] = 1'b0;
-      pace[copy] = 0;
-      word_index[copy] = 0;
-      frame_count[copy] = -1;
-      sequence_base[copy] = SEQUENCE_BASE;
-      for (int path = 0; path < PATHS; path++) begin
-        pointer[copy][path] = 100;
-        pending_action[copy][path] = POINTER_NORMAL;
-        pec_action[copy][path] = POINTER_NORMAL;
-        j1_position[copy][path] = -1;
-        spe_open[copy][path] = 1'b0;
-        error_mask[copy][path] = 8'h00;
-        for (int slot = 0; slot < 8; slot++)
-          error_sequence[copy][path][slot] = -1;
-        for (int slot = 0; slot < 4; slot++)
-          arrival_sequence[copy][path][slot] = -1;
-      end
-    end
-    for (int path = 0; path < PATHS; path++)
-      for (int slot = 0; slot < 4; slot++)
-        balance_sequence[path][slot] = -1;
-    restart_checker();
+  // B's line is cut when the core reset ends, so every path starts on A alone, and a new pointer on A that cuts its
+  // SPE on two paths a lane leaves those paths without a waited-for copy until A's J1 at the new offset
+  task automatic test_lone_copy();
+    int cut [8] = '{0, 5, 10, 15, 24, 29, 34, 39};
+    int short_expected [PATHS] = '{default: 0};
+    set_pointers(0, PATHS - 1, 50, 5, 12);
+    start_copies(21);
+    wait_frame(STEADY_FRAME);
+    watch_reset(16'h0F0B, 16'h0004);
+    foreach (cut[i])
+      watch_required[cut[i]] = '0;
+    watch_on = 1'b1;
+    mark_words(words_before_mark);
 
-    void'($value$plusargs("messages=%d", message_limit));
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    case (test_name)
-      "idle": watchdog_frames = 3;
-      "latency", "workload": watchdog_frames = 6;
-      "far_delay", "reach_fail", "midspe_fail": watchdog_frames = 8;
-      "revertive", "pointers": watchdog_frames = 16;
-      default: watchdog_frames = 12;
-    endcase
-    fork
-      begin
-        #(real'(watchdog_frames) * FRAME_CYCLES * period_ns);
-        $display("ERROR watchdog: test %s did not finish in %0d frames", test_name, watchdog_frames);
-        $display("BENCH FAIL");
-        $finish;
+    // new pointer on A, 40 bytes early, in frame 4
+    wait_frame(STEADY_FRAME + 1);
+    foreach (cut[i]) begin
+      pending_pointer[0][cut[i]] = pointer[0][cut[i]] - 40;
+      pending_action[0][cut[i]] = POINTER_NEW;
+      permit(cut[i], cut[i], 1'b0, 1'b1, 1'b0, 1'b0);
+    end
+    expect_progress(0, PATHS - 1, words_before_mark, 1, "lone_copy, A alone");
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h4F0F, 16'h4004, "lone_copy, A alone");
+    expect_reg(ADDRESS_STATUS, 16'h001F, 16'h001D, "lone_copy STATUS");
+
+    // the cut SPE ends short, and the next starts at the new J1 with the next serial number
+    wait_frame(STEADY_FRAME + 2);
+    permit(0, PATHS - 1, 1'b0, 1'b0, 1'b0, 1'b0);
+    foreach (cut[i])
+      short_expected[cut[i]] = 1;
+    for (int path = 0; path < PATHS; path++)
+      if (short_spes[path] != short_expected[path] || hit_events[path] != short_spes[path] || fill_spes[path] != 0)
+        fail($sformatf("lone_copy: path %0d had %0d short SPEs, %0d hits and %0d SPEs with fill", path,
+                       short_spes[path], hit_events[path], fill_spes[path]));
+    foreach (cut[i])
+      expect_path_status(cut[i], 16'h0F0F, 16'h0004, "lone_copy, A back after its new pointer");
+    mark_words(words_before_mark);
+    wait_frame(STEADY_FRAME + 3);
+    watch_on = 1'b0;
+    expect_progress(0, PATHS - 1, words_before_mark, 1, "lone_copy, after the new pointer");
+    if (watch_rounds < 8)
+      fail($sformatf("lone_copy: PATH_STATUS watched in %0d rounds only", watch_rounds));
+  endtask
+
+  // A's line is cut when the core reset ends, and on paths 0 to 23, where A is forced and so pending, both copies
+  // write their first J1 in the same cycle; B must start at that J1 on every path
+  task automatic test_start_copy();
+    for (int path = 0; path < PATHS; path++) begin
+      pointer[0][path] = 40 + 7 * path;
+      pointer[1][path] = pointer[0][path] + (path < 24 ? 0 : path % 2 == 0 ? 12 : -12);
+    end
+    force_paths(0, 23, 16'h0001);
+    start_copies(0);
+    wait_frame(STEADY_FRAME);
+    mark_words(words_before_mark);
+    for (int path = 0; path < PATHS; path++)
+      if (first_serial[path] != sequence_base[1] + 2)
+        fail($sformatf("start_copy: path %0d started with SPE %0d, expected %0d", path, first_serial[path],
+                       sequence_base[1] + 2));
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, path < 24 ? 16'h040F : 16'h040D, 16'h0409, "start_copy, B alone");
+    expect_reg(ADDRESS_STATUS, 16'h001F, 16'h001B, "start_copy STATUS");
+    wait_frame(STEADY_FRAME + 1);
+    expect_progress(0, PATHS - 1, words_before_mark, 1, "start_copy");
+    expect_no_hits("start_copy");
+  endtask
+
+  // B's line is cut until frame 3 while A runs alone, and B is then 63 words later on paths 0 to 23 and 78 on
+  // 24 to 47, so it joins at its eighth matching pair, in frame 10
+  // a B3 byte that B received before its fault must not be compared: the last one is wrong on paths 32 to 39,
+  // so their first pair must take the B3 bytes of its own SPEs, and the three after it are wrong on 40 to 47,
+  // so their first pair must count as a mismatch, and the fourth fails the pairing
+  task automatic test_late_join();
+    for (int path = 0; path < PATHS; path++) begin
+      pointer[0][path] = 30 + 2 * path;
+      pointer[1][path] = pointer[0][path] + (path < 24 ? 252 : 312);
+    end
+    set_b3(1, 32, 39, 2, 2, 8'h01, 0);
+    set_b3(1, 40, 47, 3, 5, 8'h01, 0);
+    line_defect[1] = 1'b1;
+    start_copies(21);
+
+    // the last B3 of B's frame 2 has come when its defect ends, and its next J1 has not
+    wait_frame(STEADY_FRAME, 1500);
+    line_defect[1] = 1'b0;
+    watch_reset(16'h000B, 16'h0004);
+    watch_on = 1'b1;
+
+    wait_frame(STEADY_FRAME + 4);
+    for (int path = 40; path < PATHS; path++)
+      expect_path_status(path, 16'h001F, 16'h0014, "late_join, four mismatches after the fault");
+    expect_confirmed(40, PATHS - 1, 1'b0, "late_join, four mismatches after the fault");
+
+    // seven matching pairs, frames 3 to 9, do not confirm the pairing
+    wait_frame(JOINED_FRAME);
+    watch_on = 1'b0;
+    expect_confirmed(0, 39, 1'b0, "late_join, seven matching pairs");
+
+    // the eighth does, and B is forced at once
+    wait_frame(JOINED_FRAME, 9000);
+    force_paths(0, 39, 16'h0002);
+    wait_frame(JOINED_FRAME + 1, 1500);
+    for (int path = 0; path < 40; path++)
+      expect_path_status(path, 16'h001C, 16'h000C, "late_join, B joined");
+    for (int path = 0; path < 40; path += 3)
+      expect_delay(path, path < 24 ? 63 : 78, 1'b1, 1'b1);
+    for (int path = 40; path < PATHS; path++)
+      expect_path_status(path, 16'h001D, 16'h0014, "late_join, B still out after four mismatches");
+
+    // a switch to B and back, each within two frames of its write
+    wait_frame(JOINED_FRAME + 3);
+    for (int path = 0; path < 40; path++)
+      expect_path_status(path, 16'h001F, 16'h000F, "late_join, switched to B");
+    force_paths(0, 39, 16'h0001);
+    mark_words(words_before_mark);
+    wait_frame(JOINED_FRAME + 5);
+    for (int path = 0; path < 40; path++)
+      expect_path_status(path, 16'h001F, 16'h000C, "late_join, switched back to A");
+    expect_progress(0, PATHS - 1, words_before_mark, 1, "late_join");
+    expect_no_hits("late_join");
+  endtask
+
+  // both copies waited for on every path, at delays of either sign, and the selection forced to B and back in
+  // every frame, so that switches meet writes to the pending copy's bank
+  task automatic test_switch_busy();
+    for (int path = 0; path < PATHS; path++) begin
+      pointer[0][path] = 30 + 7 * path;
+      pointer[1][path] = pointer[0][path] + (path * 13) % 61 - 30;
+    end
+    start_copies(21);
+    wait_frame(JOINED_FRAME);
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001C, 16'h000C, "switch_busy, both waited for");
+    for (int round = 0; round < 4; round++) begin
+      wait_frame(JOINED_FRAME + round);
+      if (round == 1) begin
+        watch_reset(16'hFF10, 16'h000C);
+        watch_on = 1'b1;
       end
-    join_none
+      force_paths(0, PATHS - 1, round % 2 == 0 ? 16'h0002 : 16'h0001);
+    end
+    wait_frame(JOINED_FRAME + 5);
+    watch_on = 1'b0;
+    for (int path = 0; path < PATHS; path++) begin
+      if (!watch_high_seen[path][ACTIVE_B] || !watch_low_seen[path][ACTIVE_B])
+        fail($sformatf("switch_busy: path %0d was not seen active on both copies", path));
+      expect_path_status(path, 16'h001F, 16'h000C, "switch_busy, back on A");
+    end
+    expect_no_hits("switch_busy");
+  endtask
+
+  // both copies waited for, A leading, B 70 words later on even paths and 10 on odd ones; B first drifts about
+  // 22 words later within two frames, which takes the even paths beyond reach, and then stops sending before its
+  // line defect rises, which takes the odd paths there too; A goes on without a hit and nothing overruns
+  task automatic test_overrun_guard();
+    for (int path = 0; path < PATHS; path++) begin
+      pointer[0][path] = 20 + 6 * path;
+      pointer[1][path] = pointer[0][path] + (path % 2 == 0 ? 280 : 40);
+    end
+    start_copies(21);
+    wait_frame(JOINED_FRAME);
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001F, 16'h000C, "overrun_guard, both waited for");
+    for (int path = 0; path < PATHS; path += 3)
+      expect_delay(path, path % 2 == 0 ? 70 : 10, 1'b1, 1'b1);
+    watch_reset(16'h0F03, 16'h0004);
+    watch_on = 1'b1;
+
+    // B's frames stretched by 900 cycles, 6.5%
+    stretch[1] = 900;
+    wait_frame(JOINED_FRAME + 2);
+    stretch[1] = 0;
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001D, path % 2 == 0 ? 16'h0014 : 16'h000C, "overrun_guard after the drift");
+    for (int path = 0; path < PATHS; path += 2)
+      expect_reg(ADDRESS_PATH_DELAY + 10'(path), 16'h8000, 16'h0000, "overrun_guard, drifted beyond reach");
+    for (int path = 1; path < PATHS; path += 6)
+      expect_confirmed(path, path, 1'b0, "overrun_guard, matches at other delays");
+
+    // B stops, and its defect rises once the odd paths have left it
+    copy_gated[1] = 1'b1;
+    wait_frame(JOINED_FRAME + 2, 9000);
+    line_defect[1] = 1'b1;
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001D, 16'h0014, "overrun_guard, B stopped");
+    mark_words(words_before_mark);
+
+    // the odd paths drain 84 words each meanwhile, so a frame's progress is checked over a little more
+    wait_frame(JOINED_FRAME + 4);
+    watch_on = 1'b0;
+    expect_progress(0, PATHS - 1, words_before_mark, 1, "overrun_guard, B cut");
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001F, 16'h0014, "overrun_guard, B cut");
+    for (int path = 1; path < PATHS; path += 6)
+      expect_confirmed(path, path, 1'b0, "overrun_guard, B cut");
+    expect_reg(ADDRESS_STATUS, 16'h0006, 16'h0004, "overrun_guard STATUS");
+    for (int bank = 0; bank < 8; bank++)
+      expect_reg(ADDRESS_OVERRUN_COUNT + 10'(bank), 16'hFFFF, 16'h0000, "overrun_guard, OVERRUN_COUNT");
+    expect_no_hits("overrun_guard");
+  endtask
+
+  // B3 bytes changed on one copy: once on A (paths 0 to 3) and on B (4 to 7), and three times in a row on B
+  // (8 to 11), which restart the run but keep both copies waited for and a later switch hitless, and four times in
+  // a row on B (12 to 19), which fails the pairing, with A active on 12 to 15 and B on 16 to 19
+  // paths 20 to 31 are 100 us apart, so their nearest J1 lies 39 words away on the neighbouring SPE: B later on
+  // 20 to 23 and 28 to 31, and earlier on 24 to 27, which start on B and are forced to keep it; on 20 to 27 B's B3
+  // is that of the neighbouring SPE for seven pairs
+  task automatic test_b3_errors();
+    for (int path = 0; path < PATHS; path++) begin
+      pointer[0][path] = 30 + 5 * path;
+      pointer[1][path] = pointer[0][path] + (path < 32 ? 12 : -8);
+    end
+    for (int path = 20; path < 32; path++) begin
+      pointer[0][path] = path inside {[24:27]} ? 700 + path : 40 + path;
+      pointer[1][path] = pointer[0][path] + (path inside {[24:27]} ? -628 : 628);
+    end
+    set_b3(0, 0, 3, 10, 10, 8'h01, 0);
+    set_b3(1, 4, 7, 10, 10, 8'h01, 0);
+    set_b3(1, 8, 11, 10, 12, 8'h01, 0);
+    set_b3(1, 12, 19, 10, 13, 8'h01, 0);
+    set_b3(1, 20, 23, 2, 7, 8'h00, 1);
+    set_b3(1, 24, 27, 3, 8, 8'h00, -1);
+    force_paths(24, 27, 16'h0002);
+    watch_paths_set(20, 31, 16'h0008, 16'h0000);
+    watch_paths_set(24, 27, 16'h0004, 16'h0000);
+    watch_on = 1'b1;
+    start_copies(21);
+
+    // A's first J1 finds no J1 of B within half an SPE, which fails the pairing at once, and no later pair
+    // may confirm it
+    wait_frame(STEADY_FRAME + 1);
+    watch_paths_set(20, 31, 16'h0008, 16'h0010);
+    watch_paths_set(24, 27, 16'h0004, 16'h0010);
+
+    // seven pairs with equal B3 bytes, frames 2 to 8 of B on 20 to 23 and of A on 24 to 27
+    wait_frame(JOINED_FRAME - 1, 7000);
+    expect_confirmed(20, 31, 1'b0, "b3_errors, wrong pair");
+    force_paths(16, 19, 16'h0002);
+
+    wait_frame(JOINED_FRAME);
+    for (int path = 0; path < PATHS; path++)
+      if (path < 20 || path >= 32)
+        expect_path_status(path, 16'h001C, 16'h000C, "b3_errors, both waited for");
+    expect_confirmed(0, 19, 1'b1, "b3_errors, before the errors");
+    watch_paths_set(0, 19, 16'hFF10, 16'h000C);
+    watch_paths_set(32, PATHS - 1, 16'hFF10, 16'h000C);
+
+    // the pairs of frame 11 compare the wrong B3 bytes of frame 10
+    wait_frame(JOINED_FRAME + 2);
+    expect_confirmed(0, 19, 1'b0, "b3_errors, after one mismatch");
+    expect_confirmed(32, 35, 1'b1, "b3_errors, no mismatch");
+    force_paths(0, 7, 16'h0002);
+
+    // the fourth mismatch, in frame 14, fails the pairing on 12 to 19
+    wait_frame(JOINED_FRAME + 4);
+    watch_paths_set(12, 19, 16'h0000, 16'h0000);
+    expect_confirmed(8, 11, 1'b0, "b3_errors, after three mismatches");
+    for (int path = 0; path < 8; path++)
+      expect_path_status(path, 16'h001F, 16'h000F, "b3_errors, switched to B after one mismatch");
+    wait_frame(JOINED_FRAME + 5);
+    watch_on = 1'b0;
+    for (int path = 8; path < 12; path++)
+      expect_path_status(path, 16'h001F, 16'h000C, "b3_errors, three mismatches");
+    for (int path = 12; path < 16; path++)
+      expect_path_status(path, 16'h001D, 16'h0014, "b3_errors, four mismatches with A active");
+    for (int path = 16; path < 20; path++)
+      expect_path_status(path, 16'h001D, 16'h0019, "b3_errors, four mismatches with B active");
+    expect_confirmed(12, 19, 1'b0, "b3_errors, four mismatches");
+    for (int path = 20; path < 32; path++) begin
+      if (path inside {[24:27]})
+        expect_path_status(path, 16'h001D, 16'h0019, "b3_errors, wrong pair");
+      else
+        expect_path_status(path, 16'h001D, 16'h0014, "b3_errors, wrong pair");
+      expect_delay(path, 39, path inside {[24:27]}, 1'b0);
+    end
+    expect_no_hits("b3_errors");
+  endtask
+
+  // a run may hold several tests, named in a list such as +test=idle,start_copy, each from its own reset
+  string test_list;
+  string test_names [$];
+  string current_test;
+  int    watchdog_edge = 0;
+  int    test_edge;
+  int    test_errors;
+
+  function automatic int watchdog_frames(string name);
+    case (name)
+      "idle": return 3;
+      "start_copy": return 6;
+      "lone_copy", "reach_fail": return 8;
+      "workload", "latency", "far_delay": return 13;
+      "overrun_guard": return 16;
+      "both_failed", "late_join", "switch_busy", "b3_errors": return 17;
+      "resets": return 18;
+      "midspe_fail": return 22;
+      "revertive", "registers", "offset": return 24;
+      "pointers": return 26;
+      default: return 12;
+    endcase
+  endfunction
+
+  always @(negedge clk)
+    if (watchdog_edge > 0 && edge_count >= watchdog_edge) begin
+      $display("ERROR watchdog: test %s did not finish in %0d frames", current_test, watchdog_frames(current_test));
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+  // lines cut before the core reset ends
+  function automatic void cut_lines(string name);
+    if (name == "lone_copy")
+      line_defect[1] = 1'b1;
+    if (name == "start_copy")
+      line_defect[0] = 1'b1;
+  endfunction
+
+  // the first test starts from power-up, a later one from a core and register port reset with both copies silent
+  // the resets fall only once the clocks have run a few cycles, so that the reset synchronizers'
+  // outputs fall too and every asynchronous reset inside sees its edge
+  task automatic start_test(int index, string name);
+    if (index == 0) begin
+      #(4.3 * period_ns);
+    end else begin
+      watch_on = 1'b0;
+      while (port_busy) @(negedge reg_clk);
+      copy_running[0] = 1'b0;
+      copy_running[1] = 1'b0;
+      wait_cycles(20);
+      #(period_ns * 0.37);
+    end
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reset_applied = 1'b1;
+    test_mode = 1'b0;
+    reset_model(SEQUENCE_BASE + 1000 * index);
+    cut_lines(name);
+    #(7.3 * period_ns);
+    reg_rst_n = 1'b1;
+    #(2.6 * period_ns);
+    rst_n = 1'b1;
+    wait_cycles(3);
+    current_test = name;
+    test_edge = edge_count;
+    test_errors = errors;
+    watchdog_edge = edge_count + watchdog_frames(name) * FRAME_CYCLES;
+  endtask
+
+  initial begin
+    int start;
+    reset_model(SEQUENCE_BASE);
+    void'($value$plusargs("messages=%d", message_limit));
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    start = 0;
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list[i] == ",") begin
+        test_names.push_back(test_list.substr(start, i - 1));
+        start = i + 1;
+      end
 
     // progress print for debugging, one line a frame
     if ($value$plusargs("trace=%d", trace_path))
@@ -1685,12 +2193,14 @@ module path_selector_tb;
           logic [15:0] path_status;
           logic [15:0] path_delay;
           wait_cycles(FRAME_CYCLES / 4);
-          reg_read(ADDRESS_STATUS, status);
-          reg_read(ADDRESS_PATH_STATUS + 10'(trace_path), path_status);
-          reg_read(ADDRESS_PATH_DELAY + 10'(trace_path), path_delay);
-          $display("frame %0d word %0d: %0d words, %0d errors, STATUS %04h, path %0d: %0d words, status %04h, delay %04h",
-                   frame_count[0], word_index[0], total_words, errors, status, trace_path, path_words[trace_path],
-                   path_status, path_delay);
+          if (rst_n && copy_running[0]) begin
+            reg_read(ADDRESS_STATUS, status);
+            reg_read(ADDRESS_PATH_STATUS + 10'(trace_path), path_status);
+            reg_read(ADDRESS_PATH_DELAY + 10'(trace_path), path_delay);
+            $display("frame %0d word %0d: %0d words, %0d errors, STATUS %04h, path %0d: %0d words, status %04h, delay %04h",
+                     frame_count[0], word_index[0], total_words, errors, status, trace_path, path_words[trace_path],
+                     path_status, path_delay);
+          end
         end
       join_none
 
@@ -1698,24 +2208,33 @@ module path_selector_tb;
       watch_paths();
     join_none
 
-    power_up();
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "idle": test_idle();
-      "offset": test_offset();
-      "midspe_fail": test_midspe_fail();
-      "both_failed": test_both_failed();
-      "far_delay": test_far_delay();
-      "reach_fail": test_reach_fail();
-      "revertive": test_revertive();
-      "resets": test_resets();
-      "registers": test_registers();
-      "pointers": test_pointers();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_names[index]) begin
+      start_test(index, test_names[index]);
+      case (test_names[index])
+        "workload": test_workload();
+        "latency": test_latency();
+        "idle": test_idle();
+        "offset": test_offset();
+        "midspe_fail": test_midspe_fail();
+        "both_failed": test_both_failed();
+        "far_delay": test_far_delay();
+        "reach_fail": test_reach_fail();
+        "revertive": test_revertive();
+        "resets": test_resets();
+        "registers": test_registers();
+        "pointers": test_pointers();
+        "lone_copy": test_lone_copy();
+        "start_copy": test_start_copy();
+        "late_join": test_late_join();
+        "switch_busy": test_switch_busy();
+        "overrun_guard": test_overrun_guard();
+        "b3_errors": test_b3_errors();
+        default: fail($sformatf("unknown test %s", test_names[index]));
+      endcase
+      $display("test %s: %0d egress words, %0d errors, %0d cycles", test_names[index], total_words, errors - test_errors,
+               edge_count - test_edge);
+    end
 
-    $display("test %s: %0d egress words, %0d errors, %0d cycles", test_name, total_words, errors, edge_count);
     if (errors == 0)
       $display("BENCH PASS");
     else
