@@ -48,7 +48,7 @@ floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb $(PLACED_DEF) $(PLACED_NETLIST)
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,mutants --out build/signoff/$(TOP).bench
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).bench
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PLACED_DEF)
@@ -59,6 +59,15 @@ model-test:
 .NOTPARALLEL: ci
 ci: model-test xcheck bench synth place equivalence early check-floorplan
 
-# the whole sign-off, on the routed layout and its stream
-signoff: $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j 4 -D synth=$(SYNTH_DIR) -D flow=$(FLOW_BUILD)
+# the whole sign-off, on the routed layout and its stream, and the project's own checks
+# run it as make -k signoff so that every check reports; RECORD=--record renews runs/signoff.csv
+SIGNOFF_JOBS ?= 8
+RECORD ?=
+
+.PHONY: signoff-run own-checks
+signoff: signoff-run own-checks
+
+signoff-run: $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D synth=$(SYNTH_DIR) -D flow=$(FLOW_BUILD) $(RECORD)
+
+own-checks: xcheck scan-shift idle-power check-final

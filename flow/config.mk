@@ -32,9 +32,9 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp
 export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 1.6
 export CORE_MARGIN = 10
-# Leave both empty until RTL freeze. The outline is then sized from the measured cell area.
-export CORE_WIDTH ?=
-export CORE_HEIGHT ?=
+# fixed at RTL freeze: 3,327,833 um2 of cells and macros at 53% and 1.6:1 give this core, in a die of 3190.08 x 2007.18 um
+export CORE_WIDTH ?= 3169.92
+export CORE_HEIGHT ?= 1984.50
 export MACRO_HALO = 40
 export BANK_CHANNEL = 80
 export CONTEXT_CLEARANCE = 80
