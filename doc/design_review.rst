@@ -1,7 +1,9 @@
 Design review
 =============
 
-The design review of the plan worked concrete cases through it and recomputed its budgets before design work began. Each finding below was shown with a failing case. The fix is part of the `Specification`_, and no requirement was eased. The last column says whether the test or run that covers the finding exists and passes. Testbench runs are named by their plusargs.
+The design review of the plan worked concrete cases through it and recomputed its budgets before design work began. Each finding below was shown with a failing case. The fix is part of the `Specification`_, and no requirement was eased. The last column says whether the test or run that covers the finding exists and passes. Testbench tests are named as in their plusargs (``test=NAME``), and several tests share one run of the sign-off bench.
+
+A second reading of the plan against the requirements gave DR12 to DR17, which were found by reasoning and then run on the design as built. Where the design already behaved as required, the row says so and names the run that shows it.
 
 .. _Specification: specification.rst
 
@@ -20,25 +22,25 @@ The design review of the plan worked concrete cases through it and recomputed it
      - serious
      - Alignment is anchored on J1. At a confirmed pair both read pointers stand on their J1 words. A copy joins only at such a pair and leaves on a new pointer that cuts or stretches its SPE.
      - ``test=offset``
-     - passes (run r05)
+     - passes (runs r05 and r10)
    * - DR2
      - A line defect on the active copy in mid-SPE let reads run past its last written word, return words from one ring lap earlier, and wrap the count below zero.
      - serious
      - Counts cannot go below zero. A copy that is not waited for is ignored until it rejoins at a confirmed pair. The rest of the SPE is paced by the other copy and sent as all-ones words, and the switch follows at the next J1.
      - ``test=midspe_fail``
-     - passes (run r05)
+     - passes (runs r05 and r10)
    * - DR3
      - With both copies failed, the rule that every live copy holds the word held trivially, so every path was picked in each free cycle, stale words flooded egress beyond 9,408 a frame, and the idle power target was lost.
      - serious
      - A path is eligible only when its active copy is waited for and holds the word.
      - ``test=both_failed`` and ``test=idle``
-     - both pass (run r05)
+     - both pass (runs r05 and r10)
    * - DR4
      - A true delay of 85 us showed a nearest J1 of the neighbouring SPE 40 us away, and a switch taken as hitless lost or repeated a whole SPE.
      - serious
-     - Each J1 pair is confirmed by equal B3 bytes. A failed pair or an overrun flags the path beyond reach.
+     - Each J1 pair is checked by its B3 bytes, and 8 matching pairs in a row confirm the pairing (DR16). A failed pairing or an overrun flags the path beyond reach.
      - ``test=far_delay``
-     - passes (run r05)
+     - passes (runs r05 and r10)
    * - DR5
      - The context RAM was never initialized after a core reset. Eligibility and egress went unknown in a four-state simulation, and after a reset in mid-traffic the RAM and the scheduler disagreed on the selected copy.
      - serious
@@ -56,7 +58,7 @@ The design review of the plan worked concrete cases through it and recomputed it
      - serious
      - Reach is not part of the waiting rule. A path beyond reach waits for its active copy alone, and a switch starts at the next J1 of the other copy with a hit.
      - ``test=reach_fail``
-     - passes (run r05)
+     - passes (runs r05 and r10)
    * - DR8
      - About 4,800 scan flops in a band 880 um wide reached 60 to 71% density after the clock tree and repair, while the centre column stayed near 23%.
      - serious
@@ -68,7 +70,7 @@ The design review of the plan worked concrete cases through it and recomputed it
      - minor, serious at a depth of 512
      - The context RAM is placed below the north bank row, its top at least 80 um below the lower edge of the banks.
      - Floorplan check (``make check-floorplan``)
-     - passes (run r05)
+     - passes (runs r05 and r10)
    * - DR10
      - The SRAM inputs need a hold time of 0.85 to 0.96 ns (slow) and 0.34 to 0.40 ns (fast). A port register driving them through the write mux missed it by about 0.4 ns and 0.17 ns on about 420 endpoints.
      - minor
@@ -81,3 +83,39 @@ The design review of the plan worked concrete cases through it and recomputed it
      - At most 22 levels including buffers, checked at the first synthesis and at placement.
      - Placed slow-corner timing report of the pick loop
      - open: placement meets with +0.929 ns (run r05), but one arm of the loop synthesized at 23 levels
+   * - DR12
+     - A copy joined only at a confirmed pair. With B cut from reset, or B cut and a new pointer on A, no pair could form and a healthy A sent nothing.
+     - serious
+     - Already in the design: a path with no waited-for copy takes the first copy that reaches a J1 in the normal state, alone. Only the second copy needs a confirmed pairing.
+     - ``test=lone_copy``
+     - passes (run r10)
+   * - DR13
+     - A repaired copy 40 to 50 us behind the active one was confirmed by the B3 byte of its own SPE, 22 words after its J1, when the active copy had sent up to 100 words past its J1 and its bank had overwritten the J1 word.
+     - serious
+     - Already in the design: a pair compares the B3 bytes of the SPEs before it, so it is decided at the later J1, and the joining copy's read pointer takes the word that the active copy stands on. The active copy holds every word until the later one catches up, up to the reach of 82 words.
+     - ``test=late_join``
+     - passes (run r10)
+   * - DR14
+     - At a switch the J1 word is read from the pending copy, but only the active copy's bank was masked, so a write to the pending bank could take the port and a wrong J1 word would leave as valid.
+     - serious
+     - Already in the design: while a switch may come, a path is requested only when the banks of both copies are free.
+     - ``test=switch_busy``
+     - passes (run r10), and fails on a copy of the RTL without the pending bank in the mask
+   * - DR15
+     - With both copies waited for and B stalled or drifting beyond reach, A reached a full bank and overran, so the good copy left and B, or nothing, was sent.
+     - serious
+     - When one copy holds 84 unsent words and the other lacks the next word, the other copy leaves and the path is flagged beyond reach. The full copy goes on without loss.
+     - ``test=overrun_guard``
+     - fixed, passes (run r10); failed before the guard and the round-robin of hungry paths
+   * - DR16
+     - One B3 comparison decided a pair. A single B3 error failed a good pair (about six times a second over 96 copies at a bit error ratio of 1e-6), and an unrelated SPE matched once in 256 frames.
+     - serious
+     - A pairing is confirmed by 8 matching pairs in a row at one delay and fails on 4 mismatches in a row.
+     - ``test=b3_errors``
+     - fixed, passes (run r10)
+   * - DR17
+     - The B-step's switch at any picked word would also switch a path beyond reach, whose copies are not aligned, in the middle of an SPE.
+     - serious for the B-step
+     - The base forms the switch condition from the SPE start and a bit that says both copies are waited for, which a path beyond reach never has. The B-step drops only the SPE-start term, so such a path still switches at the other copy's J1.
+     - B-step run ``test=bstep_reach`` in the test plan
+     - not built yet: the B-step has not been made

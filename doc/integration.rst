@@ -110,12 +110,12 @@ The block is full scan, with 16 chains stitched by location inside the block. In
      - Length
    * - 0 to 14
      - ``clk``
-     - 1,429 or 1,430 flops each (run r08)
+     - 1,454 to 1,472 flops each, with the spare flops (run r11)
    * - 15
      - ``reg_clk``
-     - 52 flops of the register port side (run r08)
+     - 52 flops of the register port side (run r11)
 
-The chains are stitched by location after the first global placement, so their lengths follow the cell count. The scan outputs are tied low in the RTL and are driven by the chains only in the netlist after stitching, so the chip must simulate scan with the netlist.
+The chains are stitched by location after the first global placement, balanced to within one flop, and the spare flops join the nearest chain afterwards, so the lengths differ by up to 18 flops. The shift simulation (``make scan-shift``) traces every chain in the routed netlist and checks the length it finds against the delay of a stream shifted through it. The scan outputs are tied low in the RTL and are driven by the chains only in the netlist after stitching, so the chip must simulate scan with the netlist.
 
 Hand-off views
 --------------

@@ -106,3 +106,13 @@ Each row is one build of the flow. Slack is at the slow corner with 5% derates a
      - 
      - 
      - 
+   * - `r10 <r10_pairing_runs.rst>`_
+     - 99be945
+     - placement and bench
+     - +0.335
+     - 0
+     - -0.499
+     - not routed
+     - not routed
+     - 102,883
+     - 2.249
