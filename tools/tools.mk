@@ -84,3 +84,40 @@ scan-shift:
 	  +streams=$(SCAN_DIR)/streams.txt > $(SCAN_DIR)/sim.log 2>&1; echo $$? > $(SCAN_DIR)/sim.status
 	python3 scripts/scan_chains.py check --out $(SCAN_DIR) --log $(SCAN_DIR)/sim.log --streams $(SCAN_DIR)/streams.txt \
 	  --status $(SCAN_DIR)/sim.status
+
+# idle and full-load power of the routed netlist
+POWER_DIR = build/power
+POWER_NETLIST = $(FLOW_BUILD)/6_final.v
+POWER_SPEF = $(FLOW_BUILD)/6_final.spef
+POWER_BENCH = tb/path_selector_tb.sv
+POWER_CYCLES = 6000
+POWER_TIMEOUT = 3600
+# Window starts are in ps. The full-load window lies in frame 3 of copy A, after the testbench's status reads.
+# The joined frame 10 gave the same power within 0.1% for three times the simulation time.
+IDLE_POWER_FROM = 6000000
+WORKLOAD_POWER_FROM = 400000000
+WORKLOAD_POWER_FRAME = 3
+
+# $(1) test, $(2) window start, $(3) frame of copy A the window must stay in
+define power_window
+	timeout $(POWER_TIMEOUT) $(SIM) sim -f $(POWER_DIR)/files.f --top path_selector_tb --top power_window \
+	  --seed 1 -nospecify --threads 4 +test=$(1) +power_from_ps=$(2) +power_cycles=$(POWER_CYCLES) \
+	  $(if $(3),+power_frame=$(3)) --activity $(POWER_DIR)/$(1).saif --activity-from $(2) --activity-scope path_selector_tb.dut \
+	  > $(POWER_DIR)/$(1).log 2>&1 || { tail -20 $(POWER_DIR)/$(1).log; exit 1; }
+endef
+
+.PHONY: idle-power
+idle-power:
+	@for file in $(POWER_NETLIST) $(POWER_SPEF); do \
+	  test -f $$file || { echo "idle power: FAIL: $$file missing"; exit 1; }; done
+	@mkdir -p $(POWER_DIR)
+	rm -rf $(POWER_DIR)/files.f $(POWER_DIR)/idle.* $(POWER_DIR)/workload.* $(POWER_DIR)/report $(POWER_DIR)/summary.txt
+	{ echo '--timescale 1ns/1ps'; echo '-DFUNCTIONAL'; \
+	  printf '%s\n' $(SIM_MODELS) $(POWER_NETLIST) $(POWER_BENCH) tests/power/power_window.sv; } > $(POWER_DIR)/files.f
+	@# the activity file covers --activity-from to the end of the run, so power_window ends the run with the window
+	$(call power_window,idle,$(IDLE_POWER_FROM))
+	$(call power_window,workload,$(WORKLOAD_POWER_FROM),$(WORKLOAD_POWER_FRAME))
+	python3 scripts/idle_power.py --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) --sdc $(FUNC_SDC) --top $(TOP) \
+	  --idle-saif $(POWER_DIR)/idle.saif --idle-log $(POWER_DIR)/idle.log \
+	  --workload-saif $(POWER_DIR)/workload.saif --workload-log $(POWER_DIR)/workload.log \
+	  --out $(POWER_DIR)/report | tee $(POWER_DIR)/summary.txt
