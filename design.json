@@ -31,7 +31,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload,join_leave",
       "+test=latency,lone_copy",
       "+test=idle,start_copy,reach_fail,far_delay",
       "+test=offset",
@@ -42,7 +42,7 @@
       "+test=registers",
       "+test=pointers",
       "+test=switch_busy,overrun_guard",
-      "+test=b3_errors"
+      "+test=b3_errors,switch_leave"
     ]
   },
   "spec": "doc/specification.rst",

@@ -21,6 +21,11 @@ module path_selector_tb;
   localparam int JOINED_FRAME = 10;
   localparam int CONFIRM_PAIRS = 8;
 
+  // edges from the one that samples the J1 word of the later copy to the one that samples a line defect, so that
+  // the copy leaves in the cycle in which the other joins, or in which a switch takes the pending copy
+  int join_edges = 8;
+  int switch_edges = 4;
+
   // register map
   localparam logic [9:0] ADDRESS_ID = 10'h000;
   localparam logic [9:0] ADDRESS_CONTROL = 10'h001;
@@ -1086,8 +1091,11 @@ module path_selector_tb;
       fail($sformatf("%0d egress words with both ports idle", total_words));
   endtask
 
+  // the B3 that A sends in frame 11 is wrong on every path, and as it predates A's new pointer the first pair after
+  // that pointer must not compare it, or A would rejoin a frame late
   task automatic test_offset();
     set_pointers(0, PATHS - 1, 60, 5, 80);
+    set_b3(0, 0, PATHS - 1, JOINED_FRAME + 1, JOINED_FRAME + 1, 8'h01, 0);
     start_copies(21);
     wait_frame(JOINED_FRAME);
     for (int path = 0; path < PATHS; path += 23) begin
@@ -1109,10 +1117,10 @@ module path_selector_tb;
 
     // A rejoins at its eighth matching pair, in frame 19
     wait_frame(JOINED_FRAME + 2 + CONFIRM_PAIRS - 1);
-    for (int path = 0; path < 4; path++)
+    for (int path = 0; path < PATHS; path++)
       expect_path_status(path, 16'h001F, 16'h000B, "offset, seven pairs after the new pointer");
     wait_frame(JOINED_FRAME + 2 + CONFIRM_PAIRS);
-    for (int path = 0; path < 4; path++) begin
+    for (int path = 0; path < PATHS; path++) begin
       expect_delay(path, path % 2 == 0 ? 30 : 10, 1'b1, 1'b1);
       expect_path_status(path, 16'h001F, 16'h000F, "offset after A rejoined");
     end
@@ -1868,14 +1876,14 @@ module path_selector_tb;
       fail($sformatf("lone_copy: PATH_STATUS watched in %0d rounds only", watch_rounds));
   endtask
 
-  // A's line is cut when the core reset ends, and on paths 0 to 23, where A is forced and so pending, both copies
-  // write their first J1 in the same cycle; B must start at that J1 on every path
+  // A's line is cut when the core reset ends, and A is forced and so pending on every path, where both copies write
+  // their first J1 in the same cycle; B must start at that J1 on every path
   task automatic test_start_copy();
     for (int path = 0; path < PATHS; path++) begin
       pointer[0][path] = 40 + 7 * path;
-      pointer[1][path] = pointer[0][path] + (path < 24 ? 0 : path % 2 == 0 ? 12 : -12);
+      pointer[1][path] = pointer[0][path];
     end
-    force_paths(0, 23, 16'h0001);
+    force_paths(0, PATHS - 1, 16'h0001);
     start_copies(0);
     wait_frame(STEADY_FRAME);
     mark_words(words_before_mark);
@@ -1884,7 +1892,7 @@ module path_selector_tb;
         fail($sformatf("start_copy: path %0d started with SPE %0d, expected %0d", path, first_serial[path],
                        sequence_base[1] + 2));
     for (int path = 0; path < PATHS; path++)
-      expect_path_status(path, path < 24 ? 16'h040F : 16'h040D, 16'h0409, "start_copy, B alone");
+      expect_path_status(path, 16'h040F, 16'h0409, "start_copy, B alone");
     expect_reg(ADDRESS_STATUS, 16'h001F, 16'h001B, "start_copy STATUS");
     wait_frame(STEADY_FRAME + 1);
     expect_progress(0, PATHS - 1, words_before_mark, 1, "start_copy");
@@ -2102,6 +2110,66 @@ module path_selector_tb;
     expect_no_hits("b3_errors");
   endtask
 
+  // line defect of one copy in a single cycle, sampled the given number of edges after the edge that samples the J1
+  // word of one SPE at the ingress port
+  task automatic defect_pulse(int copy, int path, int serial, int pulsed, int edges);
+    int first_edge;
+    while (spe_sequence[copy][path] != serial || spe_index[copy][path] < 4)
+      @(negedge clk);
+    first_edge = arrival[copy][path][serial % 4][0];
+    while (edge_count < first_edge + edges - 1)
+      @(negedge clk);
+    line_defect[pulsed] = 1'b1;
+    @(negedge clk);
+    line_defect[pulsed] = 1'b0;
+  endtask
+
+  // only the paths of slot 9 carry SPEs, and B leads by 10 words, so A joins all four in one cycle of frame 9; B's
+  // line defect reaches the scheduler in exactly that cycle, and the join must be dropped as B leaves, after which B
+  // starts alone at its next J1
+  task automatic test_join_leave();
+    for (int path = 0; path < PATHS; path++) begin
+      ais_on[0][path] = !(path inside {[36:39]});
+      ais_on[1][path] = !(path inside {[36:39]});
+    end
+    set_pointers(36, 39, 140, 0, -40);
+    start_copies(21);
+    wait_frame(JOINED_FRAME - 2);
+    mark_words(words_before_mark);
+    permit(36, 39, 1'b1, 1'b1, 1'b0, 1'b0);
+    defect_pulse(0, 36, sequence_base[0] + JOINED_FRAME - 1, 1, join_edges);
+    wait_frame(JOINED_FRAME + 1);
+    permit(36, 39, 1'b0, 1'b0, 1'b0, 1'b0);
+    for (int path = 36; path <= 39; path++) begin
+      if (short_spes[path] != 1 || hit_events[path] != 1)
+        fail($sformatf("join_leave: path %0d had %0d short SPEs and %0d hits, expected one each", path,
+                       short_spes[path], hit_events[path]));
+      expect_path_status(path, 16'h001F, 16'h0009, "join_leave, B alone after its defect");
+    end
+    expect_progress(36, 39, words_before_mark, 2, "join_leave");
+  endtask
+
+  // only path 9 carries SPEs, so that its words are read as they come, A leads by 3 words and B is forced, so B joins
+  // in frame 9 and the switch takes it at the SPE start of frame 10; A's line defect reaches the scheduler in exactly
+  // the cycle of that switch, and the switch must still be hitless, with no fill, as that word is B's
+  task automatic test_switch_leave();
+    for (int path = 0; path < PATHS; path++) begin
+      ais_on[0][path] = path != 9;
+      ais_on[1][path] = path != 9;
+    end
+    set_pointers(9, 9, 200, 0, 12);
+    force_paths(9, 9, 16'h0002);
+    start_copies(21);
+    wait_frame(JOINED_FRAME);
+    expect_path_status(9, 16'h001F, 16'h000E, "switch_leave, both waited for");
+    mark_words(words_before_mark);
+    defect_pulse(1, 9, sequence_base[1] + JOINED_FRAME, 0, switch_edges);
+    wait_frame(JOINED_FRAME + 1, 2000);
+    expect_path_status(9, 16'h001F, 16'h000B, "switch_leave, on B after A's defect");
+    expect_progress(9, 9, words_before_mark, 1, "switch_leave");
+    expect_no_hits("switch_leave");
+  endtask
+
   // a run may hold several tests, named in a list such as +test=idle,start_copy, each from its own reset
   string test_list;
   string test_names [$];
@@ -2115,6 +2183,7 @@ module path_selector_tb;
       "idle": return 3;
       "start_copy": return 6;
       "lone_copy", "reach_fail": return 8;
+      "join_leave", "switch_leave": return 13;
       "workload", "latency", "far_delay": return 13;
       "overrun_guard": return 16;
       "both_failed", "late_join", "switch_busy", "b3_errors": return 17;
@@ -2176,6 +2245,8 @@ module path_selector_tb;
     int start;
     reset_model(SEQUENCE_BASE);
     void'($value$plusargs("messages=%d", message_limit));
+    void'($value$plusargs("join_edges=%d", join_edges));
+    void'($value$plusargs("switch_edges=%d", switch_edges));
     if (!$value$plusargs("test=%s", test_list))
       test_list = "workload";
     start = 0;
@@ -2229,6 +2300,8 @@ module path_selector_tb;
         "switch_busy": test_switch_busy();
         "overrun_guard": test_overrun_guard();
         "b3_errors": test_b3_errors();
+        "join_leave": test_join_leave();
+        "switch_leave": test_switch_leave();
         default: fail($sformatf("unknown test %s", test_names[index]));
       endcase
       $display("test %s: %0d egress words, %0d errors, %0d cycles", test_names[index], total_words, errors - test_errors,
