@@ -82,7 +82,7 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
      - minor
      - At most 22 levels including buffers, checked at the first synthesis and at placement.
      - Placed slow-corner timing report of the pick loop
-     - open: placement meets with +0.929 ns (run r05), but one arm of the loop synthesized at 23 levels
+     - open: the routed layout meets setup with +0.623 ns at the slow corner (run r11), with hungry paths now taking turns, but the levels of the loop were last counted at 23 in one arm (run r05)
    * - DR12
      - A copy joined only at a confirmed pair. With B cut from reset, or B cut and a new pointer on A, no pair could form and a healthy A sent nothing.
      - serious
@@ -117,5 +117,5 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
      - The B-step's switch at any picked word would also switch a path beyond reach, whose copies are not aligned, in the middle of an SPE.
      - serious for the B-step
      - The base forms the switch condition from the SPE start and a bit that says both copies are waited for, which a path beyond reach never has. The B-step drops only the SPE-start term, so such a path still switches at the other copy's J1.
-     - B-step run ``test=bstep_reach`` in the test plan
+     - ``test=bstep_reach`` in the B-step tests of the `Specification`_, section Verification
      - not built yet: the B-step has not been made

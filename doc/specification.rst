@@ -365,3 +365,66 @@ The B-step is a metal-only revision with two changes. Every instance, master and
      - Bit 15 is reserved and reads 0. The eight overrun events exist because the base counts them, and the write strobe and read select of ``STATUS`` exist.
 
 Mid-frame switching is subject to approval by the customer. Both revisions are delivered.
+
+Verification
+------------
+
+The testbench (``tb/path_selector_tb.sv``) drives both ingress ports and the register port, and checks every egress word against the SPE bytes that it sent, with the byte count, SPE start and path number, and the registers against this specification. Each test starts from its own reset, and the sign-off bench runs them in the groups that ``design.json`` lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Case
+   * - ``workload``
+     - Full load on every path, 9,408 words in a frame, paths started on either copy and moved to A without a hit
+   * - ``latency``
+     - Words of the later copy leave within 9 cycles of their last byte
+   * - ``idle``
+     - Both ports idle, then both lines in defect: no egress word
+   * - ``offset``
+     - Copies 20 words apart, switches both ways, new pointers that cut or stretch an SPE of A
+   * - ``midspe_fail``
+     - Line defect on the active copy in the middle of an SPE: fill words to 196 and no hit
+   * - ``both_failed``
+     - Both copies in AIS-P, and the recovery
+   * - ``far_delay``, ``reach_fail``
+     - Delays beyond reach, with a nearest J1 on the neighbouring SPE, and a failure on a path beyond reach
+   * - ``revertive``
+     - Revertive and non-revertive selection with wait-to-restore, signal fail and signal degrade
+   * - ``resets``
+     - Core and register port resets alone, in mid-traffic, and an access in the first cycle after each
+   * - ``registers``
+     - Register map, write strobes, clear-on-read counts, and a burst on B that the overrun guard handles
+   * - ``pointers``
+     - Increments, decrements, NDF, AIS-P and LOP-P on single copies
+   * - ``lone_copy``
+     - B cut from reset, then new pointers on A: A alone on every path
+   * - ``start_copy``
+     - Start on the other copy when the pending copy has a fault
+   * - ``late_join``
+     - A repaired copy 63 and 78 words behind joins at the eighth matching pair, and switches lose or repeat no byte
+   * - ``switch_busy``
+     - Forced switches on every path in every frame under full load, with the banks busy with writes
+   * - ``overrun_guard``
+     - The later copy drifting beyond reach, and stopping before its defect: the full copy goes on, no overrun
+   * - ``b3_errors``
+     - Single B3 errors on either copy, four in a row, and wrong pairs at 100 us with 7 forced matches
+   * - ``join_leave``
+     - A join and a one-cycle line defect of the waited copy in the same cycle: the join is dropped
+   * - ``switch_leave``
+     - A switch at an SPE start and a one-cycle line defect of the old copy in the same cycle: the switch stays hitless
+
+The B-step adds these tests, which are written with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Case
+   * - ``bstep_switch``
+     - Within reach, a forced switch takes effect at the next word that both copies hold, with no byte lost or repeated
+   * - ``bstep_reach``
+     - A path beyond reach with a pending switch still switches at the other copy's next J1, with a hit, and never in the middle of an SPE
+   * - ``bstep_overrun``
+     - ``STATUS`` bit 15 is set by a bank overrun event and cleared by writing 1. No input causes an overrun while the guard works, so the event is forced in the simulation of the patched netlist
