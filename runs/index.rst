@@ -116,3 +116,13 @@ Each row is one build of the flow. Slack is at the slow corner with 5% derates a
      - not routed
      - 102,883
      - 2.249
+   * - `r11 <r11_frozen_signoff.rst>`_
+     - f6ee824 flow, 99be945 RTL
+     - routed, GDS, whole sign-off
+     - +0.223 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - 0 hard, 884 soft edges
+     - 0
+     - 102,883
+     - 2.415

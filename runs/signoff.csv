@@ -1,0 +1,16 @@
+name,figure,value
+path_selector,bench_egress_words_per_frame,9408
+path_selector,bench_uncontended_latency_cycles,8
+path_selector,cell_area_um2,2.41541e+06
+path_selector,core_area_um2,6.29071e+06
+path_selector,die_area_um2,6.40306e+06
+path_selector,excepted_endpoints,706
+path_selector,exceptions,10
+path_selector,hold_slack_ns,0.090486
+path_selector,max_delays_ns,9.4
+path_selector,period_ns,9.433
+path_selector,power_mw,52.5427
+path_selector,setup_slack_ns,0.222939
+path_selector,synth_cells,102874
+path_selector,timed_endpoints,132516
+path_selector,wire_length_um,8.9616e+06
