@@ -126,3 +126,13 @@ Each row is one build of the flow. Slack is at the slow corner with 5% derates a
      - 0
      - 102,883
      - 2.415
+   * - `r12 <r12_signoff_pass.rst>`_
+     - f6ee824 flow, 99be945 RTL, ae76d04 bench
+     - whole sign-off, SIGNOFF PASS
+     - +0.223 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - 0 hard, 884 soft edges
+     - 0
+     - 102,883
+     - 2.415
