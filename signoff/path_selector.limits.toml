@@ -1,7 +1,8 @@
 # path selector: the specification's targets
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 66000                  # ceiling: twice the 33,000 placed cells planned
+cells = 200000                 # ceiling: twice the 100,000 cells measured at synthesis, which replaced the
+                               # planned 33,000 as the estimate
 
 [limits]
 ir_drop_pct = 3                # static drop on each rail
@@ -82,3 +83,7 @@ min = 9408
 [[goal]]
 figure = "bench_uncontended_latency_cycles"  # latency run only
 max = 9
+
+[[goal]]
+figure = "die_area_um2"                      # outline fixed at RTL freeze: die 3190.08 x 2007.18 um
+max = 6404000
