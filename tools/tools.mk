@@ -121,3 +121,13 @@ idle-power:
 	  --idle-saif $(POWER_DIR)/idle.saif --idle-log $(POWER_DIR)/idle.log \
 	  --workload-saif $(POWER_DIR)/workload.saif --workload-log $(POWER_DIR)/workload.log \
 	  --out $(POWER_DIR)/report | tee $(POWER_DIR)/summary.txt
+
+# cells of each unit, from a synthesis that keeps the units apart
+UNITS_DIR = build/units
+
+.PHONY: unit-cells
+unit-cells:
+	@mkdir -p $(UNITS_DIR)
+	SYNTH_DIR=$(UNITS_DIR) RTL_TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+	  $(SYNTH) tools/unit_cells.tcl > $(UNITS_DIR)/synth.log 2>&1 || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
+	python3 scripts/unit_cells.py $(UNITS_DIR)/units_cells.rpt | tee $(UNITS_DIR)/units.txt
