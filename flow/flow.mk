@@ -40,7 +40,7 @@ SPARE_INPUTS = $(FLOW_BUILD)/3_place.odb $(SDC_FILE) $(addprefix $(FLOW_SCRIPTS)
 CTS_INPUTS = $(FLOW_BUILD)/3_spare.odb $(SDC_FILE) $(SHIFT_SDC) \
   $(addprefix $(FLOW_SCRIPTS)/,load.tcl cts.tcl modes.tcl timing_report.tcl density.tcl)
 ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb $(SDC_FILE) $(SHIFT_SDC) \
-  $(addprefix $(FLOW_SCRIPTS)/,load.tcl route.tcl modes.tcl timing_report.tcl density.tcl)
+  $(addprefix $(FLOW_SCRIPTS)/,load.tcl route.tcl modes.tcl final_report.tcl timing_report.tcl density.tcl)
 GDS_INPUTS = $(FLOW_BUILD)/6_final.def $(FLOW_SCRIPTS)/def_to_gds.py
 PICTURE_INPUTS = $(FLOW_SCRIPTS)/picture.tcl
 
@@ -132,3 +132,5 @@ check-final: $(FLOW_BUILD)/6_final.def
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+include flow/views.mk

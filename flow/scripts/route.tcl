@@ -50,13 +50,8 @@ write_def $build/6_final.def
 write_verilog $build/6_final.v
 
 # reports on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/6_final.spef
-foreach scene {slow fast shift_slow shift_fast} {
-  read_spef -corner $scene $build/6_final.spef
-}
 set stage 6_final
-source $::env(FLOW_DIR)/scripts/timing_report.tcl
+source $::env(FLOW_DIR)/scripts/final_report.tcl
 set density_report $build/reports/6_final_density.rpt
 source $::env(FLOW_DIR)/scripts/density.tcl
 
