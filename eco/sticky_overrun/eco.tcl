@@ -1,0 +1,153 @@
+eco_log "change: sticky overrun bit in STATUS bit 15"
+
+# nets of the base
+set overrun_nets {}
+for {set bank 0} {$bank < 8} {incr bank} {
+  set flop [find_inst "u_scheduler.overrun\\\[$bank\\\]*"]
+  lappend overrun_nets [root_net [pin_net $flop Q]]
+}
+eco_log "overrun events: [lmap net $overrun_nets {$net getName}]"
+
+set status_write [find_net u_register_file.status_write]
+set status_read [find_net u_register_file.status_read]
+# Write data comes from a register port flop and the bit's flop is on clk, which shift mode times
+# together at one phase. The bit therefore takes write data behind the hold delays that the base's
+# own clk loads of that flop have, or the new path misses hold in shift mode by about 1 ns.
+set data_flop [find_inst "u_register_file.port_write_data\\\[15\\\]*"]
+set write_data [pin_net $data_flop Q]
+set delays 0
+while {1} {
+  set next ""
+  foreach iterm [$write_data getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      set next [[output_iterm $inst] getNet]
+      incr delays [string match sg13g2_dlygate* [[$inst getMaster] getName]]
+    }
+  }
+  if {$next eq ""} {
+    break
+  }
+  set write_data $next
+}
+eco_log "write data bit 15 taken behind $delays delay cells"
+set read_flop [find_inst "u_register_file.core_read_data\\\[15\\\]*"]
+set read_next [pin_net $read_flop D]
+set core_reset [pin_net $read_flop RESET_B]
+eco_log "STATUS write strobe [$status_write getName], read select [$status_read getName], write data bit 15 [$write_data getName]"
+eco_log "read data bit 15 [$read_flop getName], next state [$read_next getName], core reset [$core_reset getName]"
+
+# The bit must be clocked in every cycle of an overrun event or a register access, so its flop hangs
+# on the free clock or behind the register file's core gate, and on no other gate.
+set core_gate [find_inst u_register_file.u_core_gate*]
+set core_clock [root_net [pin_net $core_gate GCLK]]
+proc clock_source {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_inst $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[lindex [input_iterms $driver] 0] getNet]
+  }
+  return ""
+}
+
+lassign [center $read_flop] target_x target_y
+set flop ""
+set best_distance inf
+foreach inst [$block getInsts] {
+  if {![string match spare_*_flop [$inst getName]]} {
+    continue
+  }
+  set source [clock_source [pin_net $inst CLK]]
+  if {$source ne "clk" && $source ne [$core_gate getName]} {
+    continue
+  }
+  lassign [center $inst] x y
+  set d [expr {abs($x - $target_x) + abs($y - $target_y)}]
+  if {$d < $best_distance} {
+    set flop $inst
+    set best_distance $d
+    set flop_source $source
+  }
+}
+if {$flop eq ""} {
+  eco_fail "no spare flop on the free clock or the core gate"
+}
+set used_spares([$flop getName]) 1
+incr eco_gates
+eco_log [format "spare %s at %.1f %.1f, %.0f um from the read data flop, clocked from %s" [$flop getName] {*}[center $flop] $best_distance $flop_source]
+set sticky [pin_net $flop Q]
+
+# any overrun
+set pairs {}
+for {set bank 0} {$bank < 8} {incr bank 2} {
+  set gate [take_spare sg13g2_nor2_2 $target_x $target_y]
+  rewire $gate A [lindex $overrun_nets $bank]
+  rewire $gate B [lindex $overrun_nets [expr {$bank + 1}]]
+  set net [new_net "eco_overrun_none_$bank"]
+  rewire $gate Y $net
+  lappend pairs $net
+}
+set halves {}
+foreach {first second} $pairs {
+  set gate [take_spare sg13g2_nand2_2 $target_x $target_y]
+  rewire $gate A $first
+  rewire $gate B $second
+  set net [new_net "eco_overrun_any_[llength $halves]"]
+  rewire $gate Y $net
+  lappend halves $net
+}
+set gate [take_spare sg13g2_nor2_2 $target_x $target_y]
+rewire $gate A [lindex $halves 0]
+rewire $gate B [lindex $halves 1]
+set no_overrun [new_net eco_no_overrun]
+rewire $gate Y $no_overrun
+
+# held unless written with 1, and set by an overrun in the same cycle
+lassign [center $flop] flop_x flop_y
+set gate [take_spare sg13g2_nand2_2 $flop_x $flop_y]
+rewire $gate A $status_write
+rewire $gate B $write_data
+set no_clear [new_net eco_sticky_no_clear]
+rewire $gate Y $no_clear
+
+set gate [take_spare sg13g2_nand2_2 $flop_x $flop_y]
+rewire $gate A $sticky
+rewire $gate B $no_clear
+set not_kept [new_net eco_sticky_not_kept]
+rewire $gate Y $not_kept
+
+set gate [take_spare sg13g2_nand2_2 $flop_x $flop_y]
+rewire $gate A $no_overrun
+rewire $gate B $not_kept
+set sticky_next [new_net eco_sticky_next]
+rewire $gate Y $sticky_next
+
+rewire $flop D $sticky_next
+rewire $flop RESET_B $core_reset
+
+# read data bit 15 of STATUS
+set gate [take_spare sg13g2_nand2_2 $target_x $target_y]
+rewire $gate A $sticky
+rewire $gate B $status_read
+set sticky_read [new_net eco_sticky_read]
+rewire $gate Y $sticky_read
+
+set gate [take_spare sg13g2_inv_2 $target_x $target_y]
+rewire $gate A $read_next
+set read_next_low [new_net eco_read_15_low]
+rewire $gate Y $read_next_low
+
+set gate [take_spare sg13g2_nand2_2 $target_x $target_y]
+rewire $gate A $read_next_low
+rewire $gate B $sticky_read
+set read_next_new [new_net eco_read_15_next]
+rewire $gate Y $read_next_new
+rewire $read_flop D $read_next_new
