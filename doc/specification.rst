@@ -3,7 +3,7 @@ Specification
 
 The path selector receives the 48 STS-1 (AU-3) paths of the ring twice, copy A from the west line framer and copy B from the east line framer, and passes one copy of every path on to the mapper. Both copies are written into delay banks, and a word is read out only when every copy that its path waits for holds it. The two copies therefore stay aligned word by word, and a change of copy at an SPE start neither loses nor repeats a byte. The path monitor judges each path and copy once a frame and decides which copy is selected.
 
-The block is one flat level, ``path_selector``, in IHP SG13G2 with a 106 MHz core clock. It contains about 33,000 standard cells and nine SRAMs. The cell count is an estimate until the first synthesis. A hierarchy would add abstracts and boundary budgets without shortening the runs at this size, and the metal-only B-step needs the whole netlist in one database.
+The block is one flat level, ``path_selector``, in IHP SG13G2 with a 106 MHz core clock. It contains about 103,000 standard cells and nine SRAMs in a die of 3190.08 x 2007.18 um. A hierarchy would add abstracts and boundary budgets without shortening the runs at this size, and the metal-only B-step needs the whole netlist in one database.
 
 Everything that can be seen at the ports and registers is specified in `Interface`_, and the signals between the units in `Unit boundaries`_.
 
@@ -206,12 +206,12 @@ Clock gates are placed at these points:
 - a gate for each path of the scheduler,
 - gates for the monitor, the register file and the capture registers.
 
-The test enable of every gate is ``scan_en``. With both ingress ports idle only the root clock tree and the flops that form the enables keep switching. The standard-cell power in that state must stay within 15% of the power at full load. The figure is measured by a script of the project from an idle testbench run on the routed netlist, and it has not been measured yet.
+The test enable of every gate is ``scan_en``. With both ingress ports idle only the root clock tree and the flops that form the enables keep switching. The standard-cell power in that state must stay within 15% of the power at full load. The figure is measured by a script of the project (``make idle-power``) from an idle testbench run on the routed netlist, and the integration notes give it with its run.
 
 Scan
 ----
 
-The design is full scan with 16 chains, stitched by location after a first global placement. Chains 0 to 14 are on ``clk`` and chain 15 is on ``reg_clk``. The plan's estimate was about 800 flops a chain; at the measured size the ``clk`` chains hold about 1,430 flops each. In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. ``test_mode`` bypasses the reset synchronizers, so the resets are controlled from the pins. No chain ends on the first stage of a synchronizer. The scan ports exist in the RTL with their outputs tied low, so that the RTL and the pins of the layout agree.
+The design is full scan with 16 chains, stitched by location after a first global placement. Chains 0 to 14 are on ``clk`` and chain 15 is on ``reg_clk``. The ``clk`` chains hold about 1,460 flops each. In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. ``test_mode`` bypasses the reset synchronizers, so the resets are controlled from the pins. No chain ends on the first stage of a synchronizer. The scan ports exist in the RTL with their outputs tied low, so that the RTL and the pins of the layout agree.
 
 Floorplan
 ---------
@@ -219,27 +219,71 @@ Floorplan
 Outline
 ^^^^^^^
 
-The outline is derived from the cell and macro areas at 53% utilization and an aspect ratio of 1.6:1, long east to west. Utilization is the cell area plus the macro area over the core area, without fill.
+The outline is derived from the cell and macro areas at 53% utilization and an aspect ratio of 1.6:1, long east to west. Utilization is the cell area plus the macro area over the core area, without fill. It was fixed at RTL freeze from the synthesized cell area and is not changed by later work.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area
-   * - Standard cells (estimate)
-     - about 1.0 mm2
+   * - Standard cells, synthesized
+     - 1.819 mm2 (102,883 cells)
    * - Delay banks, 8 x 416.64 x 336.46 um
      - 1.121 mm2
    * - Context RAM, 596.48 x 118.78 um
      - 0.071 mm2
    * - Cells and macros
-     - 2.19 mm2
-   * - Core area at 53%
-     - 4.13 mm2
-   * - Outline at 1.6:1
-     - 2,571 x 1,607 um, used as about 2,560 x 1,600 um
+     - 3.011 mm2
+   * - Core at 53% and 1.6:1
+     - 3169.92 x 1984.50 um (6.291 mm2), placed 10.08 um inside the die
+   * - Die
+     - 3190.08 x 2007.18 um (6.403 mm2)
 
-The first outline rests on the estimated cell area. It is fixed at RTL freeze from the measured cell area.
+The cells of each unit below come from a synthesis that keeps the units apart (``make unit-cells``), which gives 104,059 cells against 102,883 in the flat netlist. The read scheduler holds more than half of them, because its per-path records are flip-flops with several writers each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Without buffers and ties
+   * - Read scheduler
+     - 1
+     - 60,099
+     - 56,709
+   * - Pointer interpreters
+     - 8
+     - 21,960
+     - 20,814
+   * - Packers
+     - 8
+     - 10,999
+     - 10,617
+   * - Path monitor
+     - 1
+     - 5,287
+     - 5,014
+   * - Register file
+     - 1
+     - 3,029
+     - 2,729
+   * - Delay bank wrappers
+     - 8
+     - 1,323
+     - 1,160
+   * - Egress formatter
+     - 1
+     - 664
+     - 611
+   * - Top level, ingress ports and context RAM wrapper
+     - 1, 2, 1
+     - 698
+     - 439
+   * - Total
+     -
+     - 104,059
+     - 98,093
 
 Macro placement
 ^^^^^^^^^^^^^^^
@@ -274,16 +318,16 @@ The banks of copy A are placed in the west half and those of copy B in the east 
      - R0
      - south
 
-Every SRAM has a 40 um halo, and soft placement blockages cover the channels between neighbouring banks. A single north row of four banks and the context RAM would need 4 x 416.64 + 596.48 + 4 x 80 = 2,583 um, which does not fit in 2,560 um. The context RAM is therefore placed below the north bank row, its top at least 80 um below the lower edge of the banks.
+Every SRAM has a 40 um halo, and soft placement blockages cover the channels between neighbouring banks. A single north row of four banks and the context RAM needs 4 x 416.64 + 596.48 + 4 x 80 = 2,583 um, which did not fit in the first outline of 2,560 um. The context RAM is therefore placed below the north bank row, its top at least 80 um below the lower edge of the banks, and the fixed outline keeps that arrangement.
 
 Bands and centre column
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-Between the bank rows lies a band of 1,600 - 2 x 336.5 - 2 x 40 = 847 um, about 850 um high. In each half, this middle band holds the ingress register next to the edge pins, lanes 0 and 1 toward the north banks and lanes 2 and 3 toward the south banks, with each packer at the pins of its bank.
+Between the bank rows lies a band of 1,984.5 - 2 x 336.5 - 2 x 40 = 1,232 um. In each half, this middle band holds the ingress register next to the edge pins, lanes 0 and 1 toward the north banks and lanes 2 and 3 toward the south banks, with each packer at the pins of its bank.
 
-The centre column separates the two halves. At the north edge it is the 733 um between the bank pairs (each pair is 2 x 416.64 + 80 = 913 um wide), and it holds the register file and its crossing next to the north pins. The context RAM lies below, with the monitor under it. Below the monitor the column narrows to about 400 um, so each middle band is about 1,080 um wide. The scheduler sits in the middle of the column, and the egress formatter at the south pins between the south bank pairs.
+The centre column separates the two halves. At the north edge it is the 1,343 um between the bank pairs (each pair is 2 x 416.64 + 80 = 913 um wide), and it holds the register file and its crossing next to the north pins. The context RAM lies below, with the monitor under it. Below the monitor the column narrows to 400 um, so each middle band is 1,385 um wide. The scheduler sits in the middle of the column, and the egress formatter at the south pins between the south bank pairs.
 
-The lane contexts, the root clock gates and the spare cells share the middle bands. Each band holds about 4,800 flops, 0.31 mm2 with scan, which is 34% of its 1,080 x 850 um. Its density is estimated near 55% after the clock tree and repair. The bound is 60%, checked on the database after clock tree synthesis.
+The lane contexts, the root clock gates and the spare cells share the middle bands. The bound on the density of each band is 60%, checked on the database after clock tree synthesis.
 
 Pins
 ^^^^
@@ -344,7 +388,7 @@ In shift mode both clocks have a 40 ns period, and every port has 10 ns.
 Spare cells
 -----------
 
-Spare cells take at most 3% of the cell area, which is about 0.03 mm2 at the estimated cell area. They are placed in clusters on a regular grid over the whole outline, denser around the scheduler and the register file, where both changes of the B-step are made. Each cluster contains a scan flop on an existing ``clk`` leaf and scan chain, and a set of NAND, NOR, inverter, AND-OR and multiplexer cells with tied inputs.
+Spare cells take at most 3% of the cell area. They are placed in clusters on a regular grid over the whole outline, denser around the scheduler and the register file, where both changes of the B-step are made. Each cluster contains a scan flop on an existing ``clk`` leaf and scan chain, and a set of NAND, NOR, inverter, AND-OR and multiplexer cells with tied inputs.
 
 B-step provisions
 -----------------
