@@ -134,10 +134,25 @@ module path_selector_tb;
   int errors = 0;
   int message_limit = 40;
 
+  // a run ends at its first error, so that a run that fails (a mutant, a netlist) stops at once; +stop_after=N lets
+  // it go on to the Nth error, and +stop_after=0 to the end
+  // $finish lets the running process go on to its next wait, which prints nothing more once stopping is set
+  int stop_after = 1;
+  bit stopping = 1'b0;
+  string current_test = "";
+
   function automatic void fail(string message);
+    if (stopping)
+      return;
     errors++;
     if (errors <= message_limit)
       $display("ERROR cycle %0d: %s", edge_count, message);
+    if (stop_after > 0 && errors >= stop_after) begin
+      stopping = 1'b1;
+      $display("test %s stopped at error %0d, cycle %0d", current_test, errors, edge_count);
+      $display("BENCH FAIL");
+      $finish;
+    end
   endfunction
 
   // payload known from path, SPE serial number and byte index
@@ -433,6 +448,8 @@ module path_selector_tb;
   int          hit_events [PATHS];
   int          short_spes [PATHS];
   int          fill_spes [PATHS];
+  int          start_edge [PATHS];
+  int          start_serial [PATHS];
 
   int          total_words = 0;
   bit          measure_latency = 1'b0;
@@ -600,6 +617,8 @@ module path_selector_tb;
     end
     if (event_seen)
       hit_events[path]++;
+    start_edge[path] = edge_count;
+    start_serial[path] = egress_known[path] ? egress_sequence[path] : -1;
     egress_open[path] = 1'b1;
     egress_cut[path] = 1'b0;
     egress_filling[path] = 1'b0;
@@ -869,12 +888,26 @@ module path_selector_tb;
   endtask
 
   // sequencing
+  // frames are counted on copy A from the core reset, or, for a test that goes on with the traffic of the test before
+  // it (continued), from a base that the test sets
+  bit continued = 1'b0;
+  int frame_base = 0;
+
   task automatic wait_cycles(int cycles);
     repeat (cycles) @(negedge clk);
   endtask
 
+  function automatic int frame_now();
+    return frame_count[0] - frame_base;
+  endfunction
+
+  // a continued test takes the frame in progress as the given one of its own count
+  function automatic void rebase(int frame);
+    frame_base = frame_count[0] - frame;
+  endfunction
+
   task automatic wait_frame(int frame, int word = 0);
-    while (frame_count[0] < frame || (frame_count[0] == frame && word_index[0] < word))
+    while (frame_now() < frame || (frame_now() == frame && word_index[0] < word))
       @(negedge clk);
   endtask
 
@@ -964,16 +997,26 @@ module path_selector_tb;
     for (int path = 0; path < PATHS; path++) begin
       for (int slot = 0; slot < 4; slot++)
         balance_sequence[path][slot] = -1;
+      path_words[path] = 0;
+    end
+    clear_counts();
+    restart_checker();
+  endfunction
+
+  // what a test permits and counts, back to its start; a continued test keeps the model and the SPEs in progress
+  function automatic void clear_counts();
+    for (int path = 0; path < PATHS; path++) begin
       allow_hit[path] = 1'b0;
       allow_cut[path] = 1'b0;
       allow_fill[path] = 1'b0;
       allow_ones[path] = 1'b0;
       expect_silent[path] = 1'b0;
-      path_words[path] = 0;
       hit_events[path] = 0;
       short_spes[path] = 0;
       fill_spes[path] = 0;
       first_serial[path] = -1;
+      start_edge[path] = 0;
+      start_serial[path] = -1;
     end
     total_words = 0;
     measure_latency = 1'b0;
@@ -981,7 +1024,6 @@ module path_selector_tb;
     latency_max = 0;
     watch_rounds = 0;
     watch_reset('0, '0);
-    restart_checker();
   endfunction
 
   task automatic core_reset_pulse(real hold_ns);
@@ -1042,23 +1084,44 @@ module path_selector_tb;
   endtask
 
   // one path a lane carries SPEs, the others are in AIS-P, so no word waits for another
+  // going on from a test that leaves both copies waited for on the measured paths, the others go to AIS-P on both
+  // copies first: AIS-P is declared on the third frame, and what was in flight has left one frame later
   task automatic test_latency();
+    // the measured paths are those that are multiples of 13
     int measured [4] = '{0, 13, 26, 39};
-    for (int path = 0; path < PATHS; path++) begin
-      ais_on[0][path] = 1'b1;
-      ais_on[1][path] = 1'b1;
+    int measure_frame;
+    measure_frame = JOINED_FRAME;
+    if (!continued) begin
+      for (int path = 0; path < PATHS; path++) begin
+        ais_on[0][path] = 1'b1;
+        ais_on[1][path] = 1'b1;
+      end
+      foreach (measured[i]) begin
+        ais_on[0][measured[i]] = 1'b0;
+        ais_on[1][measured[i]] = 1'b0;
+        pointer[0][measured[i]] = 100 + 50 * i;
+        pointer[1][measured[i]] = 104 + 50 * i;
+      end
+      start_copies(21);
+    end else begin
+      for (int path = 0; path < PATHS; path++)
+        if (path % 13 != 0) begin
+          ais_on[0][path] = 1'b1;
+          ais_on[1][path] = 1'b1;
+          permit(path, path, 1'b1, 1'b1, 1'b1, 1'b1);
+        end
+      measure_frame = JOINED_FRAME + 4;
+      wait_frame(measure_frame);
+      for (int path = 0; path < PATHS; path++)
+        if (path % 13 != 0)
+          expect_silent[path] = 1'b1;
+      foreach (measured[i])
+        expect_path_status(measured[i], 16'h000C, 16'h000C, "latency, both copies waited for");
     end
-    foreach (measured[i]) begin
-      ais_on[0][measured[i]] = 1'b0;
-      ais_on[1][measured[i]] = 1'b0;
-      pointer[0][measured[i]] = 100 + 50 * i;
-      pointer[1][measured[i]] = 104 + 50 * i;
-    end
-    start_copies(21);
-    wait_frame(JOINED_FRAME);
+    wait_frame(measure_frame);
     mark_words(words_before_mark);
     measure_latency = 1'b1;
-    wait_frame(JOINED_FRAME + 1, 2000);
+    wait_frame(measure_frame + 1, 2000);
     measure_latency = 1'b0;
     foreach (measured[i])
       if (path_words[measured[i]] - words_before_mark[measured[i]] < SPE_WORDS)
@@ -1069,7 +1132,13 @@ module path_selector_tb;
       fail($sformatf("latency measured on %0d words only", latency_words));
     if (latency_max > LATENCY_BOUND)
       fail($sformatf("uncontended latency %0d cycles, above %0d", latency_max, LATENCY_BOUND));
-    expect_no_hits("latency");
+    if (!continued)
+      expect_no_hits("latency");
+    else
+      foreach (measured[i])
+        if (hit_events[measured[i]] != 0 || fill_spes[measured[i]] != 0)
+          fail($sformatf("latency: path %0d had %0d hits and %0d SPEs with fill", measured[i],
+                         hit_events[measured[i]], fill_spes[measured[i]]));
   endtask
 
   task automatic test_idle();
@@ -1135,9 +1204,15 @@ module path_selector_tb;
     expect_no_hits("offset");
   endtask
 
+  // going on from a test that leaves both copies waited for and A active on every path, with every J1 in rows 3 to 7,
+  // the defect at word 2000 is in the middle of every SPE too, and lasts past A's next J1
   task automatic test_midspe_fail();
-    set_pointers(0, PATHS - 1, 300, 0, 12);
-    start_copies(21);
+    if (!continued) begin
+      set_pointers(0, PATHS - 1, 300, 0, 12);
+      start_copies(21);
+    end else begin
+      force_paths(0, PATHS - 1, 16'h0000);
+    end
     wait_frame(JOINED_FRAME, 2000);
 
     // defect on A about half way through every SPE
@@ -1301,12 +1376,37 @@ module path_selector_tb;
     expect_progress(0, PATHS - 1, words_before_mark, 1, "reach_fail");
   endtask
 
+  // for a test that goes on from one that may leave paths on B: every path forced to A until A is active on all of
+  // them, and then automatic again
+  task automatic back_to_a(string what);
+    logic [15:0] data;
+    bit on_b;
+    force_paths(0, PATHS - 1, 16'h0001);
+    for (int round = 0; round < 40; round++) begin
+      on_b = 1'b0;
+      for (int path = 0; path < PATHS; path++) begin
+        reg_read(ADDRESS_PATH_STATUS + 10'(path), data);
+        on_b |= data[ACTIVE_B];
+      end
+      if (!on_b)
+        break;
+    end
+    if (on_b)
+      fail($sformatf("%s: not every path took A within 40 rounds of PATH_STATUS after a force to A", what));
+    force_paths(0, PATHS - 1, 16'h0000);
+  endtask
+
   task automatic test_revertive();
     bit wtr_seen [PATHS];
     bit reverted;
     logic [15:0] data;
-    set_pointers(0, PATHS - 1, 30, 5, 16);
-    start_copies(21);
+    if (!continued) begin
+      set_pointers(0, PATHS - 1, 30, 5, 16);
+      start_copies(21);
+    end else begin
+      back_to_a("revertive");
+      rebase(JOINED_FRAME - 1);
+    end
     wait_frame(JOINED_FRAME - 1, 4000);
     reg_write_value(ADDRESS_WTR_LOW, 16'h0002);
     reg_write_value(ADDRESS_WTR_HIGH, 16'h0000);
@@ -1382,7 +1482,7 @@ module path_selector_tb;
     reg_write_value(ADDRESS_CONTROL, 16'h0000);
     set_error(0, 6, 6, 8'h00);
     mark_words(words_before_mark);
-    wait_frame(frame_count[0] + 4);
+    wait_frame(frame_now() + 4);
     expect_path_status(6, 16'h0C21, 16'h0001, "non-revertive, stays on B");
     expect_path_status(10, 16'h0021, 16'h0001, "non-revertive, stays on B");
     for (int path = 0; path < PATHS; path++)
@@ -1626,7 +1726,7 @@ module path_selector_tb;
     // status read while a switch takes place
     reg_write_value(ADDRESS_PATH_CONTROL, 16'h0002);
     previous = 16'h000C;
-    while (!previous[0] && (frame_count[0] < JOINED_FRAME + 2 || word_index[0] < 4000)) begin
+    while (!previous[0] && (frame_now() < JOINED_FRAME + 2 || word_index[0] < 4000)) begin
       reg_read(ADDRESS_PATH_STATUS, data);
       if ((data & 16'hFFD0) != 0 || data[3:2] != 2'b11 || (previous[0] && !data[0]) || (data[0] && !data[1]))
         fail($sformatf("PATH_STATUS 0 reads %04h after %04h during a switch", data, previous));
@@ -1644,7 +1744,7 @@ module path_selector_tb;
       sum[bank] = 0;
     burst_request[1] = 1'b1;
     while (!burst_active[1]) @(negedge clk);
-    burst_frame = frame_count[1] + 1;
+    burst_frame = frame_count[1] - frame_base + 1;
     while (burst_active[1]) begin
       reg_read(ADDRESS_OVERRUN_COUNT, data);
       sum[0] += int'(data);
@@ -1954,12 +2054,13 @@ module path_selector_tb;
     expect_no_hits("late_join");
   endtask
 
-  // both copies waited for on every path, at delays of either sign, and the selection forced to B and back in
-  // every frame, so that switches meet writes to the pending copy's bank
+  // both copies waited for on every path, B 70 words later on even paths and within 8 words of A, at delays of either
+  // sign, on odd ones, and the selection forced to B and back in every frame, so that switches meet writes to the
+  // pending copy's bank; the even paths are as overrun_guard needs them, so that it can go on from here
   task automatic test_switch_busy();
     for (int path = 0; path < PATHS; path++) begin
-      pointer[0][path] = 30 + 7 * path;
-      pointer[1][path] = pointer[0][path] + (path * 13) % 61 - 30;
+      pointer[0][path] = 20 + 6 * path;
+      pointer[1][path] = pointer[0][path] + (path % 2 == 0 ? 280 : (path * 13) % 61 - 30);
     end
     start_copies(21);
     wait_frame(JOINED_FRAME);
@@ -1986,17 +2087,30 @@ module path_selector_tb;
   // both copies waited for, A leading, B 70 words later on even paths and 10 on odd ones; B first drifts about
   // 22 words later within two frames, which takes the even paths beyond reach, and then stops sending before its
   // line defect rises, which takes the odd paths there too; A goes on without a hit and nothing overruns
+  // going on from switch_busy, the odd paths start within 8 words of A, B earlier on some, and the drift leaves them
+  // within reach too
   task automatic test_overrun_guard();
-    for (int path = 0; path < PATHS; path++) begin
-      pointer[0][path] = 20 + 6 * path;
-      pointer[1][path] = pointer[0][path] + (path % 2 == 0 ? 280 : 40);
+    int difference;
+    if (!continued) begin
+      for (int path = 0; path < PATHS; path++) begin
+        pointer[0][path] = 20 + 6 * path;
+        pointer[1][path] = pointer[0][path] + (path % 2 == 0 ? 280 : 40);
+      end
+      start_copies(21);
+    end else begin
+      force_paths(0, PATHS - 1, 16'h0000);
     end
-    start_copies(21);
     wait_frame(JOINED_FRAME);
     for (int path = 0; path < PATHS; path++)
       expect_path_status(path, 16'h001F, 16'h000C, "overrun_guard, both waited for");
-    for (int path = 0; path < PATHS; path += 3)
-      expect_delay(path, path % 2 == 0 ? 70 : 10, 1'b1, 1'b1);
+    // the delay in words from the pointers, where a copy less than a word later may be either
+    for (int path = 0; path < PATHS; path += 3) begin
+      difference = pointer[1][path] - pointer[0][path];
+      if (difference > -4 && difference < 4)
+        expect_reg(ADDRESS_PATH_DELAY + 10'(path), 16'h80FE, 16'h8000, "overrun_guard, copies less than a word apart");
+      else
+        expect_delay(path, ((difference < 0 ? -difference : difference) + 2) / 4, difference > 0, 1'b1);
+    end
     watch_reset(16'h0F03, 16'h0004);
     watch_on = 1'b1;
 
@@ -2110,9 +2224,9 @@ module path_selector_tb;
     expect_no_hits("b3_errors");
   endtask
 
-  // line defect of one copy in a single cycle, sampled the given number of edges after the edge that samples the J1
-  // word of one SPE at the ingress port
-  task automatic defect_pulse(int copy, int path, int serial, int pulsed, int edges);
+  // line defect of one copy in a single cycle, sampled the given number of edges after the edge that samples the last
+  // byte of the J1 word of one SPE at the ingress port; sampled gives the edge that samples the defect
+  task automatic defect_pulse(int copy, int path, int serial, int pulsed, int edges, output int sampled);
     int first_edge;
     while (spe_sequence[copy][path] != serial || spe_index[copy][path] < 4)
       @(negedge clk);
@@ -2120,6 +2234,7 @@ module path_selector_tb;
     while (edge_count < first_edge + edges - 1)
       @(negedge clk);
     line_defect[pulsed] = 1'b1;
+    sampled = edge_count + 1;
     @(negedge clk);
     line_defect[pulsed] = 1'b0;
   endtask
@@ -2127,7 +2242,12 @@ module path_selector_tb;
   // only the paths of slot 9 carry SPEs, and B leads by 10 words, so A joins all four in one cycle of frame 9; B's
   // line defect reaches the scheduler in exactly that cycle, and the join must be dropped as B leaves, after which B
   // starts alone at its next J1
+  // a defect that came after the join would find A waited for, and A would finish B's SPE with fill; one that came
+  // before it would drop the join too, which join_keep, going on from here, tells apart with a defect one edge later
+  int join_leave_serial = 0;
+
   task automatic test_join_leave();
+    int defect_edge;
     for (int path = 0; path < PATHS; path++) begin
       ais_on[0][path] = !(path inside {[36:39]});
       ais_on[1][path] = !(path inside {[36:39]});
@@ -2136,12 +2256,18 @@ module path_selector_tb;
     start_copies(21);
     wait_frame(JOINED_FRAME - 2);
     mark_words(words_before_mark);
-    permit(36, 39, 1'b1, 1'b1, 1'b0, 1'b0);
-    defect_pulse(0, 36, sequence_base[0] + JOINED_FRAME - 1, 1, join_edges);
+    for (int path = 36; path <= 39; path++)
+      expect_path_status(path, 16'h001F, 16'h0009, "join_leave, B alone before its defect");
+    permit(36, 39, 1'b1, 1'b1, 1'b1, 1'b0);
+    join_leave_serial = sequence_base[0] + JOINED_FRAME - 1;
+    defect_pulse(0, 36, join_leave_serial, 1, join_edges, defect_edge);
     wait_frame(JOINED_FRAME + 1);
     permit(36, 39, 1'b0, 1'b0, 1'b0, 1'b0);
     for (int path = 36; path <= 39; path++) begin
-      if (short_spes[path] != 1 || hit_events[path] != 1)
+      if (fill_spes[path] != 0)
+        fail($sformatf("join_leave: path %0d ended B's SPE with fill, so A had joined before B's line defect, sampled at edge %0d, %0d edges after A's J1 word: the join comes before the cycle that join_edges aims at",
+                       path, defect_edge, join_edges));
+      else if (short_spes[path] != 1 || hit_events[path] != 1)
         fail($sformatf("join_leave: path %0d had %0d short SPEs and %0d hits, expected one each", path,
                        short_spes[path], hit_events[path]));
       expect_path_status(path, 16'h001F, 16'h0009, "join_leave, B alone after its defect");
@@ -2149,10 +2275,45 @@ module path_selector_tb;
     expect_progress(36, 39, words_before_mark, 2, "join_leave");
   endtask
 
+  // going on from join_leave: A pairs again from the J1 after B's defect and joins at the eighth pair, in frame 17, in
+  // one cycle on all four paths; B's line defect, now one edge later than the join_edges of join_leave, must find A
+  // waited for, so A finishes B's SPE with fill and takes over at its next J1; with join_leave this pins the join to
+  // the cycle that join_edges aims at
+  task automatic test_join_keep();
+    int defect_edge;
+    int serial;
+    if (!continued || join_leave_serial == 0) begin
+      fail("join_keep goes on from join_leave, as +test=join_leave+join_keep");
+      return;
+    end
+    frame_base = 0;
+    serial = join_leave_serial + CONFIRM_PAIRS;
+    wait_frame(serial - sequence_base[0]);
+    mark_words(words_before_mark);
+    for (int path = 36; path <= 39; path++)
+      expect_path_status(path, 16'h001F, 16'h0009, "join_keep, B alone before its defect");
+    permit(36, 39, 1'b1, 1'b1, 1'b1, 1'b0);
+    defect_pulse(0, 36, serial, 1, join_edges + 1, defect_edge);
+    wait_frame(serial - sequence_base[0] + 1, 6000);
+    permit(36, 39, 1'b0, 1'b0, 1'b0, 1'b0);
+    for (int path = 36; path <= 39; path++) begin
+      if (fill_spes[path] != 1 || short_spes[path] != 0 || hit_events[path] != 0)
+        fail($sformatf("join_keep: path %0d had %0d SPEs with fill, %0d short SPEs and %0d hits, expected one SPE with fill: B's line defect, sampled at edge %0d, %0d edges after A's J1 word, dropped A's join, so the join comes after the cycle that join_edges aims at",
+                       path, fill_spes[path], short_spes[path], hit_events[path], defect_edge, join_edges + 1));
+      expect_path_status(path, 16'h000D, 16'h0004, "join_keep, A alone after B's defect");
+    end
+    expect_progress(36, 39, words_before_mark, 1, "join_keep");
+  endtask
+
   // only path 9 carries SPEs, so that its words are read as they come, A leads by 3 words and B is forced, so B joins
   // in frame 9 and the switch takes it at the SPE start of frame 10; A's line defect reaches the scheduler in exactly
   // the cycle of that switch, and the switch must still be hitless, with no fill, as that word is B's
+  // the switch word is picked in the cycle after the edge that samples the defect and leaves egress 3 edges after its
+  // pick (E5 to E8), so it must leave 4 edges after that edge; the outcome alone is the same for a defect a cycle
+  // earlier or later
   task automatic test_switch_leave();
+    int defect_edge;
+    int serial;
     for (int path = 0; path < PATHS; path++) begin
       ais_on[0][path] = path != 9;
       ais_on[1][path] = path != 9;
@@ -2163,22 +2324,41 @@ module path_selector_tb;
     wait_frame(JOINED_FRAME);
     expect_path_status(9, 16'h001F, 16'h000E, "switch_leave, both waited for");
     mark_words(words_before_mark);
-    defect_pulse(1, 9, sequence_base[1] + JOINED_FRAME, 0, switch_edges);
+    serial = sequence_base[1] + JOINED_FRAME;
+    defect_pulse(1, 9, serial, 0, switch_edges, defect_edge);
+    while (start_serial[9] != serial && edge_count < defect_edge + 100)
+      @(negedge clk);
+    if (start_serial[9] != serial)
+      fail($sformatf("switch_leave: SPE %0d of path 9 did not start within 100 edges of A's line defect", serial));
+    else if (start_edge[9] != defect_edge + 4)
+      fail($sformatf("switch_leave: SPE %0d of path 9, where B takes over, left egress at edge %0d, %0d edges after the edge that sampled A's line defect, expected 4: the switch is not in the cycle that switch_edges aims at",
+                     serial, start_edge[9], start_edge[9] - defect_edge));
     wait_frame(JOINED_FRAME + 1, 2000);
     expect_path_status(9, 16'h001F, 16'h000B, "switch_leave, on B after A's defect");
     expect_progress(9, 9, words_before_mark, 1, "switch_leave");
     expect_no_hits("switch_leave");
   endtask
 
-  // a run may hold several tests, named in a list such as +test=idle,start_copy, each from its own reset
+  // a run may hold several tests, named in a list such as +test=idle,start_copy+midspe_fail: a test after a comma
+  // starts from its own reset, and one after a plus goes on with the traffic that the test before it leaves, so that
+  // the two share one start and join of the copies
   string test_list;
   string test_names [$];
-  string current_test;
+  bit    test_goes_on [$];
   int    watchdog_edge = 0;
   int    test_edge;
   int    test_errors;
 
-  function automatic int watchdog_frames(string name);
+  function automatic int watchdog_frames(string name, bit going_on);
+    if (going_on)
+      case (name)
+        "overrun_guard": return 6;
+        "latency": return 7;
+        "join_keep": return 10;
+        "midspe_fail": return 12;
+        "revertive": return 16;
+        default: return 12;
+      endcase
     case (name)
       "idle": return 3;
       "start_copy": return 6;
@@ -2196,8 +2376,10 @@ module path_selector_tb;
   endfunction
 
   always @(negedge clk)
-    if (watchdog_edge > 0 && edge_count >= watchdog_edge) begin
-      $display("ERROR watchdog: test %s did not finish in %0d frames", current_test, watchdog_frames(current_test));
+    if (watchdog_edge > 0 && edge_count >= watchdog_edge && !stopping) begin
+      stopping = 1'b1;
+      $display("ERROR watchdog: test %s did not finish in %0d frames", current_test,
+               watchdog_frames(current_test, continued));
       $display("BENCH FAIL");
       $finish;
     end
@@ -2235,24 +2417,44 @@ module path_selector_tb;
     #(2.6 * period_ns);
     rst_n = 1'b1;
     wait_cycles(3);
+    continued = 1'b0;
+    frame_base = 0;
     current_test = name;
     test_edge = edge_count;
     test_errors = errors;
-    watchdog_edge = edge_count + watchdog_frames(name) * FRAME_CYCLES;
+    watchdog_edge = edge_count + watchdog_frames(name, 1'b0) * FRAME_CYCLES;
+  endtask
+
+  // a test that goes on with the traffic of the one before: no reset, the same pointers and joined copies, and the
+  // SPEs in progress still checked; its own count starts with the next frame as JOINED_FRAME
+  task automatic continue_test(string name);
+    watch_on = 1'b0;
+    while (port_busy) @(negedge reg_clk);
+    clear_counts();
+    continued = 1'b1;
+    rebase(JOINED_FRAME - 1);
+    current_test = name;
+    test_edge = edge_count;
+    test_errors = errors;
+    watchdog_edge = edge_count + watchdog_frames(name, 1'b1) * FRAME_CYCLES;
   endtask
 
   initial begin
     int start;
     reset_model(SEQUENCE_BASE);
     void'($value$plusargs("messages=%d", message_limit));
+    void'($value$plusargs("stop_after=%d", stop_after));
     void'($value$plusargs("join_edges=%d", join_edges));
     void'($value$plusargs("switch_edges=%d", switch_edges));
     if (!$value$plusargs("test=%s", test_list))
       test_list = "workload";
     start = 0;
+    test_goes_on.push_back(1'b0);
     for (int i = 0; i <= test_list.len(); i++)
-      if (i == test_list.len() || test_list[i] == ",") begin
+      if (i == test_list.len() || test_list[i] == "," || test_list[i] == "+") begin
         test_names.push_back(test_list.substr(start, i - 1));
+        if (i < test_list.len())
+          test_goes_on.push_back(test_list[i] == "+");
         start = i + 1;
       end
 
@@ -2280,7 +2482,10 @@ module path_selector_tb;
     join_none
 
     foreach (test_names[index]) begin
-      start_test(index, test_names[index]);
+      if (test_goes_on[index] && index > 0)
+        continue_test(test_names[index]);
+      else
+        start_test(index, test_names[index]);
       case (test_names[index])
         "workload": test_workload();
         "latency": test_latency();
@@ -2302,16 +2507,21 @@ module path_selector_tb;
         "b3_errors": test_b3_errors();
         "join_leave": test_join_leave();
         "switch_leave": test_switch_leave();
+        "join_keep": test_join_keep();
         default: fail($sformatf("unknown test %s", test_names[index]));
       endcase
+      if (stopping)
+        break;
       $display("test %s: %0d egress words, %0d errors, %0d cycles", test_names[index], total_words, errors - test_errors,
                edge_count - test_edge);
     end
 
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL");
+    if (!stopping) begin
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+    end
     $finish;
   end
 
