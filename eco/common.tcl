@@ -57,6 +57,39 @@ proc root_net {net} {
   return $net
 }
 
+# Of a net and the copies that repair buffers made of it, the one with a load nearest to a point and
+# room for one more load, so that a new load does not drag a branch across the die.
+proc nearest_copy {net x y {fanout_limit 8}} {
+  set best ""
+  set best_distance inf
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    set loads 0
+    set nearest inf
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      lassign [center $inst] cx cy
+      set nearest [expr {min($nearest, abs($cx - $x) + abs($cy - $y))}]
+      if {[is_buffer $inst]} {
+        lappend queue [[output_iterm $inst] getNet]
+      }
+    }
+    if {$loads < $fanout_limit && $nearest < $best_distance} {
+      set best $current
+      set best_distance $nearest
+    }
+  }
+  if {$best eq ""} {
+    eco_fail "no copy of [$net getName] has room for another load"
+  }
+  return $best
+}
+
 # logic gate that drives a net, past repair buffers
 proc logic_driver {net} {
   driver_inst [root_net $net]

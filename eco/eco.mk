@@ -75,3 +75,19 @@ $(BSTEP_FLOW)/6_final.gds: $(BSTEP_FLOW)/stamps/6_gds.sum
 	  > $(BSTEP_FLOW)/logs/6_gds.log 2>&1 || { tail -n 30 $(BSTEP_FLOW)/logs/6_gds.log; rm -f $@; exit 1; }
 
 bstep-gds: $(BSTEP_FLOW)/6_final.gds
+
+# the B-step's sign-off and the project's own checks on its layout
+bstep-signoff-run: $(BSTEP_FLOW)/6_final.def $(BSTEP_FLOW)/6_final.gds bstep-synth
+	signoff run $(BSTEP_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)
+
+bstep-own-checks: $(BSTEP_SRC)/design.json $(BSTEP_FLOW)/6_final.def
+	$(MAKE) --no-print-directory xcheck DESIGN=$(BSTEP_SRC)/design.json XCHECK_DIR=$(BSTEP_DIR)/xcheck
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BSTEP_FLOW)/6_final.v SCAN_DIR=$(BSTEP_DIR)/scan
+	$(MAKE) --no-print-directory idle-power POWER_NETLIST=$(BSTEP_FLOW)/6_final.v POWER_SPEF=$(BSTEP_FLOW)/6_final.spef \
+	  POWER_BENCH=$(BSTEP_SRC)/tb/path_selector_tb.sv POWER_DIR=$(BSTEP_DIR)/power
+	python3 scripts/check_floorplan.py --final --def $(BSTEP_FLOW)/6_final.def --config flow/config.mk \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
+bstep-signoff: bstep-signoff-run bstep-own-checks
+
+bstep: bstep-gds

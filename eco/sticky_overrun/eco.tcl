@@ -1,10 +1,12 @@
 eco_log "change: sticky overrun bit in STATUS bit 15"
 
-# nets of the base
+# nets of the base, taken near the register file where the overrun counters already load them
+set read_flop [find_inst "u_register_file.core_read_data\\\[15\\\]*"]
+lassign [center $read_flop] target_x target_y
 set overrun_nets {}
 for {set bank 0} {$bank < 8} {incr bank} {
   set flop [find_inst "u_scheduler.overrun\\\[$bank\\\]*"]
-  lappend overrun_nets [root_net [pin_net $flop Q]]
+  lappend overrun_nets [nearest_copy [root_net [pin_net $flop Q]] $target_x $target_y]
 }
 eco_log "overrun events: [lmap net $overrun_nets {$net getName}]"
 
@@ -31,9 +33,8 @@ while {1} {
   set write_data $next
 }
 eco_log "write data bit 15 taken behind $delays delay cells"
-set read_flop [find_inst "u_register_file.core_read_data\\\[15\\\]*"]
 set read_next [pin_net $read_flop D]
-set core_reset [pin_net $read_flop RESET_B]
+set core_reset [nearest_copy [root_net [pin_net $read_flop RESET_B]] $target_x $target_y]
 eco_log "STATUS write strobe [$status_write getName], read select [$status_read getName], write data bit 15 [$write_data getName]"
 eco_log "read data bit 15 [$read_flop getName], next state [$read_next getName], core reset [$core_reset getName]"
 
@@ -58,7 +59,6 @@ proc clock_source {net} {
   return ""
 }
 
-lassign [center $read_flop] target_x target_y
 set flop ""
 set best_distance inf
 foreach inst [$block getInsts] {
