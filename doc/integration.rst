@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The path selector is delivered to the chip as one hard block, ``path_selector``. Its outline is about 2,560 x 1,600 um, long east to west, and is fixed at RTL freeze. Copy A enters from the west line framer on the west edge, copy B from the east line framer on the east edge, the selected paths leave toward the mapper on the south edge, and the register port, clocks, resets and test pins are on the north edge. Signals are routed on Metal1 to Metal5 inside the block. TopMetal1 carries the supply straps of the block, and TopMetal2 is left to the chip. The behaviour at the pins is specified in `Interface`_, and the design in `Specification`_.
+The path selector is delivered to the chip as one hard block, ``path_selector``. Its die is 3190.08 x 2007.18 um (6.403 mm2), long east to west, with the core 10.08 um inside, and was fixed at RTL freeze. Copy A enters from the west line framer on the west edge, copy B from the east line framer on the east edge, the selected paths leave toward the mapper on the south edge, and the register port, clocks, resets and test pins are on the north edge. Signals are routed on Metal1 to Metal5 inside the block. TopMetal1 carries the supply straps of the block, and TopMetal2 is left to the chip. The behaviour at the pins is specified in `Interface`_, and the design in `Specification`_.
 
 .. _Interface: interface.rst
 .. _Specification: specification.rst
@@ -120,34 +120,34 @@ The chains are stitched by location after the first global placement, balanced t
 Hand-off views
 --------------
 
-The Makefile builds the views below from the routed database.
+``make views`` builds the views of the base from its routed database into ``build/views/base``, and ``make views VIEWS_FLOW=build/bstep/flow VIEWS_DIR=build/views/bstep`` those of the B-step. No view is committed. Each view is checked as it is built, and a failed check fails the target.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
-     - Status
    * - GDS
-     - Layout of the block
-     - ``make gds`` writes ``build/flow/6_final.gds``
+     - ``path_selector.gds``
+     - The routed layout with the cells and SRAMs merged in
    * - LEF
-     - Abstract with pins, obstructions on Metal1 to Metal5 and the TopMetal1 supply straps
-     - not built
+     - ``path_selector.lef``
+     - Abstract with every signal pin, obstructions over the die on Metal1 to Metal5, and the VDD and VSS straps on TopMetal1 as pins
    * - Liberty
-     - Timing model of the block at the slow and fast corners
-     - not built
+     - ``path_selector_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``, ``_fast_1p32V_m40C.lib``
+     - Timing model of functional mode, each corner written in a session of its own with that corner's parasitics, from the functional constraints without input driving cells
    * - Netlist
-     - Verilog netlist with scan stitched and spare cells
-     - ``make gds`` writes ``build/flow/6_final.v``
+     - ``path_selector.v``
+     - Routed Verilog netlist with the scan chains, spare cells, fill cells and antenna diodes
    * - SPEF
-     - Parasitics of the routed block
-     - not built by the flow; the sign-off run extracts its own
+     - ``path_selector_rcmax.spef``, ``_rcnom.spef``, ``_rcmin.spef``
+     - Parasitics of the routed block, with the capacitance of the kit's nominal extraction taken 12% up and down
    * - SDC
-     - Constraints of the functional and shift modes
-     - ``flow/constraints/func.sdc`` and ``shift.sdc``
+     - ``path_selector_func.sdc``, ``path_selector_shift.sdc``
+     - Constraints of both modes, with the port budgets written against the register clock pin that the sign-off helper picks, so that they need no helper
 
-The LEF, Liberty and SPEF views have no make target yet. The idle-power figure is delivered with the views once it is measured on the routed netlist.
+The fast SRAM views exist at -55 C only, so the fast model combines -40 C cells with -55 C memories. The Liberty model covers functional mode only.
 
 Metal-only B-step
 -----------------

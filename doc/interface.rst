@@ -224,7 +224,7 @@ Register map
      - ``STATUS``
      - RO
      - 0x0000
-     - Bit 0 context initialization done; bits 1 and 2 line defect of A and B; bits 3 and 4 frame count running on A and B. Bit 15 is reserved and reads 0.
+     - Bit 0 context initialization done; bits 1 and 2 line defect of A and B; bits 3 and 4 frame count running on A and B. Bit 15 reads 0 in the base and is the sticky overrun bit in the B-step.
    * - 0x010 to 0x017
      - ``OVERRUN_COUNT``
      - RO, clear on read
@@ -281,6 +281,11 @@ Resets alone
 A core reset (``rst_n``) returns every register, context and selection to its reset value, and the banks' contents become don't-care. While it is asserted, ingress words are dropped, ``egress_valid`` is 0, and register requests are not acknowledged. After its release the monitor initializes its 144 contexts (about 150 cycles). Register requests are served from the first cycle after the release, and ``STATUS`` bit 0 shows when the initialization is done. Paths then start as after power-up. The first copy to reach a J1 in the normal pointer state joins alone and becomes active, and the other copy joins when its pairing is confirmed, at the eighth matching pair. Copy A is the selected copy, so a path that started on B moves to A at the next SPE start that both hold, without a hit.
 
 A register port reset (``reg_rst_n``) returns the handshake to idle: ``reg_ack`` falls and a request in progress is dropped. A write that the core had already taken completes, and one that it had not taken is not made, so no write is partial. The registers and the traffic are not disturbed. While it is asserted, requests are ignored. A request may start in the first ``reg_clk`` cycle after the release.
+
+B-step register change
+----------------------
+
+In the B-step, ``STATUS`` bit 15 is a sticky overrun bit, and the other bits of ``STATUS`` are unchanged. The bit is set in the cycle after an overrun event of any of the eight banks, the same events that ``OVERRUN_COUNT`` counts. It stays set across reads. Writing ``STATUS`` with bit 15 at 1 clears it, and writing it with bit 15 at 0 leaves it as it is. When an overrun event falls in the same cycle in which the core takes the clearing write, the bit stays set, so that no event is lost. A core reset (``rst_n``) clears the bit. A register port reset (``reg_rst_n``) alone leaves it as it is, because the bit is held in the core clock domain, and a clearing write that the port reset drops before the core takes it does not clear it.
 
 Scan
 ----
