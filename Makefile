@@ -36,6 +36,7 @@ FORCE:
 # the flow's settings come first, because the equivalence rules name the placed netlist
 include flow/flow.mk
 include tools/tools.mk
+include eco/eco.mk
 
 .PHONY: synth equivalence floorplan place route gds bench early model-test xcheck ci signoff
 
@@ -59,15 +60,54 @@ model-test:
 .NOTPARALLEL: ci
 ci: model-test xcheck bench synth place equivalence early check-floorplan
 
-# the whole sign-off, on the routed layout and its stream, and the project's own checks
+# the whole sign-off of both revisions, each on its routed layout and stream, the project's own
+# checks on both, and the mask comparison; one sign-off runs at a time
 # run it as make -k signoff so that every check reports; RECORD=--record renews runs/signoff.csv
 SIGNOFF_JOBS ?= 8
 RECORD ?=
 
-.PHONY: signoff-run own-checks
-signoff: signoff-run own-checks
+.PHONY: signoff-run own-checks base-signoff
+signoff: base-signoff bstep-signoff mask-compare
+
+base-signoff: signoff-run own-checks
 
 signoff-run: $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D synth=$(SYNTH_DIR) -D flow=$(FLOW_BUILD) $(RECORD)
 
 own-checks: xcheck scan-shift idle-power check-final
+
+# mask comparison of the metal-only B-step with its base
+BASE_GDS ?= build/flow/6_final.gds
+BSTEP_GDS ?= build/bstep/flow/6_final.gds
+BSTEP_TOP ?= $(TOP)
+MASK_DIR = build/mask
+MASK_SELFTEST = $(MASK_DIR)/selftest
+MASK_COMPARE = python3 scripts/mask_compare.py --top $(TOP) --threads 4
+
+.PHONY: mask-compare mask-compare-selftest
+
+mask-compare:
+	$(MASK_COMPARE) --bstep-top $(BSTEP_TOP) $(BASE_GDS) $(BSTEP_GDS) --report $(MASK_DIR)/mask_compare.rpt
+
+# the moved cell must fail with status 1, which is also what an unreadable file gives, so the check reads the reports
+mask-compare-selftest:
+	rm -rf $(MASK_SELFTEST)
+	python3 scripts/mask_selftest.py build $(BASE_GDS) $(MASK_SELFTEST)
+	$(MASK_COMPARE) $(BASE_GDS) $(MASK_SELFTEST)/same.gds --report $(MASK_SELFTEST)/same.rpt > $(MASK_SELFTEST)/same.log
+	$(MASK_COMPARE) $(BASE_GDS) $(MASK_SELFTEST)/metal2.gds --report $(MASK_SELFTEST)/metal2.rpt > $(MASK_SELFTEST)/metal2.log
+	$(MASK_COMPARE) $(BASE_GDS) $(MASK_SELFTEST)/moved.gds --report $(MASK_SELFTEST)/moved.rpt > $(MASK_SELFTEST)/moved.log; \
+	  test $$? -eq 1
+	python3 scripts/mask_selftest.py check $(MASK_SELFTEST)
+
+# levels and slack of the pick loop, on the routed netlist with the sign-off run's slow parasitics
+PICK_SIGNOFF ?= build/signoff/$(TOP)
+PICK_SPEF = $(PICK_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+
+.PHONY: pick-loop
+pick-loop:
+	@test -f $(PICK_SPEF) || { echo "pick loop: FAIL: $(PICK_SPEF) missing, run the sign-off first"; exit 1; }
+	@mkdir -p build/pick_loop
+	PICK_NETLIST=$(FLOW_BUILD)/6_final.v PICK_TOP=$(TOP) PICK_SPEF=$(PICK_SPEF) PICK_SDC=$(FUNC_SDC) \
+	  PICK_REPORT=build/pick_loop/paths.rpt sta -no_init -no_splash -exit scripts/pick_loop.tcl \
+	  > build/pick_loop/sta.log 2>&1 || { tail -5 build/pick_loop/sta.log; exit 1; }
+	grep '^pick loop' build/pick_loop/sta.log | tee build/pick_loop/summary.txt

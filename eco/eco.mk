@@ -12,7 +12,7 @@ ECO_PATCHES = $(foreach change,$(ECO_CHANGES),$(foreach kind,rtl tb model,$(wild
 ECO_RUNS = $(if $(filter switch_at_aligned_word,$(ECO_CHANGES)),eco/bench_runs.json,eco/bench_runs_sticky.json)
 BSTEP_SOURCES = $(RTL_FILES) $(wildcard tb/*) $(wildcard model/*.py) $(wildcard tests/*.py) design.json eco/design.py
 
-.PHONY: bstep-source bstep-synth bstep-eco bstep-gds bstep-bench bstep-signoff-run bstep-own-checks bstep
+.PHONY: bstep-source bstep-synth bstep-eco bstep-gds bstep-signoff-run bstep-own-checks bstep-signoff bstep
 
 # patched copy of the sources
 $(BSTEP_SRC)/inputs.sha256: $(BSTEP_SOURCES) $(ECO_PATCHES) $(ECO_RUNS) FORCE
