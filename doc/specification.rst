@@ -413,7 +413,7 @@ Mid-frame switching is subject to approval by the customer. Both revisions are d
 Verification
 ------------
 
-The testbench (``tb/path_selector_tb.sv``) drives both ingress ports and the register port, and checks every egress word against the SPE bytes that it sent, with the byte count, SPE start and path number, and the registers against this specification. Each test starts from its own reset, and the sign-off bench runs them in the groups that ``design.json`` lists.
+The testbench (``tb/path_selector_tb.sv``) drives both ingress ports and the register port, and checks every egress word against the SPE bytes that it sent, with the byte count, SPE start and path number, and the registers against this specification. Each test starts from its own reset, except a test named after a plus (``+test=offset+midspe_fail``), which goes on with the traffic of the test before it. The sign-off bench runs the tests in the groups that ``design.json`` lists.
 
 .. list-table::
    :header-rows: 1
@@ -456,8 +456,10 @@ The testbench (``tb/path_selector_tb.sv``) drives both ingress ports and the reg
      - Single B3 errors on either copy, four in a row, and wrong pairs at 100 us with 7 forced matches
    * - ``join_leave``
      - A join and a one-cycle line defect of the waited copy in the same cycle: the join is dropped
+   * - ``join_keep``
+     - After ``join_leave``, the defect one cycle after the next join: the join stands and the SPE is finished with fill, so that together the two tests fail when the join lands a cycle early or late
    * - ``switch_leave``
-     - A switch at an SPE start and a one-cycle line defect of the old copy in the same cycle: the switch stays hitless
+     - A switch at an SPE start and a one-cycle line defect of the old copy in the same cycle: the switch stays hitless, and the switch word leaves egress four cycles after the defect is sampled
 
 The B-step adds these tests, which are written with it:
 
