@@ -217,4 +217,4 @@ The bench stays far above 40 s. Nearly all of its time is the design's model, an
 - A pairing count that the bench could lower, for example a register field for test (the bench may not override parameters). At 2 pairs, each start would take about 4 frames in place of 10 and each return 2 in place of 8, about 1.3 million of the 3.3 million cycles less (an estimate: the runs wait for 17 such pairings, 6 frames each less).
 - Fewer gated clocks. Trigger evaluation and the functions that hold the clock gate latches take up to about 25% of the time; coarser gating would give back part of it, at a cost in idle power. Not measured.
 
-The specification's Verification section still says that each test starts from its own reset, and its table lacks ``join_keep``. The README's notes on the power run, the bench time and the two timing tests, and ``signoff/pending``'s bench-time row, still describe the bench before this run. The B-step's ``eco/bench_runs.json`` and ``eco/bench_runs_sticky.json`` hold a copy of the old list of runs, which still runs, but ``switch_busy`` now has other delays on its even paths, and ``switch_leave`` expects the switch at the SPE start that the B-step's first change moves. None of these files belongs to the bench, so they were left to their owners. No other test was shortened: every remaining start from reset is one that a test's checks are about.
+The specification's Verification section took the chained tests and ``join_keep`` in commit ad720f3, and ``signoff/pending`` renewed its bench-time row in commit 5847915 (it says twelve runs; there are eleven). The README's notes on the power run, the bench time and the two timing tests still describe the bench before this run. The B-step's ``eco/bench_runs.json`` and ``eco/bench_runs_sticky.json`` hold a copy of the old list of runs, which still runs, but ``switch_busy`` now has other delays on its even paths, and ``switch_leave`` expects the switch at the SPE start that the B-step's first change moves. None of these files belongs to the bench, so they were left to their owners. No other test was shortened: every remaining start from reset is one that a test's checks are about.
