@@ -136,3 +136,33 @@ Each row is one build of the flow. Slack is at the slow corner with 5% derates a
      - 0
      - 102,883
      - 2.415
+   * - `r13 <r13_bench_time.rst>`_
+     - 33b7557 bench
+     - bench, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `r14 <r14_bstep_dry_run.rst>`_
+     - 3914513 ECO stages on the base of b3dce63
+     - B-step ECO, routed, partial sign-off
+     - +0.019 (flow)
+     - 0
+     - +0.026 (flow)
+     - 
+     - 0
+     - 102,883
+     - 2.415
+   * - `r15 <r15_flow_timing.rst>`_
+     - b3dce63 flow
+     - routed, timing report and partial sign-off
+     - +0.223 (sign-off), +0.019 (flow)
+     - 0
+     - +0.090 (sign-off), +0.026 (flow)
+     - 
+     - 0
+     - 102,883
+     - 2.415
