@@ -65,4 +65,17 @@ Equivalence
 
 ``signoff run signoff/path_selector_bstep.toml --only equiv,rtl,frozen,structure`` on the first version of this layout passed all four checks. The equivalence check matched ``spare_96_flop``, which keeps its spare name, to the register ``overrun_sticky`` of the patched RTL, with no setting. The frozen check passed its nine items (ports, placement, base layers, pins, pin order, outline, clock tree, and the TopMetal1 and TopVia1 layers).
 
-What was not done here: the bench, gate-level runs, coverage and mutants of the patched RTL, DRC and LVS of the B-step's GDS, and the mask comparison.
+On the layout after both fixes (commit 3914513), ``signoff run signoff/path_selector_bstep.toml --only slack,electrical,antenna,routing,frozen,equiv`` and then ``--only drc,lvs`` passed every check::
+
+  PASS  antenna      1 of 1 items passed, 292 s
+  PASS  frozen       9 of 9 items passed, 467 s
+  PASS  equiv        6 of 6 items passed, 777 s
+  PASS  electrical   19 of 19 items passed, 955 s
+  PASS  slack        42 of 42 items passed, 960 s
+  PASS  routing      6 of 6 items passed, 1608 s
+  PASS  drc          3 of 3 items passed, 2873 s
+  PASS  lvs          11 of 11 items passed, 4027 s
+
+``make mask-compare`` on the first version of the B-step's stream found differences on Metal2 to Metal5 and Via1 to Via4 only.
+
+What was not done here: the bench, gate-level runs, coverage and mutants of the patched RTL, and the B-step's power and drop.
