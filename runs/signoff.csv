@@ -9,7 +9,7 @@ path_selector,exceptions,10
 path_selector,hold_slack_ns,0.090486
 path_selector,max_delays_ns,9.4
 path_selector,period_ns,9.433
-path_selector,power_mw,40.2343
+path_selector,power_mw,52.5427
 path_selector,setup_slack_ns,0.222939
 path_selector,synth_cells,102874
 path_selector,timed_endpoints,132516
