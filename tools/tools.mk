@@ -112,7 +112,7 @@ idle-power:
 	  test -f $$file || { echo "idle power: FAIL: $$file missing"; exit 1; }; done
 	@mkdir -p $(POWER_DIR)
 	rm -rf $(POWER_DIR)/files.f $(POWER_DIR)/idle.* $(POWER_DIR)/workload.* $(POWER_DIR)/report $(POWER_DIR)/summary.txt
-	{ echo '--timescale 1ns/1ps'; echo '-DFUNCTIONAL'; \
+	{ echo '--timescale 1ns/1ps'; echo '-DFUNCTIONAL'; echo '+incdir+$(dir $(POWER_BENCH))'; \
 	  printf '%s\n' $(SIM_MODELS) $(POWER_NETLIST) $(POWER_BENCH) tests/power/power_window.sv; } > $(POWER_DIR)/files.f
 	@# the activity file covers --activity-from to the end of the run, so power_window ends the run with the window
 	$(call power_window,idle,$(IDLE_POWER_FROM))
