@@ -1,14 +1,13 @@
 [
- "+test=workload,join_leave",
- "+test=latency,lone_copy",
+ "+test=workload",
+ "+test=join_leave+join_keep,bstep_overrun",
  "+test=idle,start_copy,reach_fail,far_delay",
- "+test=offset",
- "+test=midspe_fail",
- "+test=both_failed,late_join",
- "+test=revertive",
- "+test=resets",
- "+test=registers",
+ "+test=offset+midspe_fail",
+ "+test=registers+revertive",
+ "+test=late_join+latency",
+ "+test=both_failed,switch_leave",
+ "+test=resets,bstep_overrun_clear",
  "+test=pointers",
- "+test=switch_busy,overrun_guard",
- "+test=b3_errors,switch_leave"
+ "+test=switch_busy+overrun_guard",
+ "+test=b3_errors,lone_copy"
 ]
