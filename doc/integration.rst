@@ -152,9 +152,9 @@ The fast SRAM views exist at -55 C only, so the fast model combines -40 C cells 
 Metal-only B-step
 -----------------
 
-A second revision, ``path_selector_bstep``, changes only metal and via layers. Every instance, master and placement of the base is kept, and so is every layer below Metal1. It makes two changes from spare cells.
+Two revisions are delivered: the base, ``path_selector``, and the B-step, ``path_selector_bstep``, which differs from the base in Metal1 to Metal5 and Via1 to Via4 alone. Every instance, master and placement of the base is kept, fill included, as are every layer below Metal1 and the TopMetal1 straps. The B-step makes two changes from spare cells.
 
-- The active copy of a path within reach switches at the next aligned word, not at the next J1. This depends on customer approval of mid-frame switching.
-- ``STATUS`` bit 15 becomes a sticky overrun bit that is set by any bank overrun and cleared by writing 1. In the base it reads 0.
+- Within reach, the active copy of a path switches at the next word that both copies hold, not at the next J1. A path beyond reach still switches at the other copy's J1. This change depends on the customer's approval of mid-frame switching, and ``make bstep-eco ECO_CHANGES=sticky_overrun`` builds a B-step without it.
+- ``STATUS`` bit 15 becomes a sticky overrun bit, as `Interface`_, section B-step register change, states. In the base it reads 0.
 
-The pins, the outline and the supply straps are the same in both revisions, so the LEF view does not change. The GDS, netlist, SPEF and Liberty views are delivered again, with a mask comparison that shows that only metal and via layers differ from the base.
+The pins, their order, the outline, the supply straps, the feed points, the clock tree, the resets and the scan chains are the same in both revisions. The sticky bit's flop is a spare flop that stays in its place on chain 0 to 14, so the chain lengths do not change. ``make views VIEWS_FLOW=build/bstep/flow VIEWS_DIR=build/views/bstep`` builds the B-step's views. Its LEF equals the base's in pins and obstructions, and its GDS, netlist, SPEF and Liberty are delivered again. ``make mask-compare`` compares the two streams layer by layer and passes only when every difference lies on Metal1 to Metal5 and Via1 to Via4.

@@ -1,6 +1,6 @@
 # B-step: the base's sources with the changes' patches, and the changes made on the base's routed database
 
-BSTEP_DIR = build/bstep
+BSTEP_DIR ?= build/bstep
 BSTEP_SRC = $(BSTEP_DIR)/src
 BSTEP_SYNTH = $(BSTEP_DIR)/synth
 BSTEP_FLOW = $(BSTEP_DIR)/flow
