@@ -10,5 +10,5 @@
  "+test=pointers",
  "+test=switch_busy+overrun_guard",
  "+test=b3_errors,lone_copy",
- "+test=bstep_switch,bstep_reach"
+ "+test=bstep_switch,bstep_reach,bstep_switch_leave"
 ]

@@ -98,7 +98,7 @@
      ConditionMonitor, FrameGenerator, Packer, PathSelectorModel, PathSource,
      PointerInterpreter, Receiver, Settings, choose, egress_spes, ingress_stream,
      payload_byte, pointer_bytes,
-@@ -664,6 +664,58 @@
+@@ -664,6 +664,59 @@
      assert assert_in_order(words[end:], generator_b.sources[0].sent)[0] == 11
  
  
@@ -132,7 +132,8 @@
 +    # words are held
 +    tick = run_until_overrun(model, a, b, 10 * FRAME, 11 * FRAME)
 +    assert tick == 10 * FRAME + 2 * 1080 + 89 * 12
-+    assert [model.read_register(OVERRUN_COUNT + other) for other in range(8)] == [int(other == bank) for other in range(8)]
++    counts = [model.read_register(OVERRUN_COUNT + other) for other in range(8)]
++    assert counts == [int(other == bank) for other in range(8)]
 +    for value in (0x0000, 0x0000, 0x7FFF):
 +        assert model.read_register(STATUS) & STATUS_OVERRUN
 +        model.write_register(STATUS, value)

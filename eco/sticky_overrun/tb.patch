@@ -61,8 +61,8 @@
 +  // the same cycles, so the egress reads in only about 75% of them against the 97% that the burst brings; the held
 +  // count of every path grows by a word in about 230 cycles while the later copy holds the next word, so the guard
 +  // does not act, and the copy with the longest lead reaches 85 first
-+  // every J1 comes after word 5,700 of the frame, so the copies keep one byte phase through the stages; once they
-+  // differ the pick favours the low path numbers and the high ones overrun early
++  // every J1 comes after word 5,700 of the frame, so the copies keep one byte phase through the stages, where the
++  // pick serves all paths alike
 +  task automatic test_bstep_overrun();
 +    int order [8] = '{0, 5, 2, 7, 1, 4, 3, 6};
 +    int lead_copy [PATHS];
@@ -122,7 +122,7 @@
 +      end
 +    end
 +
-+    // the rest of the frame at a rate that the egress keeps up with, so that the frame still takes 13,250 cycles
++    // the rest of the frame at a rate that the egress keeps up with, so that the frame takes about 13,250 cycles
 +    rest_cycles = FRAME_CYCLES - (edge_count - burst_edge);
 +    for (int copy = 0; copy < 2; copy++) begin
 +      burst_active[copy] = 1'b0;

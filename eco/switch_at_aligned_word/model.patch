@@ -32,11 +32,12 @@
  def b3_bytes(path, count):
      values = [0]
      for spe in range(count):
-@@ -434,13 +441,79 @@
+@@ -434,13 +441,83 @@
      model.run(a[13 * FRAME:], b[13 * FRAME:])
      assert model.read_register(PATH_STATUS + 0) & 0x3 == 0b00
  
-+    # the commands are judged at the ends of frames 10 and 13, where b is 20 words into its SPE
++    # the commands are judged at the ends of frames 10 and 13, where a's SPE is at byte 522, and each
++    # switch takes the next word that both copies hold
      words = model.paths[0].egress
      changes = copy_changes(words)
      assert len(changes) == 2
@@ -56,7 +57,7 @@
 +
 +    # b is taken as soon as it joins, in frame 9. The force ends at the judgment at the end of
 +    # frame 10, which counts the first clean frame of a, and the second, at the end of frame 11,
-+    # selects a again, which is taken at the next word, 20 words into b's SPE.
++    # selects a again, which is taken at the next word that both copies hold.
 +    assert [status & 0x2F for status, _ in history[9:13]] == [0b001111, 0b101111, 0b001101, 0b001100]
 +    words = model.paths[0].egress
 +    changes = copy_changes(words)
@@ -67,9 +68,9 @@
 +
 +
 +def test_fill_after_failure_in_spe_of_switch():
-+    # b, 20 words behind, is forced at the end of frame 10 and taken 20 words into its SPE. Its line
-+    # then fails 3,000 ticks later, in the same SPE, and the rest of that SPE is fill paced by a,
-+    # which becomes active at its next J1.
++    # b, 20 words behind, is forced at the end of frame 10 and taken at the next word, in the middle
++    # of the SPE. Its line then fails 3,000 ticks later, in the same SPE, and the rest of that SPE is
++    # fill paced by a, which becomes active at its next J1.
 +    failure = 11 * FRAME + 3000
 +    generator_a, generator_b, a, b = streams(14, delay_b=960, defect_b=[(failure, 14 * FRAME)])
 +    model = PathSelectorModel(watched=(0,))
@@ -95,7 +96,10 @@
 +
 +def test_forced_switch_beyond_reach_at_j1():
 +    # 85 us behind, b's nearest J1 is that of the previous SPE, so the path is beyond reach and b
-+    # never joins; forced at the end of frame 5, b is taken at its next J1 with a hit
++    # never joins. Forced at the end of frame 5, b is taken at the J1 word of its SPE 5, whose J1
++    # comes 6,610 ticks after a's, at tick 166 of frame 6, and whose word closes 3 column groups
++    # later. a has sent 536 bytes of SPE 5 by then, 522 in rows 3 to 8 and 14 in row 0, and SPE 5
++    # starts again, with a hit.
 +    generator_a, generator_b, a, b = streams(9, delay_b=6610)
 +    model = PathSelectorModel(watched=(0,))
 +    run_frames(model, a, b, 0, 9, commands={5: [(PATH_CONTROL, 2)]})
@@ -103,17 +107,17 @@
 +    words = model.paths[0].egress
 +    changes = copy_changes(words)
 +    assert len(changes) == 1 and words[changes[0]].spe_start
-+    assert words[changes[0]].tick > 6 * FRAME
++    assert words[changes[0]].tick == 6 * FRAME + 166 + 36
 +    assert not any(word.fill for word in words)
 +    assert model.read_register(PATH_STATUS + 0) & 0x1F == 0b11011
-+    first, _ = assert_in_order(words[changes[0]:], generator_b.sources[0].sent)
-+    assert len(egress_spes(words[:changes[0]])[-1][0]) < 783
++    assert len(egress_spes(words[:changes[0]])[-1][0]) == 536
++    assert assert_in_order(words[changes[0]:], generator_b.sources[0].sent)[0] == 5
 +
 +
  def test_recovered_copy_joins_when_confirmed():
      # b's J1 is 252 and 312 bytes after a's, so 63 and 78 words of a
      offsets_b = [252, 312] + [0] * 46
-@@ -461,7 +534,8 @@
+@@ -461,7 +538,8 @@
          words = model.paths[path].egress
          changes = copy_changes(words)
          assert [words[index].copy for index in changes] == [COPY_B, COPY_A]
@@ -123,7 +127,7 @@
          assert assert_hitless(words, generator_a.sources[path].sent) == (2, 13)
  
  
-@@ -590,7 +664,9 @@
+@@ -590,7 +668,9 @@
      words = model.paths[0].egress
      assert model.read_register(PATH_STATUS + 0) & 0xF == 0b1111
      changes = copy_changes(words)
@@ -134,7 +138,7 @@
      assert assert_hitless(words, generator_a.sources[0].sent)[1] >= 17
  
  
-@@ -674,14 +750,16 @@
+@@ -674,14 +754,16 @@
  
      # the B3 of SPE 11 is compared at the pair of SPE 12, in frame 12. Bit 15 clears there and
      # returns at the eighth matching pair after it, in frame 20, while both copies stay waited
@@ -153,7 +157,7 @@
      assert assert_hitless(words, generator_a.sources[0].sent) == (2, 18)
  
  
-@@ -704,7 +782,9 @@
+@@ -704,7 +786,9 @@
      words = model.paths[0].egress
      if b_active:
          changes = copy_changes(words)

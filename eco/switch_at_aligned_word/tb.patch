@@ -32,7 +32,7 @@
        endcase
 --- /dev/null
 +++ b/tb/bstep_switch_tests.svh
-@@ -0,0 +1,249 @@
+@@ -0,0 +1,252 @@
 +  // switch points seen at the ports, with the edge of each word as start_edge takes it
 +  int spe_start_edge [PATHS][8];
 +  int spe_start_count [PATHS];
@@ -225,12 +225,15 @@
 +    // the word of the switch: A's first word written after the join, or after the judgment
 +    if (judged) begin
 +      wait_frame(JOINED_FRAME - 1, 9000);
++      expect_path_status(9, 16'h001F, 16'h000C, "switch_leave, A active and both waited for");
 +      force_paths(9, 9, 16'h0002);
 +      while (!(ingress_valid[0] && ingress_frame_start[0]))
 +        @(negedge clk);
 +      first_edge = edge_count + 1 + 335;
 +      serial = spe_sequence[0][9];
 +    end else begin
++      wait_frame(JOINED_FRAME - 2);
++      expect_path_status(9, 16'h001F, 16'h0006, "switch_leave, A alone before B joins");
 +      serial = sequence_base[1] + JOINED_FRAME - 1;
 +      while (spe_sequence[1][9] != serial || spe_index[1][9] < 4)
 +        @(negedge clk);
