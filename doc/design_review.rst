@@ -81,8 +81,8 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
      - The pick loop was budgeted at 8.5 ns of logic, but 9.433 - 0.3 - 0.45 - 0.33 = 8.35 ns leaves about 7.95 ns before the derate. Each grant drives about 20 pins, and a fanout of 8 adds a buffer level.
      - minor
      - At most 22 levels including buffers, checked at the first synthesis and at placement.
-     - Placed slow-corner timing report of the pick loop
-     - open: the routed layout meets setup with +0.623 ns at the slow corner (run r11), with hungry paths now taking turns, but the levels of the loop were last counted at 23 in one arm (run r05)
+     - ``make pick-loop`` on the routed netlist with the sign-off run's slow parasitics
+     - closed on slack: the loop's worst path has 23 levels, 8 of them buffers or inverters, and +1.228 ns of setup slack; its longest of the five worst has 29 levels at +1.361 ns (run r15). The bound of 22 levels is exceeded, and the loop is not the design's worst path (+0.223 ns)
    * - DR12
      - A copy joined only at a confirmed pair. With B cut from reset, or B cut and a new pointer on A, no pair could form and a healthy A sent nothing.
      - serious
@@ -117,5 +117,67 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
      - The B-step's switch at any picked word would also switch a path beyond reach, whose copies are not aligned, in the middle of an SPE.
      - serious for the B-step
      - The base forms the switch condition from the SPE start and a bit that says both copies are waited for, which a path beyond reach never has. The B-step drops only the SPE-start term, so such a path still switches at the other copy's J1.
-     - ``test=bstep_reach`` in the B-step tests of the `Specification`_, section Verification
-     - not built yet: the B-step has not been made
+     - ``test=bstep_reach`` in the B-step bench (``eco/switch_at_aligned_word``)
+     - passes on the B-step's RTL and both netlists (run r17)
+
+B-step cases
+------------
+
+A reading of the routed base for the B-step gave B1 to B6. Run r14 made both changes on the routed base to check them before the base was final.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - B1
+     - The sticky bit's spare flop could sit on a gated ``clk`` leaf that is off when an overrun or a register write occurs.
+     - serious
+     - The ECO stage takes the nearest spare flop whose clock comes from ``clk`` or from the register file's core gate, whose enable holds the overrun events and the request.
+     - Run r14, and the sticky tests of the B-step bench on the B-step's netlist
+     - passes: the flop is clocked behind the core gate (run r14), and the sticky tests pass on the B-step's RTL and netlists (run r17)
+   * - B2
+     - Spare flops have tied inputs, so the sticky flop would not be cleared by a core reset.
+     - serious
+     - The ECO stage moves the flop's reset pin to a leaf of the core reset tree with room for one more load.
+     - The B-step bench's reset tests on the B-step's netlist
+     - passes (run r17)
+   * - B3
+     - An overrun in the same cycle as the write of 1 to bit 15 had no stated outcome.
+     - minor
+     - Set wins, so no event is lost (`Interface`_, section B-step register change).
+     - The B-step bench's same-cycle test
+     - passes (run r17)
+   * - B4
+     - Synthesis might have merged the SPE-start term into a wider cone, so that change 1 would exceed 30 gates.
+     - serious
+     - None needed: the switch condition is a gate of two inputs in the routed netlist, and the change ties one input high with no gate.
+     - Run r14
+     - passes: 0 gates, one pin moved
+   * - B5
+     - The overrun events leave the scheduler in the centre and the bit lives at the north pins, so a long route might break slew or one-cycle timing.
+     - minor
+     - The ECO stage takes each event from the copy that repair buffers already bring nearest to the register file, so no spare buffer is needed.
+     - Run r14 and the B-step's sign-off
+     - passes: +0.751 ns setup and +0.168 ns hold through the touched nets in the flow, no slew, capacitance or fanout violation, and the B-step's sign-off passes slack and electrical (runs r14 and r17)
+   * - B6
+     - Antenna repair in the ECO could add a diode, a new cell below Metal1, or disturb fill.
+     - serious
+     - The route stage cures antennas by layer changes alone and fails if any cell is added, moved or resized.
+     - Run r14, the B-step's frozen check and the mask comparison
+     - passes: one antenna jumper, no diode, and the frozen check and the mask comparison pass (runs r14 and r17)
+
+   * - B7
+     - Found by the B-step bench: when the old active copy leaves in the cycle in which a mid-SPE switch commits, the path sends one all-ones fill word in mid-SPE, a hit (``test=bstep_switch_leave``).
+     - serious for the B-step
+     - The path's fill register must not be set when a switch to a waited-for copy commits in the same cycle. That is a term in each of the 48 paths' fill registers, beyond the 30 spare gates of a metal-only change. None in the B-step.
+     - ``test=bstep_switch_leave`` in the B-step bench
+     - open: fails, listed in the pending list
+
+.. _Interface: interface.rst
+

@@ -125,7 +125,7 @@ Beyond reach and overrun
 
 Reach is not a condition for sending. A path beyond reach waits for its active copy alone. A switch to the other copy starts reading that copy at the next J1 of that copy, which is a hit.
 
-When both copies are waited for and the held count of one reaches ``WORDS_PER_PATH`` - 1 while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The copy that holds the words is kept, because it is the other copy that stalls the path, and it takes two more writes of that copy to overrun, about 130 cycles, in which the path is picked. At a delay of 81 words the earlier copy holds at most 83 words while the later one lacks the next word, so the rule never acts within reach. A write of a waited-for copy to a path whose held count already equals ``WORDS_PER_PATH`` is an overrun. It raises the overrun event of that bank, which the register file counts, and the copy stops being waited for. With the rule before it, an overrun is left only for a path that is not picked for 85 word times.
+When both copies are waited for and the held count of one reaches ``WORDS_PER_PATH`` - 1 while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The copy that holds the words is kept, because it is the other copy that stalls the path, and it takes two more writes of that copy to overrun, about 130 cycles, in which the path is picked. At a delay of 81 words the earlier copy holds at most 83 words while the later one lacks the next word, so the rule never acts within reach. A write of a waited-for copy to a path whose held count already equals ``WORDS_PER_PATH`` is an overrun. It raises the overrun event of that bank, which the register file counts, and the copy stops being waited for. With the rule before it, an overrun is left only for a path that is not picked for 85 word times. Such a path exists when both copies send a whole frame as one burst at the same byte phase on every path, so that all eight banks write in the same cycles and egress can read in only about 75% of them. The held counts then grow while the later copy holds the next word, the guard does not act, and the copy with the longest lead overruns (B-step test ``bstep_overrun``).
 
 Bank load
 ^^^^^^^^^
@@ -461,16 +461,22 @@ The testbench (``tb/path_selector_tb.sv``) drives both ingress ports and the reg
    * - ``switch_leave``
      - A switch at an SPE start and a one-cycle line defect of the old copy in the same cycle: the switch stays hitless, and the switch word leaves egress four cycles after the defect is sampled
 
-The B-step adds these tests, which are written with it:
+The B-step's bench (``eco/``) changes ``switch_leave`` and adds these tests:
 
 .. list-table::
    :header-rows: 1
 
    * - Test
      - Case
+   * - ``switch_leave``
+     - B is taken at the first word it holds after joining, in mid-SPE, and A's one-cycle defect in that cycle leaves the switch hitless
    * - ``bstep_switch``
-     - Within reach, a forced switch takes effect at the next word that both copies hold, with no byte lost or repeated
+     - Forced and revertive switches of aligned paths in mid-SPE, with no byte lost or repeated, switches while B's bank takes a burst of writes, and then a failure of B in the SPE of the switch, which is filled to 196 words before A is taken at its next J1
    * - ``bstep_reach``
-     - A path beyond reach with a pending switch still switches at the other copy's next J1, with a hit, and never in the middle of an SPE
+     - Paths beyond reach with a forced and a revertive switch take the other copy at its next J1, with a hit, never in mid-SPE
+   * - ``bstep_switch_leave``
+     - As ``switch_leave`` with B the earlier copy and the switch set off by the monitor's judgment. It fails on the B-step, because a fill word goes out in mid-SPE
    * - ``bstep_overrun``
-     - ``STATUS`` bit 15 is set by a bank overrun event and cleared by writing 1. No input causes an overrun while the guard works, so the event is forced in the simulation of the patched netlist
+     - ``STATUS`` bit 15 set by each bank's overrun alone, caused from the ports, held across reads, cleared by writing 1, kept by writing 0, kept by a register port reset and cleared by a core reset, with an access in the first cycle after each reset
+   * - ``bstep_overrun_clear``
+     - A clearing write in the cycle of an overrun leaves the bit set
