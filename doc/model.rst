@@ -133,3 +133,8 @@ Every expected value in ``tests/test_model.py`` is worked by hand from the frame
      - Hitless forced switches to B and back, all-ones fill after a mid-SPE line defect, revertive and non-revertive wait-to-restore with A taken back with a hit while the path is beyond reach after its defect, a one-copy NDF that clears bit 15 and rejoins at the new delay, failure beyond reach with one hit, and an NDF cut on the active copy filled to 196 words
    * - Overrun guard
      - B stalling or drifting out of reach leaves while A goes on whole with no overrun, and A stalling as the active copy ahead of its defect leaves with fill paced by B
+
+B-step
+------
+
+The B-step's patches in ``eco/`` change the model with the RTL, and ``make bstep-source`` applies them to a copy under ``build/bstep/src``. With the switch change, a selected copy within reach is taken at the first word after the judgment that both copies hold, and a path beyond reach still takes the other copy at its J1. With the sticky change, ``STATUS`` bit 15 is set in the tick after any bank's overrun, and a clearing write in the tick of an overrun leaves it set. The model overruns only for a path that the pick does not reach, which a test names with the ``held`` set, and ``tick()`` takes the writes of the register port. The patched tests (64 with both changes, 61 with the sticky change alone) cover aligned forced and revertive switches, fill after a failure in the SPE of a switch, a forced switch beyond reach, the bit set by each of the eight banks, and the clearing write in the same tick and in the next.
