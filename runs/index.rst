@@ -166,3 +166,23 @@ Each row is one build of the flow. Slack is at the slow corner with 5% derates a
      - 0
      - 102,883
      - 2.415
+   * - `r16 <r16_clean_signoff.rst>`_
+     - 1527485, clean checkout
+     - synthesis to GDS, whole sign-off, SIGNOFF PASS, own checks
+     - +0.223 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - 0 hard
+     - 0
+     - 102,874
+     - 2.415
+   * - `r17 <r17_bstep_signoff.rst>`_
+     - 8802fdc, clean checkout
+     - B-step ECO, whole sign-off, SIGNOFF PASS, own checks, mask comparison
+     - +0.223 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - 
+     - 0
+     - 102,463 (patched RTL)
+     - 2.415
