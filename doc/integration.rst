@@ -69,6 +69,8 @@ The supply pins of the block are its vertical TopMetal1 straps for VDD and VSS. 
 
 The static drop inside the block is limited to 3% of the supply on each rail, measured from the feed points. This is the share of the block alone. The drop in the chip grid up to the feed points adds to it, and the chip budget must leave room for both.
 
+With both ingress ports idle, the standard cells of the routed base take 3.601 mW against 57.903 mW at full load (6.2%, typical corner, ``make idle-power`` in run r16), and those of the B-step 3.603 against 57.907 mW (6.2%, run r17). The specification's bound is 15%.
+
 Clocks
 ------
 
