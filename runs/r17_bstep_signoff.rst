@@ -58,3 +58,13 @@ The goals hold the B-step to the base: no cell added, removed, moved or resized,
      - Metal2 236, Metal3 422, Metal4 1,186, Metal5 797 um2, Via1 to Via4 16 um2
 
 The bench of this run holds the twelve runs of commit 8802fdc. The B-step bench's ``bstep_switch_leave`` was kept out of them at that commit, and fails on the patched RTL: when the old active copy leaves in the cycle in which a mid-SPE switch commits, one all-ones fill word goes out in mid-SPE (``path 9 SPE 3009 word 60 is all-ones fill``, ``signoff run --only lock,design,bench`` with the test added). The cure is a term in each of the 48 paths' fill registers, beyond the 30 spare gates of a metal-only change. The test is in the B-step's runs from the next commit on, and the miss is listed (design review B7). With it the B-step's bench, gate-level runs and mutation check fail on that run, so the B-step is not signed off at release 1.0.
+
+With that test in the runs (commit 2719cba), ``signoff run signoff/path_selector_bstep.toml --only lock,design,bench,gatesim,coverage,mutants`` in the same clone gave::
+
+  OPEN  bench        15 of 16 items passed, 890 s
+  OPEN  mutants      0 of 1 items passed, 1786 s
+  OPEN  gatesim      22 of 24 items passed, 2127 s
+  ERROR coverage     1 of 2 items passed, 824 s
+          error run: run test=bstep_switch,bstep_reach,bstep_switch_leave of path_selector_tb does not pass
+
+The bench, gate-level and mutation rows of the pending list matched the failures. Coverage also needs every run to pass, so its row was added after this run and has not been seen to match in a run. The layout checks were not run again, since the layout did not change.
