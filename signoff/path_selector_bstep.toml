@@ -1,11 +1,16 @@
 include = ["signoff/path_selector.limits.toml", "signoff/path_selector.common.toml"]
 name = "path_selector_bstep"
-design = "build/bstep/src/design.json"
+design = "$bstep/src/design.json"
+
+# the delivered B-step holds both changes; -D bstep=DIR judges another set of them, built by
+# make bstep-gds BSTEP_DIR=DIR ECO_CHANGES=..., such as the overrun change alone
+[vars]
+bstep = "build/bstep"
 
 [files]
-synth = "build/bstep/synth/path_selector.v"
-def = "build/bstep/flow/6_final.def"
-gds = "build/bstep/flow/6_final.gds"
+synth = "$bstep/synth/path_selector.v"
+def = "$bstep/flow/6_final.def"
+gds = "$bstep/flow/6_final.gds"
 
 # The B-step is made from spare cells by metal and via changes on the base's routed database.
 [frozen]
