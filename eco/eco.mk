@@ -1,6 +1,8 @@
 # B-step: the base's sources with the changes' patches, and the changes made on the base's routed database
 
 BSTEP_DIR ?= build/bstep
+# another set of changes is judged under its own name: build/bstep_sticky gives path_selector_bstep_sticky
+BSTEP_SUFFIX ?= $(if $(filter-out build/bstep,$(BSTEP_DIR)),_$(patsubst bstep_%,%,$(notdir $(BSTEP_DIR))))
 BSTEP_SRC = $(BSTEP_DIR)/src
 BSTEP_SYNTH = $(BSTEP_DIR)/synth
 BSTEP_FLOW = $(BSTEP_DIR)/flow
@@ -78,8 +80,7 @@ bstep-gds: $(BSTEP_FLOW)/6_final.gds
 
 # the B-step's sign-off and the project's own checks on its layout
 bstep-signoff-run: $(BSTEP_FLOW)/6_final.def $(BSTEP_FLOW)/6_final.gds bstep-synth
-	signoff run $(BSTEP_CONFIG) -j $(SIGNOFF_JOBS) -D bstep=$(BSTEP_DIR) \
-	  $(if $(filter-out build/bstep,$(BSTEP_DIR)),--out $(BSTEP_DIR)/signoff) $(RECORD)
+	signoff run $(BSTEP_CONFIG) -j $(SIGNOFF_JOBS) -D bstep=$(BSTEP_DIR) -D suffix=$(BSTEP_SUFFIX) $(RECORD)
 
 bstep-own-checks: $(BSTEP_SRC)/design.json $(BSTEP_FLOW)/6_final.def
 	$(MAKE) --no-print-directory xcheck DESIGN=$(BSTEP_SRC)/design.json XCHECK_DIR=$(BSTEP_DIR)/xcheck

@@ -1,11 +1,13 @@
 include = ["signoff/path_selector.limits.toml", "signoff/path_selector.common.toml"]
-name = "path_selector_bstep"
+name = "path_selector_bstep$suffix"
 design = "$bstep/src/design.json"
 
-# the delivered B-step holds both changes; -D bstep=DIR judges another set of them, built by
-# make bstep-gds BSTEP_DIR=DIR ECO_CHANGES=..., such as the overrun change alone
+# the delivered B-step holds both changes; -D bstep=DIR -D suffix=_NAME judges another set of
+# them, built by make bstep-gds BSTEP_DIR=DIR ECO_CHANGES=..., such as the overrun change alone,
+# under a name of its own, so that it has its own pending rows and recorded figures
 [vars]
 bstep = "build/bstep"
+suffix = ""
 
 [files]
 synth = "$bstep/synth/path_selector.v"
