@@ -186,3 +186,13 @@ Each row is one build of the flow. Slack is at the slow corner with 5% derates a
      - 0
      - 102,463 (patched RTL)
      - 2.415
+   * - `r18 <r18_release_runs.rst>`_
+     - 29395fa, clone of r16 and r17
+     - release runs of both revisions: base SIGNOFF PASS, B-step SIGNOFF FAIL on B7
+     - +0.223 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - 
+     - 0
+     - 102,874 and 102,463
+     - 2.415
