@@ -1,15 +1,16 @@
 # B-step: the base's sources with the changes' patches, and the changes made on the base's routed database
 
 BSTEP_DIR ?= build/bstep
-# another set of changes is judged under its own name: build/bstep_sticky gives path_selector_bstep_sticky
-BSTEP_SUFFIX ?= $(if $(filter-out build/bstep,$(BSTEP_DIR)),_$(patsubst bstep_%,%,$(notdir $(BSTEP_DIR))))
 BSTEP_SRC = $(BSTEP_DIR)/src
 BSTEP_SYNTH = $(BSTEP_DIR)/synth
 BSTEP_FLOW = $(BSTEP_DIR)/flow
-BSTEP_CONFIG = signoff/$(TOP)_bstep.toml
+# each set of changes has a configuration of its own, named after its folder:
+# build/bstep_sticky is judged by signoff/path_selector_bstep_sticky.toml
+BSTEP_CONFIG = signoff/$(TOP)_$(notdir $(BSTEP_DIR)).toml
 
-# the switch change awaits the customer's approval, so it can be left out (ECO_CHANGES=sticky_overrun)
-ECO_CHANGES ?= switch_at_aligned_word sticky_overrun
+# the switch change awaits the customer's approval, so it can be left out: BSTEP_DIR=build/bstep_sticky
+# builds and judges the sticky overrun bit alone (or ECO_CHANGES=sticky_overrun in a folder of your own)
+ECO_CHANGES ?= $(if $(filter %/bstep_sticky,$(BSTEP_DIR)),sticky_overrun,switch_at_aligned_word sticky_overrun)
 ECO_PATCHES = $(foreach change,$(ECO_CHANGES),$(foreach kind,rtl tb model,$(wildcard eco/$(change)/$(kind).patch)))
 ECO_RUNS = $(if $(filter switch_at_aligned_word,$(ECO_CHANGES)),eco/bench_runs.json,eco/bench_runs_sticky.json)
 BSTEP_SOURCES = $(RTL_FILES) $(wildcard tb/*) $(wildcard model/*.py) $(wildcard tests/*.py) design.json eco/design.py
@@ -80,7 +81,7 @@ bstep-gds: $(BSTEP_FLOW)/6_final.gds
 
 # the B-step's sign-off and the project's own checks on its layout
 bstep-signoff-run: $(BSTEP_FLOW)/6_final.def $(BSTEP_FLOW)/6_final.gds bstep-synth
-	signoff run $(BSTEP_CONFIG) -j $(SIGNOFF_JOBS) -D bstep=$(BSTEP_DIR) -D suffix=$(BSTEP_SUFFIX) $(RECORD)
+	signoff run $(BSTEP_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)
 
 bstep-own-checks: $(BSTEP_SRC)/design.json $(BSTEP_FLOW)/6_final.def
 	$(MAKE) --no-print-directory xcheck DESIGN=$(BSTEP_SRC)/design.json XCHECK_DIR=$(BSTEP_DIR)/xcheck

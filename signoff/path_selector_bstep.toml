@@ -1,18 +1,11 @@
 include = ["signoff/path_selector.limits.toml", "signoff/path_selector.common.toml"]
-name = "path_selector_bstep$suffix"
-design = "$bstep/src/design.json"
-
-# the delivered B-step holds both changes; -D bstep=DIR -D suffix=_NAME judges another set of
-# them, built by make bstep-gds BSTEP_DIR=DIR ECO_CHANGES=..., such as the overrun change alone,
-# under a name of its own, so that it has its own pending rows and recorded figures
-[vars]
-bstep = "build/bstep"
-suffix = ""
+name = "path_selector_bstep"
+design = "build/bstep/src/design.json"
 
 [files]
-synth = "$bstep/synth/path_selector.v"
-def = "$bstep/flow/6_final.def"
-gds = "$bstep/flow/6_final.gds"
+synth = "build/bstep/synth/path_selector.v"
+def = "build/bstep/flow/6_final.def"
+gds = "build/bstep/flow/6_final.gds"
 
 # The B-step is made from spare cells by metal and via changes on the base's routed database.
 [frozen]
