@@ -175,9 +175,9 @@ A reading of the routed base for the B-step gave B1 to B6. Run r14 made both cha
    * - B7
      - Found by the B-step bench: when the old active copy leaves in the cycle in which a mid-SPE switch commits, the path sends one all-ones fill word in mid-SPE, a hit (``test=bstep_switch_leave``).
      - serious for the B-step
-     - The path's fill register must not be set when a switch to a waited-for copy commits in the same cycle. That is a term in each of the 48 paths' fill registers, beyond the 30 spare gates of a metal-only change. None in the B-step.
-     - ``test=bstep_switch_leave`` in the B-step bench
-     - open: fails, listed in the pending list
+     - The path's fill register must not be set when a switch to a waited-for copy commits in the same cycle. That is a term in each of the 48 paths' fill registers, beyond the 30 spare gates of a metal-only change. None in the B-step. The shared pick logic selects none of the picked path's waited-for bits, and a new 48-way select of them would also take more than 30 gates, so the term cannot be formed once there either. The choice is the customer's: take the one-word miss, allow a change beyond 30 gates, or leave the switch change out.
+     - ``test=bstep_switch_leave`` in the B-step bench; release run r18; the B-step without the switch change, run r19
+     - open: fails, listed in the pending list; the release run of the B-step fails on it alone (r18), and the B-step without the switch change passes sign-off (r19)
 
 .. _Interface: interface.rst
 

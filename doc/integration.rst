@@ -156,7 +156,11 @@ Metal-only B-step
 
 Two revisions are delivered: the base, ``path_selector``, and the B-step, ``path_selector_bstep``, which differs from the base in Metal1 to Metal5 and Via1 to Via4 alone. Every instance, master and placement of the base is kept, fill included, as are every layer below Metal1 and the TopMetal1 straps. The B-step makes two changes from spare cells.
 
-- Within reach, the active copy of a path switches at the next word that both copies hold, not at the next J1. A path beyond reach still switches at the other copy's J1. This change depends on the customer's approval of mid-frame switching, and ``make bstep-eco ECO_CHANGES=sticky_overrun`` builds a B-step without it.
+- Within reach, the active copy of a path switches at the next word that both copies hold, not at the next J1. A path beyond reach still switches at the other copy's J1. This change depends on the customer's approval of mid-frame switching, and ``make bstep-gds BSTEP_DIR=build/bstep_sticky`` builds a B-step without it.
 - ``STATUS`` bit 15 becomes a sticky overrun bit, as `Interface`_, section B-step register change, states. In the base it reads 0.
 
 The pins, their order, the outline, the supply straps, the feed points, the clock tree, the resets and the scan chains are the same in both revisions. The sticky bit's flop is a spare flop that stays in its place on chain 0 to 14, so the chain lengths do not change. ``make views VIEWS_FLOW=build/bstep/flow VIEWS_DIR=build/views/bstep`` builds the B-step's views. Its LEF equals the base's in pins and obstructions, and its GDS, netlist, SPEF and Liberty are delivered again. ``make mask-compare`` compares the two streams layer by layer and passes only when every difference lies on Metal1 to Metal5 and Via1 to Via4.
+
+The B-step with both changes is not signed off. When the old active copy leaves in the cycle in which a mid-SPE switch commits, the path sends one all-ones fill word in mid-SPE (`Design review`_, B7), and the cure is beyond a metal-only change of 30 gates. Its release run fails on the four checks that run that test and passes every other (run r18). The B-step with the sticky overrun bit alone is signed off with its own checks and the mask comparison (run r19). Its pins, placement and register map are those of the B-step, and its copies switch at J1 as in the base. ``make views VIEWS_FLOW=build/bstep_sticky/flow VIEWS_DIR=build/views/bstep_sticky`` is the command for its views, which run r19 did not build.
+
+.. _Design review: design_review.rst

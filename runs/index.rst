@@ -196,3 +196,13 @@ Each row is one build of the flow. Slack is at the slow corner with 5% derates a
      - 0
      - 102,874 and 102,463
      - 2.415
+   * - `r19 <r19_bstep_sticky.rst>`_
+     - 3a07500, working build
+     - B-step with the sticky bit alone: ECO, whole sign-off, SIGNOFF PASS, own checks, mask comparison
+     - +0.223 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - 
+     - 0
+     - 102,818 (patched RTL)
+     - 2.415
