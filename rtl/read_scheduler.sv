@@ -734,6 +734,9 @@ module read_scheduler
     assign blocked[p] = event_valid[4 * read_copy + LANE] || (path_switch_ready[p] && event_valid[4 * pending_q + LANE]);
     assign request[p] = eligible_q && !blocked[p] && !committed;
 
+    // a fill word stands for the copy that takes over, so a picked path reads a copy that it waits for
+    read_copy_waited: assert property (@(posedge clk) disable iff (!rst_n) grant[p] |-> waited_q[read_copy]);
+
     assign eligible[p] = eligible_q;
     assign path_read_copy[p] = read_copy;
     assign path_pending[p] = pending_q;
