@@ -37,7 +37,7 @@
       "+test=offset+midspe_fail",
       "+test=registers+revertive",
       "+test=late_join+latency",
-      "+test=both_failed,switch_leave",
+      "+test=both_failed,switch_leave,switch_race,switch_repick",
       "+test=resets",
       "+test=pointers",
       "+test=switch_busy+overrun_guard",

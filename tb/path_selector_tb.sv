@@ -2339,6 +2339,181 @@ module path_selector_tb;
     expect_no_hits("switch_leave");
   endtask
 
+  // switch_race and switch_repick: only the paths of the test carry SPEs, and B's line is cut until A has started
+  // alone, so A is active when B, 10 words ahead, joins at A's J1 in frame 10; B is then forced, and each path takes
+  // it at the J1 of frame 11, where A's J1 word makes the path eligible
+  // B is forced only after the join because a path read at A's J1 before the join lands keeps A for one more frame,
+  // which with B forced from the start is the first path read at that J1
+  int    race_paths [$];
+  bit    race_on [PATHS];
+  int    race_leave [PATHS];
+  bit    race_fill [PATHS];
+  bit    race_watch = 1'b0;
+  bit    race_settled = 1'b0;
+  int    race_fill_edge [PATHS];
+  int    race_defect_edge = 0;
+  string race_name;
+
+  // the cycle in which A leaves, counted from the pick of the path's switch word
+  function automatic string race_variant(int path);
+    case (race_leave[path])
+      -1: return "the cycle before the pick of the switch";
+      0: return "the pick cycle of the switch";
+      1: return "the commit cycle of the switch";
+      2: return "the cycle after the commit of the switch";
+      default: return "no cycle near the switch";
+    endcase
+  endfunction
+
+  function automatic void race_fill_seen(int path);
+    fail($sformatf("%s: path %0d, where A leaves in %s, sends an all-ones fill word in SPE %0d at edge %0d, %0d edges after the edge that sampled A's line defect",
+                   race_name, path, race_variant(path), egress_sequence[path], race_fill_edge[path],
+                   race_fill_edge[path] - race_defect_edge));
+  endfunction
+
+  // an unexpected fill word is reported once the switch words have shown that each path has the cycle aimed at
+  always @(negedge clk)
+    if (race_watch && egress_valid && !egress_spe_start && int'(egress_path) < PATHS && race_on[egress_path]
+        && !race_fill[egress_path] && race_fill_edge[egress_path] < 0
+        && egress_data == ones_word(int'(egress_byte_count))) begin
+      race_fill_edge[egress_path] = edge_count;
+      if (race_settled)
+        race_fill_seen(int'(egress_path));
+    end
+
+  // the paths in ascending order
+  task automatic race_start(string name, int paths [$]);
+    race_name = name;
+    race_paths = paths;
+    for (int path = 0; path < PATHS; path++) begin
+      race_on[path] = 1'b0;
+      race_leave[path] = -9;
+      race_fill[path] = 1'b0;
+      race_fill_edge[path] = -1;
+    end
+    foreach (paths[i]) begin
+      race_on[paths[i]] = 1'b1;
+      pointer[0][paths[i]] = 40;
+      pointer[1][paths[i]] = 0;
+    end
+    for (int path = 0; path < PATHS; path++) begin
+      ais_on[0][path] = !race_on[path];
+      ais_on[1][path] = !race_on[path];
+    end
+    line_defect[1] = 1'b1;
+    start_copies(21);
+    wait_frame(STEADY_FRAME - 1, 6000);
+    line_defect[1] = 1'b0;
+
+    wait_frame(JOINED_FRAME, 6000);
+    foreach (paths[i])
+      expect_path_status(paths[i], 16'h001F, 16'h000C, $sformatf("%s, B joined", name));
+    expect_delay(paths[0], 10, 1'b0, 1'b1);
+    foreach (paths[i])
+      force_paths(paths[i], paths[i], 16'h0002);
+    mark_words(words_before_mark);
+  endtask
+
+  function automatic void race_aim(int leave [$]);
+    foreach (race_paths[i]) begin
+      race_leave[race_paths[i]] = leave[i];
+      permit(race_paths[i], race_paths[i], 1'b0, 1'b0, 1'b1, 1'b0);
+    end
+    race_watch = 1'b1;
+  endfunction
+
+  function automatic void race_announce();
+    string line;
+    line = $sformatf("%s: A's line defect sampled at edge %0d; A leaves path %0d in %s", race_name, race_defect_edge,
+                     race_paths[0], race_variant(race_paths[0]));
+    for (int i = 1; i < race_paths.size(); i++)
+      line = $sformatf("%s, path %0d in %s", line, race_paths[i], race_variant(race_paths[i]));
+    $display("%s", line);
+  endfunction
+
+  function automatic void race_settle();
+    race_settled = 1'b1;
+    foreach (race_paths[i])
+      if (race_fill_edge[race_paths[i]] >= 0)
+        race_fill_seen(race_paths[i]);
+  endfunction
+
+  task automatic race_results();
+    int path;
+    race_watch = 1'b0;
+    race_settled = 1'b0;
+    foreach (race_paths[i]) begin
+      path = race_paths[i];
+      permit(path, path, 1'b0, 1'b0, 1'b0, 1'b0);
+      if (fill_spes[path] != int'(race_fill[path]) || hit_events[path] != 0 || short_spes[path] != 0)
+        fail($sformatf("%s: path %0d, where A leaves in %s, had %0d SPEs with fill, %0d hits and %0d short SPEs, expected %0d, 0 and 0",
+                       race_name, path, race_variant(path), fill_spes[path], hit_events[path], short_spes[path],
+                       race_fill[path]));
+      expect_path_status(path, 16'h001F, 16'h000B, $sformatf("%s, on B after A's defect", race_name));
+      expect_progress(path, path, words_before_mark, 1, race_name);
+    end
+    expect_no_hits(race_name, race_paths[0], race_paths[$]);
+  endtask
+
+  // A's one-cycle line defect is timed from the first path's J1 word of frame 11 so that A leaves each path in the
+  // cycle given for it, counted from the pick of its switch; the J1 word of a path picked in the cycle after the edge
+  // that samples the defect leaves egress 4 edges after that edge
+  task automatic race_switch(int leave [$]);
+    int serial;
+    int path;
+    int waiting;
+    wait_frame(JOINED_FRAME + 1, 1500);
+    foreach (race_paths[i])
+      expect_path_status(race_paths[i], 16'h001F, 16'h000E, $sformatf("%s, B pending", race_name));
+    race_aim(leave);
+    serial = sequence_base[0] + JOINED_FRAME + 1;
+    defect_pulse(0, race_paths[0], serial, 0, switch_edges + leave[0] - 1, race_defect_edge);
+    race_announce();
+
+    do begin
+      @(negedge clk);
+      waiting = 0;
+      foreach (race_paths[i])
+        waiting += start_serial[race_paths[i]] != serial;
+    end while (waiting > 0 && edge_count < race_defect_edge + 100);
+    foreach (race_paths[i]) begin
+      path = race_paths[i];
+      if (start_serial[path] != serial)
+        fail($sformatf("%s: SPE %0d of path %0d did not start within 100 edges of A's line defect", race_name, serial,
+                       path));
+      else if (start_edge[path] != race_defect_edge + 5 - race_leave[path])
+        fail($sformatf("%s: SPE %0d of path %0d, where A should leave in %s, left egress at edge %0d, %0d edges after the edge that sampled A's line defect, expected %0d: the switch is not in the cycle aimed at",
+                       race_name, serial, path, race_variant(path), start_edge[path],
+                       start_edge[path] - race_defect_edge, 5 - race_leave[path]));
+    end
+    race_settle();
+
+    // the SPE of the switch ends before word 4000 of frame 12
+    wait_frame(JOINED_FRAME + 2, 4000);
+    race_results();
+  endtask
+
+  // A leaves path 36 in the cycle after the commit of its switch and path 44 in the cycle before the pick of its own,
+  // as A's J1 word of slot 11 arrives 3 cycles after that of slot 9; A leaves at an SPE start, so both take B without
+  // a hit or a fill word
+  // the four cycles need two defects, as the path whose switch commits when A leaves must have the next pick to
+  // itself, and a design may keep the cycle after each commit free of picks
+  task automatic test_switch_race();
+    int paths [$] = '{36, 44};
+    int leave [$] = '{2, -1};
+    race_start("switch_race", paths);
+    race_switch(leave);
+  endtask
+
+  // A leaves paths 36 and 37, read one cycle apart, in the commit cycle and in the pick cycle of their switches; no
+  // other path takes the pick of the cycle after each commit, so both are read again at once
+  task automatic test_switch_repick();
+    int paths [$] = '{36, 37};
+    int leave [$] = '{1, 0};
+    race_start("switch_repick", paths);
+    race_switch(leave);
+  endtask
+
   // a run may hold several tests, named in a list such as +test=idle,start_copy+midspe_fail: a test after a comma
   // starts from its own reset, and one after a plus goes on with the traffic that the test before it leaves, so that
   // the two share one start and join of the copies
@@ -2364,6 +2539,7 @@ module path_selector_tb;
       "start_copy": return 6;
       "lone_copy", "reach_fail": return 8;
       "join_leave", "switch_leave": return 13;
+      "switch_race", "switch_repick": return 14;
       "workload", "latency", "far_delay": return 13;
       "overrun_guard": return 16;
       "both_failed", "late_join", "switch_busy", "b3_errors": return 17;
@@ -2508,6 +2684,8 @@ module path_selector_tb;
         "join_leave": test_join_leave();
         "switch_leave": test_switch_leave();
         "join_keep": test_join_keep();
+        "switch_race": test_switch_race();
+        "switch_repick": test_switch_repick();
         default: fail($sformatf("unknown test %s", test_names[index]));
       endcase
       if (stopping)

@@ -1,7 +1,7 @@
 --- a/tb/path_selector_tb.sv
 +++ b/tb/path_selector_tb.sv
-@@ -2339,6 +2339,8 @@
-     expect_no_hits("switch_leave");
+@@ -2514,6 +2514,8 @@
+     race_switch(leave);
    endtask
  
 +  `include "bstep_switch_tests.svh"
@@ -9,7 +9,7 @@
    // a run may hold several tests, named in a list such as +test=idle,start_copy+midspe_fail: a test after a comma
    // starts from its own reset, and one after a plus goes on with the traffic that the test before it leaves, so that
    // the two share one start and join of the copies
-@@ -2361,6 +2363,8 @@
+@@ -2536,6 +2538,8 @@
        endcase
      case (name)
        "idle": return 3;
@@ -18,7 +18,7 @@
        "start_copy": return 6;
        "lone_copy", "reach_fail": return 8;
        "join_leave", "switch_leave": return 13;
-@@ -2506,7 +2510,10 @@
+@@ -2682,10 +2686,13 @@
          "overrun_guard": test_overrun_guard();
          "b3_errors": test_b3_errors();
          "join_leave": test_join_leave();
@@ -28,11 +28,16 @@
 +        "bstep_reach": test_bstep_reach();
 +        "bstep_switch_leave": test_bstep_switch_leave();
          "join_keep": test_join_keep();
+-        "switch_race": test_switch_race();
+-        "switch_repick": test_switch_repick();
++        "switch_race": test_switch_race_aligned();
++        "switch_repick": test_switch_repick_aligned();
          default: fail($sformatf("unknown test %s", test_names[index]));
        endcase
+       if (stopping)
 --- /dev/null
 +++ b/tb/bstep_switch_tests.svh
-@@ -0,0 +1,252 @@
+@@ -0,0 +1,325 @@
 +  // switch points seen at the ports, with the edge of each word as start_edge takes it
 +  int spe_start_edge [PATHS][8];
 +  int spe_start_count [PATHS];
@@ -284,4 +289,77 @@
 +
 +  task automatic test_bstep_switch_leave();
 +    switch_leave_path9(1'b1);
++  endtask
++
++  // switch_race and switch_repick on the B-step: B is forced after the join as on the base, and the judgments of the
++  // paths in frame 11, 8 cycles a path apart from 335 cycles after A's frame start for path 9, all come before the
++  // word of A that arrives next, so that each path takes B at that word, in mid-SPE
++  // A that leaves before the pick of the switch is lost as active copy in mid-SPE, so the rest of that SPE is fill and
++  // B is taken at its next J1
++  task automatic race_switch_aligned(int leave [$]);
++    int serial;
++    int word;
++    int path;
++    int judged_edge;
++    int reference_edge;
++    int waiting;
++    race_aim(leave);
++    foreach (race_paths[i])
++      race_fill[race_paths[i]] = leave[i] < 0;
++    while (!(ingress_valid[0] && ingress_frame_start[0]))
++      @(negedge clk);
++    judged_edge = edge_count + 1 + 335 + 8 * (race_paths[$] - 9);
++    serial = spe_sequence[0][race_paths[0]];
++    while (edge_count < judged_edge)
++      @(negedge clk);
++    word = 0;
++    while (4 * word + 4 <= spe_index[0][race_paths[0]] && arrival[0][race_paths[0]][serial % 4][word] <= judged_edge)
++      word++;
++
++    while (spe_index[0][race_paths[0]] < 4 * word + 4)
++      @(negedge clk);
++    reference_edge = arrival[0][race_paths[0]][serial % 4][word];
++    while (edge_count < reference_edge + switch_edges + leave[0] - 2)
++      @(negedge clk);
++    line_defect[0] = 1'b1;
++    race_defect_edge = edge_count + 1;
++    @(negedge clk);
++    line_defect[0] = 1'b0;
++    race_announce();
++
++    do begin
++      @(negedge clk);
++      waiting = 0;
++      foreach (race_paths[i])
++        waiting += !(word_serial[race_paths[i]] == serial && word_number[race_paths[i]] >= word);
++    end while (waiting > 0 && edge_count < race_defect_edge + 100);
++    foreach (race_paths[i]) begin
++      path = race_paths[i];
++      if (!(word_serial[path] == serial && word_number[path] >= word))
++        fail($sformatf("%s: word %0d of SPE %0d of path %0d did not leave within 100 edges of A's line defect", race_name,
++                       word, serial, path));
++      else if (word_edge[path][word] != race_defect_edge + 5 - race_leave[path])
++        fail($sformatf("%s: word %0d of SPE %0d of path %0d, where A should leave in %s, left egress at edge %0d, %0d edges after the edge that sampled A's line defect, expected %0d: the switch is not in the cycle aimed at",
++                       race_name, word, serial, path, race_variant(path), word_edge[path][word],
++                       word_edge[path][word] - race_defect_edge, 5 - race_leave[path]));
++    end
++    race_settle();
++
++    // the SPE of the switch ends before word 4000 of frame 11
++    wait_frame(JOINED_FRAME + 1, 4000);
++    race_results();
++  endtask
++
++  task automatic test_switch_race_aligned();
++    int paths [$] = '{36, 44};
++    int leave [$] = '{2, -1};
++    race_start("switch_race", paths);
++    race_switch_aligned(leave);
++  endtask
++
++  task automatic test_switch_repick_aligned();
++    int paths [$] = '{36, 37};
++    int leave [$] = '{1, 0};
++    race_start("switch_repick", paths);
++    race_switch_aligned(leave);
 +  endtask
