@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one build of the flow. Slack is at the slow corner with 5% derates and ideal clocks at placement. Hold is before repair, which belongs to the clock tree stage. Cells are after synthesis and area is the placed standard-cell area with scan and repair buffers.
+Each row is one build of the flow. Slack is at the slow corner with 5% derates and ideal clocks at placement. Hold is before repair, which belongs to the clock tree stage. Cells are after synthesis and area is the placed standard-cell area with scan and repair buffers. Run r05 has no record of its own. Its figures are those that this table gave when the run was made, and its bench results were superseded by runs r10 and r16.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +56,7 @@ Each row is one build of the flow. Slack is at the slow corner with 5% derates a
      - 
      - 
      - 
-   * - `r05 <r05_bench_fixes.rst>`_
+   * - r05, no record written
      - 8385901
      - placement
      - +0.929
@@ -205,4 +205,14 @@ Each row is one build of the flow. Slack is at the slow corner with 5% derates a
      - 
      - 0
      - 102,818 (patched RTL)
+     - 2.415
+   * - `r20 <r20_switch_leave_cure.rst>`_
+     - working build after 5a2a215
+     - cures of design review B7: RTL and bench, ECO and route of the best attempt
+     - -2.195 (flow)
+     - -123.087
+     - +0.026 (flow)
+     - 
+     - 0
+     - 102,463 (patched RTL)
      - 2.415

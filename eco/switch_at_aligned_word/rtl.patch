@@ -1,6 +1,6 @@
 --- a/rtl/read_scheduler.sv
 +++ b/rtl/read_scheduler.sv
-@@ -1002,8 +1002,8 @@
+@@ -1005,8 +1005,8 @@
      end
    end
  
