@@ -2615,6 +2615,8 @@ module path_selector_tb;
     watchdog_edge = edge_count + watchdog_frames(name, 1'b1) * FRAME_CYCLES;
   endtask
 
+  `include "burst_tests.svh"
+
   initial begin
     int start;
     reset_model(SEQUENCE_BASE);
@@ -2686,6 +2688,7 @@ module path_selector_tb;
         "join_keep": test_join_keep();
         "switch_race": test_switch_race();
         "switch_repick": test_switch_repick();
+        "burst_limit": test_burst_limit();
         default: fail($sformatf("unknown test %s", test_names[index]));
       endcase
       if (stopping)
