@@ -131,3 +131,16 @@ unit-cells:
 	SYNTH_DIR=$(UNITS_DIR) RTL_TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	  $(SYNTH) tools/unit_cells.tcl > $(UNITS_DIR)/synth.log 2>&1 || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
 	python3 scripts/unit_cells.py $(UNITS_DIR)/units_cells.rpt | tee $(UNITS_DIR)/units.txt
+
+# the largest ingress burst without an overrun, by the bench's burst_limit test (not a sign-off run)
+BURST_DIR = build/burst
+BURST_WORDS ?= 426,434
+BURST_PLUSARGS ?= +burst_delay=81 +burst_first_word=6500
+
+.PHONY: burst-limit
+burst-limit:
+	@mkdir -p $(BURST_DIR)/logs
+	{ echo '--timescale 1ns/1ps'; echo '-DFUNCTIONAL'; echo '+incdir+tb'; printf '%s\n' $(SIM_MODELS) $(RTL_FILES) tb/path_selector_tb.sv; } > $(BURST_DIR)/files.f
+	python3 scripts/burst_limit.py --bench "$(SIM) sim -f $(BURST_DIR)/files.f --top path_selector_tb --seed 1 --threads 4 +period_ns=9.433" \
+	  --words $(BURST_WORDS) --jobs 2 --timeout 600 --logs $(BURST_DIR)/logs -- $(BURST_PLUSARGS) > $(BURST_DIR)/report.txt; \
+	  status=$$?; cat $(BURST_DIR)/report.txt; exit $$status
