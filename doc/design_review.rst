@@ -3,7 +3,7 @@ Design review
 
 The design review of the plan worked concrete cases through it and recomputed its budgets before design work began. Each finding below was shown with a failing case. The fix is part of the `Specification`_, and no requirement was eased. The last column says whether the test or run that covers the finding exists and passes. Testbench tests are named as in their plusargs (``test=NAME``), and several tests share one run of the sign-off bench.
 
-A second reading of the plan against the requirements gave DR12 to DR17, which were found by reasoning and then run on the design as built. Where the design already behaved as required, the row says so and names the run that shows it.
+A second reading of the plan against the requirements gave DR12 to DR17, which were found by reasoning and then run on the design as built. Where the design already behaved as required, the row says so and names the run that shows it. DR18 came from the work on B7.
 
 .. _Specification: specification.rst
 
@@ -119,6 +119,12 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
      - The base forms the switch condition from the SPE start and a bit that says both copies are waited for, which a path beyond reach never has. The B-step drops only the SPE-start term, so such a path still switches at the other copy's J1.
      - ``test=bstep_reach`` in the B-step bench (``eco/switch_at_aligned_word``)
      - passes on the B-step's RTL and both netlists (run r17)
+   * - DR18
+     - Found by the base bench's directed test of the cases of B7 at a switch at J1: when the old active copy leaves in the commit cycle of a switch to a copy that is ahead, the path sends one all-ones fill word in place of the second word of the SPE, a hit (``test=switch_repick``, path 36). The copy leaving one cycle before the pick, in the pick cycle or one cycle after the commit gives a hitless switch.
+     - serious
+     - None in the base, whose RTL is frozen, and the B-step's cure fails as B7 states. An erratum of the integration notes.
+     - ``test=switch_race`` and ``test=switch_repick``, the four cycles in one run of the sign-off bench
+     - open: fails, listed in the pending list; the base is not signed off with it (run r21)
 
 B-step cases
 ------------
@@ -173,11 +179,10 @@ A reading of the routed base for the B-step gave B1 to B6. Run r14 made both cha
      - passes: one antenna jumper, no diode, and the frozen check and the mask comparison pass (runs r14 and r17)
 
    * - B7
-     - Found by the B-step bench: when the old active copy leaves in the cycle in which a mid-SPE switch commits, the path sends one all-ones fill word in mid-SPE, a hit (``test=bstep_switch_leave``).
+     - Found by the B-step bench: when the old active copy leaves in the pick or commit cycle of a switch, the path is left reading that copy until its state is next clocked, and its next pick sends one all-ones fill word in mid-SPE, a hit (``test=bstep_switch_leave``, and ``test=switch_repick`` on paths 36 and 37).
      - serious for the B-step
-     - The path's fill register must not be set when a switch to a waited-for copy commits in the same cycle. That is a term in each of the 48 paths' fill registers, beyond the 30 spare gates of a metal-only change. None in the B-step. The shared pick logic selects none of the picked path's waited-for bits, and a new 48-way select of them would also take more than 30 gates, so the term cannot be formed once there either. The choice is the customer's: take the one-word miss, allow a change beyond 30 gates, or leave the switch change out.
-     - ``test=bstep_switch_leave`` in the B-step bench; release run r18; the B-step without the switch change, run r19
-     - open: fails, listed in the pending list; the release run of the B-step fails on it alone (r18), and the B-step without the switch change passes sign-off (r19)
-
+     - None within the metal-only rules (run r20). Blocking the pick in the cycle after the commit leaves the fill state in place, because a path's state is clocked only on its own events. Writing the path its pending copy again over the select bus in that cycle, with the pick blocked, passes the bench in 28 gates but misses setup by 2.195 ns on the pick loop. Reading the pending copy in that cycle loses the word to a bank write in 17.8% of cycles and takes more than 30 gates. A cure in each path's fill register takes 48 terms. The choice is the customer's: take the one-word miss, allow a change beyond 30 gates, or leave the switch change out, which leaves the base's case DR18.
+     - ``test=bstep_switch_leave`` and ``test=switch_repick`` in the B-step bench; release run r18; runs r20 and r21
+     - open: fails, listed in the pending list
 .. _Interface: interface.rst
 

@@ -460,8 +460,12 @@ The testbench (``tb/path_selector_tb.sv``) drives both ingress ports and the reg
      - After ``join_leave``, the defect one cycle after the next join: the join stands and the SPE is finished with fill, so that together the two tests fail when the join lands a cycle early or late
    * - ``switch_leave``
      - A switch at an SPE start and a one-cycle line defect of the old copy in the same cycle: the switch stays hitless, and the switch word leaves egress four cycles after the defect is sampled
+   * - ``switch_race``
+     - Switches at J1 to a copy 10 words ahead, with the old copy leaving one cycle after the commit of one path's switch and one cycle before the pick of another's: both stay hitless with no fill word
+   * - ``switch_repick``
+     - As ``switch_race`` with the old copy leaving in the commit cycle of one path's switch and in the pick cycle of another's, each path being picked again at once. It fails on the base, because the first path sends a fill word as the second word of the SPE
 
-The B-step's bench (``eco/``) changes ``switch_leave`` and adds these tests:
+The B-step's bench (``eco/``) changes ``switch_leave``, ``switch_race`` and ``switch_repick`` and adds these tests:
 
 .. list-table::
    :header-rows: 1
@@ -476,6 +480,10 @@ The B-step's bench (``eco/``) changes ``switch_leave`` and adds these tests:
      - Paths beyond reach with a forced and a revertive switch take the other copy at its next J1, with a hit, never in mid-SPE
    * - ``bstep_switch_leave``
      - As ``switch_leave`` with B the earlier copy and the switch set off by the monitor's judgment. It fails on the B-step, because a fill word goes out in mid-SPE
+   * - ``switch_race``
+     - As in the base with the switches at an aligned word in mid-SPE. The copy leaving before the pick is lost in mid-SPE, so that path fills the rest of the SPE and takes B at its next J1
+   * - ``switch_repick``
+     - As in the base with the switches in mid-SPE. It fails on the B-step, because both paths send a fill word
    * - ``bstep_overrun``
      - ``STATUS`` bit 15 set by each bank's overrun alone, caused from the ports, held across reads, cleared by writing 1, kept by writing 0, kept by a register port reset and cleared by a core reset, with an access in the first cycle after each reset
    * - ``bstep_overrun_clear``
