@@ -214,5 +214,25 @@ Each row is one build of the flow. Slack is at the slow corner with 5% derates a
      - +0.026 (flow)
      - 
      - 0
-     - 102,463 (patched RTL)
+     - 
      - 2.415
+   * - `r21 <r21_release_1_1.rst>`_
+     - 318ae0b, clone of r16 to r18
+     - whole sign-off of both revisions at release 1.1, own checks, mask comparison
+     - +0.223 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - 
+     - 0
+     - 102,874 and 102,463
+     - 2.415
+   * - `r22 <r22_burst_limit.rst>`_
+     - e540754 RTL, burst test of 7a473a6
+     - bench: largest ingress burst without an overrun
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
