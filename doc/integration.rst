@@ -168,7 +168,7 @@ The B-step with both changes is not signed off. When the old active copy leaves 
 Errata
 ------
 
-The faults below are known in the base and are not cured in the B-step. The B-step's sticky overrun bit (``STATUS`` bit 15) shows that E2 or E3 may have occurred, and it shows nothing of E1 or E4.
+The faults below are known in the base and are not cured in the B-step. The B-step's sticky overrun bit (``STATUS`` bit 15) shows that E2 or E3 may have occurred, and it shows nothing of E1 or E4. The bench's test of E1 fails on both revisions, which are therefore not signed off at release 1.1 (run r21).
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +178,7 @@ The faults below are known in the base and are not cured in the B-step. The B-st
      - Trigger
      - At egress
      - Avoided by
-     - Shown by
+     - Found by
    * - E1
      - The old active copy leaves (a line defect, as tested, or any other cause of leaving) in the commit cycle of a switch at J1 to a copy that is ahead. In the B-step also in the pick cycle, and at a switch in mid-SPE.
      - One all-ones word in place of the SPE's second word in the base, or of any word in the B-step, with the new copy's words before and after it. The SPE keeps its 196 words and no hit is counted.

@@ -47,7 +47,20 @@ The B-step's own checks passed as in run r17: the four-state reset check, the sc
 
 The whole run took 129 minutes and ended with exit status 0, as SIGNOFF OPEN does.
 
+B-step with the sticky bit alone
+--------------------------------
+
+After the release, ``make -k bstep-signoff BSTEP_DIR=build/bstep_sticky SIGNOFF_JOBS=8`` judged the B-step with the sticky overrun bit alone in the working build of commit 7b1ee37, on the layout of run r19, which no stage made again. It took 64 minutes and ended::
+
+  OPEN  bench        14 of 15 items passed, 296 s
+  OPEN  coverage     1 of 2 items passed, 329 s
+  OPEN  mutants      0 of 1 items passed, 2058 s
+  OPEN  gatesim      20 of 22 items passed, 3375 s
+  SIGNOFF OPEN path_selector_bstep_sticky (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults
+
+Its copies switch at J1 as in the base, and the run of ``switch_repick`` fails on path 36 as in the base, on the RTL and both netlists, each beside its new row of the pending list. The lock check compared the locked limits and passed. Every other check passed with the figures of run r19: setup +0.223 ns, hold +0.090 ns, 52.55 mW and 102,818 cells after synthesis. The bench's runs took 236 s. Its own checks passed as in run r19: the four-state reset check, the scan shift through all 16 chains, idle power 3.602 against 57.906 mW (6.2%) and the routed layout check. The mask comparison was not repeated, since no layout stage ran.
+
 Not run
 -------
 
-``signoff run --release`` was not run on either revision, since it cannot pass with open items. The B-step with the sticky bit alone was not judged again, so its new rows of the pending list have not been seen to match a failure. ``.ci/run`` on a clean clone of commit 6da9008 passed in 15 minutes, against 32 at release 1.0, because the mutation check now stops at the run that fails with no mutant on.
+``signoff run --release`` was not run on either revision, since it cannot pass with open items. ``.ci/run`` on a clean clone of commit 6da9008 passed in 15 minutes, against 32 at release 1.0, because the mutation check now stops at the run that fails with no mutant on.
