@@ -89,7 +89,7 @@ Egress port
 
 Every output is driven from a register and holds its value while ``egress_valid`` is 0. The order of words of one path is the order of its SPE bytes. Words of different paths interleave in any order.
 
-An SPE leaves as 196 words: the first with ``egress_spe_start``, then 194 words of 4 bytes, and a last word of 3 bytes. An SPE that a new pointer cuts short on the only waited-for copy ends with a word of 1 to 4 bytes, and the next word of that path starts an SPE. With both copies idle or failed, a path sends nothing.
+An SPE leaves as 196 words: the first with ``egress_spe_start``, then 194 words of 4 bytes, and a last word of 3 bytes. An SPE that a new pointer cuts short on the only waited-for copy ends with a word of 1 to 4 bytes, and the next word of that path starts an SPE. So does an SPE whose copy being read overruns its bank, which only ingress above the nominal rate can cause (section Selection). With both copies idle or failed, a path sends nothing.
 
 In a full frame 9,408 words leave, one SPE of every path, at the ingress rate. With no contention, a word leaves at most 9 cycles after the edge that samples its last byte at the ingress port of the later of the copies that the path waits for. The design takes 8.
 
@@ -273,6 +273,9 @@ Accesses that meet
 
 - A read of ``OVERRUN_COUNT`` returns the count up to the cycle before the read and clears it. An overrun in the cycle of the read is kept for the next read, so no event is lost or counted twice.
 - A write of ``PATH_CONTROL``, ``CONTROL`` or a window takes effect at the next judgment of that path, at most one frame later. A switch that it causes takes place at the next SPE start, as any other.
+- When the active copy leaves in the cycle in which the SPE start of a switch is read, or in the next cycle, the switch is made and no fill word is sent, because both copies held that word. For a line defect these are the defects first sampled four or five ``clk`` cycles before the SPE start of the switch leaves the egress port. AIS-P, LOP-P and new pointers pass the pointer interpreter first and meet the switch some cycles later. When the copy being switched to leaves in those cycles, the switch is not made and the active copy goes on without a hit. A selection written in the cycle of the switch does not undo it. The B-step keeps this at a switch in the middle of an SPE.
+- A copy that starts alone at its J1 while a word of the old copy or a fill word of its path is being read sends that J1 as the next word of the path.
+- A copy that has overrun, or whose J1 was overwritten while it was not waited for, can join again only after its next J1, so it never rejoins with a read pointer on overwritten words. A join that would leave the joining copy more than 85 words behind its writes is refused, and the copy joins at a later pair.
 - Status registers are sampled in the cycle of the read. A read that meets a change returns either the old or the new value of each bit.
 
 Resets alone

@@ -100,9 +100,9 @@ Alignment
 
 Alignment is anchored on J1. For each path and copy the scheduler keeps a held-word count, a read pointer and the J1 records of the SPE starts held in the bank (the word address and the byte count of a flushed word). Eight pair engines, one for the words of each bank, pair each J1 with the nearest J1 of the other copy. The B3 bytes are taken from the bank writes. A pair compares the B3 bytes that each copy held at its J1, and when either of these was written before a fault of its copy, or is missing, the pair waits for the B3 bytes of its own two SPEs. Each path record keeps a run of matching pairs at one delay (4 bits) and a run of pairs that do not match (3 bits). The pairing is confirmed when the first run reaches 8 and fails when the second reaches 4.
 
-A path with no waited-for copy takes the first copy that writes a J1 in the normal state with no line defect, and that copy joins alone with its read pointer on the J1. The other copy joins at the pair that confirms the pairing, which is always a pair whose B3 bytes are compared at the later J1, because a fault of either copy restarts the run. Its read pointer is set to its own J1 word plus the number of words that the waited copy has read past its J1, so that both stand on the same word of the pair, and its count is its words written since its J1 less that number. The count goes below zero when the joining copy is the later one, and the path then waits until that copy holds the word. When the pairing fails, the copy that is not active leaves. The read pointer and count are formed by a join engine that serves the 12 paths of a lane, one join at a time over five cycles, while the path is not picked.
+A path with no waited-for copy takes the first copy that writes a J1 in the normal state with no line defect, and that copy joins alone with its read pointer on the J1. The other copy joins at the pair that confirms the pairing, which is always a pair whose B3 bytes are compared at the later J1, because a fault of either copy restarts the run. Its read pointer is set to its own J1 word plus the number of words that the waited copy has read past its J1, so that both stand on the same word of the pair, and its count is its words written since its J1 less that number. The count goes below zero when the joining copy is the later one, and the path then waits until that copy holds the word. When the pairing fails, the copy that is not active leaves. The read pointer and count are formed by a join engine that serves the 12 paths of a lane, one join at a time over five cycles, while the path is not picked. The engine refuses the join when the joining copy would then hold more than ``WORDS_PER_PATH`` words, because its oldest words are overwritten, and the copy joins at a later confirming pair.
 
-A copy is waited for while it is in the normal pointer state, its line has no defect and its pairing is confirmed within reach. It leaves on AIS-P, LOP-P, a line defect, a new pointer that cuts or stretches its SPE, an overrun, a pairing that fails, or when the other copy is about to overrun. A copy that is not waited for continues to write its bank, and its count holds the words written since its last J1, up to ``WORDS_PER_PATH``. Its read pointer stands on that J1 until it joins.
+A copy is waited for while it is in the normal pointer state, its line has no defect and its pairing is confirmed within reach. It leaves on AIS-P, LOP-P, a line defect, a new pointer that cuts or stretches its SPE, an overrun, a pairing that fails, or when the other copy is about to overrun. A copy that is not waited for continues to write its bank, and its count holds the words written since its last J1, up to ``WORDS_PER_PATH``. Its read pointer stands on that J1 until it joins. A count of ``WORDS_PER_PATH`` means that the J1 may have been overwritten, so it holds at that value, and the copy cannot join until its next J1 sets the pointer and the count again. A copy that overruns leaves with that count.
 
 Eligibility and the pick
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -118,14 +118,18 @@ Switch point and fill
 
 The active copy takes the pending copy only when the picked word is an SPE start and both copies of the path are waited for. This condition is formed once a cycle for the picked path, after the 48-to-1 select, and not once for each path. The first change of the B-step is then a matter of a few gates. While a switch may come, the path is requested only when the banks of both copies are free of writes, because the word that starts the switch is read from the pending copy.
 
-When the active copy fails in the middle of an SPE and the other copy is waited for, the rest of that SPE is paced by the other copy and sent as all-ones words with the byte counts that the SPE would have had. The other copy becomes active at its next J1. Such a failure is a hit in any case, but the SPE keeps its length.
+A switch is picked in one cycle and commits at the next edge. The pick register holds the copy that the pick read, and at the commit that copy becomes active before a leave of the old active copy can set fill. The old active copy can therefore leave in the pick cycle or in the commit cycle and set no fill, because the word that starts the switch was read from the new copy, and the path is never picked while it reads a copy that it does not wait for. A new selection written in the pick cycle does not move the switch, and the path switches again at a later switch point. When the new copy itself leaves in either cycle, the switch is not made, and the old active copy, which stands on the same word, goes on without a hit. The same order holds for a switch at any aligned word in the B-step.
+
+When the active copy fails in the middle of an SPE and the other copy is waited for, the rest of that SPE is paced by the other copy and sent as all-ones words with the byte counts that the SPE would have had. The other copy becomes active at its next J1. Such a failure is a hit in any case, but the SPE keeps its length. The B-step takes a failure in the same way: only a selection moves the switch to the next aligned word.
 
 Beyond reach and overrun
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 Reach is not a condition for sending. A path beyond reach waits for its active copy alone. A switch to the other copy starts reading that copy at the next J1 of that copy, which is a hit.
 
-When both copies are waited for and the held count of one reaches ``WORDS_PER_PATH`` - 1 while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The copy that holds the words is kept, because it is the other copy that stalls the path, and it takes two more writes of that copy to overrun, about 130 cycles, in which the path is picked. At a delay of 81 words the earlier copy holds at most 83 words while the later one lacks the next word, so the rule never acts within reach. A write of a waited-for copy to a path whose held count already equals ``WORDS_PER_PATH`` is an overrun. It raises the overrun event of that bank, which the register file counts, and the copy stops being waited for. With the rule before it, an overrun is left only for a path that is not picked for 85 word times. Such a path exists when both copies send a whole frame as one burst at the same byte phase on every path, so that all eight banks write in the same cycles and egress can read in only about 75% of them. The held counts then grow while the later copy holds the next word, the guard does not act, and the copy with the longest lead overruns (B-step test ``bstep_overrun``).
+A copy that starts alone at its J1, on a path that waits for no copy or as the pending copy of a path beyond reach, holds none of the words that were picked before. When the path was picked in the cycle of the start, the commit of that pick is dropped at the next edge, so the start takes precedence and the J1 is the next word of the path that is sent. The pick itself sent a word of the old copy or a fill word.
+
+When both copies are waited for and the held count of one reaches ``WORDS_PER_PATH`` - 1 while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The copy that holds the words is kept, because it is the other copy that stalls the path, and it takes two more writes of that copy to overrun, about 130 cycles, in which the path is picked. At a delay of 81 words the earlier copy holds at most 83 words while the later one lacks the next word, so the rule never acts within reach. A write of a waited-for copy to a path whose held count is already ``WORDS_PER_PATH`` is an overrun. It raises the overrun event of that bank, which the register file counts, and the copy stops being waited for. When the copy that is read overruns, the path is flagged beyond reach and the other copy leaves with it, so the SPE ends short at the last word sent, and the path starts again at the next J1 of a copy that joins alone. Only ingress above the nominal rate overruns a bank. With the rule before it, an overrun is left only for a path that is not picked for 85 word times. Such a path exists when both copies send a whole frame as one burst at the same byte phase on every path, so that all eight banks write in the same cycles and egress can read in only about 75% of them. The held counts then grow while the later copy holds the next word, the guard does not act, and the copy with the longest lead overruns (B-step test ``bstep_overrun``).
 
 Bank load
 ^^^^^^^^^

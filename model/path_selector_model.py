@@ -862,6 +862,13 @@ class PathSelectorModel:
             path.joined[copy] = False
             path.limit[copy] = len(path.banks[copy])
 
+            # a new active copy that leaves in the tick of its switch word or the next undoes the switch,
+            # because the old copy, still in step, holds that word too
+            words = path.egress
+            if (copy == path.active and path.joined[1 - copy] and len(words) > 1 and words[-1].tick >= self.ticks - 1
+                    and words[-1].copy == copy and words[-2].copy != copy and not (words[-1].fill or words[-2].fill)):
+                path.active = 1 - copy
+
     # line defect, AIS-P, LOP-P or a new pointer
     def _fault(self, path, copy):
         self._leave(path, copy)

@@ -801,3 +801,137 @@ def test_cut_on_only_copy_ends_short():
     assert spes[3][1][-1] == 3 and len(sent[5]) == 583
     cut_end = 3 * 196 + 145
     assert words[cut_end].data & 0xFF == 0 and words[cut_end + 1].spe_start
+
+
+# leave at a switch
+
+FORCE_B = {10: [(PATH_CONTROL, 2)]}
+
+
+@pytest.fixture(scope="module")
+def switch_tick():
+    _, _, a, b = streams(12, delay_b=960)
+    model = PathSelectorModel(watched=(0,))
+    run_frames(model, a, b, 0, 11, commands=FORCE_B)
+    tick = 11 * FRAME
+    while not any(word.copy == COPY_B for word in model.paths[0].egress):
+        model.tick(a[tick], b[tick])
+        tick += 1
+    return next(word.tick for word in model.paths[0].egress if word.copy == COPY_B)
+
+
+@pytest.mark.parametrize("late", [0, 1], ids=["same_tick", "next_tick"])
+@pytest.mark.parametrize("leaving", [COPY_A, COPY_B], ids=["active", "pending"])
+def test_leave_at_switch(switch_tick, leaving, late):
+    generator_a, _, a, b = streams(13, delay_b=960)
+    if leaving == COPY_A:
+        a = with_defect(a, switch_tick + late, 13 * FRAME)
+    else:
+        b = with_defect(b, switch_tick + late, 13 * FRAME)
+    model = PathSelectorModel(watched=(0,))
+    run_frames(model, a, b, 0, 13, commands=FORCE_B)
+
+    # a leave in the tick of the switch word is taken before that word is sent, so a pending copy
+    # that leaves then sends nothing
+    words = model.paths[0].egress
+    changes = copy_changes(words)
+    if leaving == COPY_A:
+        assert [words[index].copy for index in changes] == [COPY_B]
+        assert model.read_register(PATH_STATUS + 0) & 0xF == 0b1011
+    elif late:
+        assert [words[index].copy for index in changes] == [COPY_B, COPY_A]
+        assert changes[1] == changes[0] + 1
+        assert model.read_register(PATH_STATUS + 0) & 0xF == 0b0110
+    else:
+        assert changes == []
+    assert assert_hitless(words, generator_a.sources[0].sent) == (2, 10)
+
+
+# start alone
+
+@pytest.mark.parametrize("delay_b, last", [(6552, 96), (6553, 144)], ids=["same_tick", "next_tick"])
+def test_pending_start_after_old_word(delay_b, last):
+    generator_a, generator_b, a, b = streams(9, delay_b=delay_b)
+    model = PathSelectorModel(watched=(0,))
+    run_frames(model, a, b, 0, 9, commands={5: [(PATH_CONTROL, 2)]})
+
+    # b, beyond reach and forced, writes its J1 word of SPE 5 in the tick of a's word at tick 144 of
+    # frame 6, or one tick later. a's word of the same tick is not sent.
+    words = model.paths[0].egress
+    changes = copy_changes(words)
+    assert len(changes) == 1
+    start = words[changes[0]]
+    assert words[changes[0] - 1].tick == 6 * FRAME + last
+    assert start.tick == delay_b + 6 * FRAME - 6408
+    assert start.spe_start and not any(word.fill for word in words)
+    assert len(egress_spes(words[:changes[0]])[-1][0]) == 4 * (last // 48 + 130)
+    assert assert_in_order(words[changes[0]:], generator_b.sources[0].sent)[0] == 5
+    assert model.read_register(PATH_STATUS + 0) & 0x1F == 0b11011
+
+
+def test_lone_start_after_fill_word():
+    # b, 20 words behind, paces fill from a's failure in frame 11, and leaves in the tick before a's
+    # J1 word of SPE 11, after its own word 176 of SPE 10. a, back by then, starts alone at that J1.
+    defect_a = [(11 * FRAME + 1000, 11 * FRAME + 3000)]
+    defect_b = [(11 * FRAME + 3311, 13 * FRAME)]
+    generator_a, _, a, b = streams(13, delay_b=960, defect_a=defect_a, defect_b=defect_b)
+    model = PathSelectorModel(watched=(0,))
+    model.run(a, b)
+
+    words = model.paths[0].egress
+    fill = [index for index, word in enumerate(words) if word.fill]
+    last = fill[-1]
+    assert fill == list(range(fill[0], last + 1))
+    assert words[last].copy == COPY_B and words[last].tick == 11 * FRAME + 3288
+    start = words[last + 1]
+    assert start.copy == COPY_A and start.spe_start and not start.fill
+    assert start.tick == 11 * FRAME + 3312
+    assert egress_spes(words[:last + 1])[-1][1] == [4] * 177
+    assert assert_in_order(words[last + 1:], generator_a.sources[0].sent) == (11, 1)
+    assert model.read_register(PATH_STATUS + 0) & 0x1F == 0b10100
+
+
+# rejoin after an overwritten J1
+
+def test_overwritten_j1_waits_for_next_j1():
+    # b's new pointer in frame 11 makes it leave, and a fails 105 words after b's J1 of SPE 12, which
+    # is overwritten by then. b starts alone at its J1 of SPE 13, and nothing is sent in between.
+    events_b = {(11, 0): ("ndf", 100)}
+    defect_a = [(13 * FRAME + 1000, 15 * FRAME)]
+    _, generator_b, a, b = streams(15, delay_b=960, offsets_a=300, offsets_b=300, events_b=events_b,
+                                   defect_a=defect_a)
+    model = PathSelectorModel(watched=(0,))
+    model.run(a, b)
+
+    words = model.paths[0].egress
+    changes = copy_changes(words)
+    assert len(changes) == 1
+    start = words[changes[0]]
+    assert words[changes[0] - 1].tick < 13 * FRAME + 1000
+    assert start.copy == COPY_B and start.spe_start and start.tick == 13 * FRAME + 5508
+    assert not any(word.fill for word in words)
+    assert assert_in_order(words[changes[0]:], generator_b.sources[0].sent) == (13, 1)
+
+
+# the pick never reaching a path is stood in for by holding back its drain
+def hold_drain(model, number, start, end):
+    drain = model._drain
+    model._drain = lambda path: None if path.path == number and start <= model.ticks < end else drain(path)
+
+
+def test_overrun_rejoins_at_next_j1():
+    generator_a, _, a, b = streams(12, offsets_b=80)
+    model = PathSelectorModel(watched=(0,))
+    hold_drain(model, 0, 9 * FRAME + 6000, 10 * FRAME + 1000)
+    model.run(a, b)
+
+    # a, 20 words ahead, overruns late in frame 9 and writes about 30 more words while held, with one
+    # overrun counted. After the hold the path waits for a's J1 of SPE 10.
+    assert [model.read_register(OVERRUN_COUNT + bank) for bank in range(8)] == [1] + [0] * 7
+    words = model.paths[0].egress
+    assert all(word.copy == COPY_A and not word.fill for word in words)
+    resumed = next(index for index, word in enumerate(words) if word.tick >= 9 * FRAME + 6000)
+    assert words[resumed].spe_start and words[resumed].tick == 10 * FRAME + 3312
+    assert assert_in_order(words[:resumed], generator_a.sources[0].sent)[0] == 2
+    assert assert_in_order(words[resumed:], generator_a.sources[0].sent) == (10, 1)
+    assert model.read_register(PATH_STATUS + 0) & 0x1F == 0b10100
