@@ -345,7 +345,7 @@ module read_scheduler
   logic [PATHS-1:0] request;
   logic [PATHS-1:0] blocked;
   logic [PATHS-1:0] grant;
-  logic             switch_now;
+  (* keep *) logic  switch_now;
   logic             switch_taken;
   logic [PATHS-1:0] picked_last;
 
@@ -415,7 +415,6 @@ module read_scheduler
     pair_record_t                 pair_q;
 
     logic                         pending_n;
-    logic                         active_n;
     logic [1:0][OFFSET_WIDTH-1:0] first_offset_n;
     logic [1:0][OFFSET_WIDTH-1:0] last_offset_n;
     logic [1:0][2:0]              last_bytes_n;
@@ -427,6 +426,9 @@ module read_scheduler
     logic                         lost_active;
     logic                         swap_now;
     logic                         committed;
+    logic                         started;
+    logic                         started_q;
+    logic [1:0]                   held_full;
     pair_result_t                 pair_result;
 
     logic [1:0]                   hit;
@@ -445,6 +447,7 @@ module read_scheduler
     logic [1:0][COUNT_WIDTH-1:0]  count_down;
     logic [1:0]                   overrun_now;
     logic                         read_copy;
+    logic                         commit_copy;
     logic                         select_hit;
     logic                         start_copy;
     logic                         start_alone;
@@ -464,7 +467,8 @@ module read_scheduler
         fault[c] = line_defect[c] || pointer_fail[p][c] || pointer_change[p][c] || !contexts_ready;
         count_up[c] = count_q[c] + COUNT_WIDTH'(1);
         count_down[c] = count_q[c] - COUNT_WIDTH'(1);
-        overrun_now[c] = hit[c] && waited_q[c] && count_q[c] == FULL_COUNT && !(committed && reading[c]);
+        held_full[c] = $signed(count_q[c]) >= $signed(FULL_COUNT);
+        overrun_now[c] = hit[c] && waited_q[c] && held_full[c] && !(committed && reading[c]);
         stale_n[c] = fault[c] || (stale_q[c] && !first[c]);
       end
     end
@@ -473,15 +477,17 @@ module read_scheduler
     assign pair_result = event_hit[p][0] ? unit_result[LANE][0] : unit_result[LANE][1];
 
     assign read_copy = active_q ^ fill_q;
+    assign commit_copy = switch_taken ? pick_copy : read_copy;
     assign reading = waited_q;
-    assign committed = picked_last[p];
+    // a copy that started alone holds none of the words picked before, so the commit of that cycle's pick is dropped
+    assign committed = picked_last[p] && !started_q;
     assign select_hit = select_write && select_path == 6'(p);
     assign pending_n = select_hit ? select_copy : pending_q;
 
     assign join_copy = waited_q[0];
     assign join_request = join_q || pair_confirmed_q;
     assign path_join_ready[p] = join_request && !pair_failed_q && (waited_q[0] ^ waited_q[1])
-                                && !fault_q[join_copy] && count_q[join_copy] != FULL_COUNT;
+                                && !fault_q[join_copy] && !held_full[join_copy];
     assign join_now = join_served[p] && lane_join_ok[LANE] && path_join_ready[p] && !first[0] && !first[1];
 
     // the first copy at a J1 of a path that waits for none joins alone, as does the pending copy of a path beyond reach
@@ -517,7 +523,7 @@ module read_scheduler
           n.active = !active_q;
         end
         if (waited_q == 2'b11 && at_last[0] != at_last[1]) begin
-          n.waited[!read_copy] = 1'b0;
+          n.waited[!commit_copy] = 1'b0;
         end
       end
 
@@ -525,7 +531,7 @@ module read_scheduler
       for (int c = 0; c < 2; c++) begin
         if (reading[c]) begin
           if (hit[c] && !committed) begin
-            n.count[c] = count_up[c];
+            n.count[c] = overrun_now[c] ? FULL_COUNT : count_up[c];
           end else if (!hit[c] && committed) begin
             n.count[c] = count_down[c];
           end
@@ -539,7 +545,7 @@ module read_scheduler
           if (first[c]) begin
             n.count[c] = COUNT_WIDTH'(1);
             n.read[c] = offset[c];
-          end else if (hit[c] && count_q[c] != FULL_COUNT) begin
+          end else if (hit[c] && !held_full[c]) begin
             n.count[c] = count_up[c];
           end
           holds_word[c] = 1'b1;
@@ -576,8 +582,15 @@ module read_scheduler
                    || (waited_q == 2'b11 && hit[c] && event_cut[4 * c + LANE])
                    || (n.beyond && 1'(c) != (n.active ^ n.fill) && !starved[1 - c]));
       end
-      lost_active = leave[n.active];
       n.waited = n.waited & ~leave;
+
+      // a committed switch read the copy in the pick register, which takes over before the old copy's leave can set
+      // fill; a selection written in the pick cycle must not move it
+      if (committed && switch_taken && n.waited[pick_copy]) begin
+        n.active = pick_copy;
+        n.fill = 1'b0;
+      end
+      lost_active = leave[n.active];
       if (n.fill && !n.waited[!n.active]) begin
         n.fill = 1'b0;
       end
@@ -603,7 +616,12 @@ module read_scheduler
       // a copy that joins alone
       start_alone = (n.beyond && first[pending_n] && !fault_q[pending_n] && !n.waited[pending_n])
                     || (n.waited == 2'b00 && first[start_copy] && !fault_q[start_copy]);
+      started = start_alone;
       if (start_alone) begin
+        // the copy may have been read until this write, so its pointer and count start again at the J1 too
+        n.read[start_copy] = offset[start_copy];
+        n.count[start_copy] = COUNT_WIDTH'(1);
+        n.last_valid[start_copy] = 1'b0;
         n.waited = start_copy ? 2'b10 : 2'b01;
         n.active = start_copy;
         n.fill = 1'b0;
@@ -611,7 +629,8 @@ module read_scheduler
         holds_word = 2'b11;
       end
       if (pair_failed_q && n.beyond && n.waited == 2'b00 && !fault_q[pending_n] && !waited_q[pending_n]
-          && at_first[pending_n] && count_q[pending_n] < FULL_COUNT) begin
+          && at_first[pending_n] && !held_full[pending_n] && !count_q[pending_n][COUNT_WIDTH-1]) begin
+        started = 1'b1;
         n.waited = pending_n ? 2'b10 : 2'b01;
         n.active = pending_n;
         n.fill = 1'b0;
@@ -622,9 +641,6 @@ module read_scheduler
       n.eligible = (n.waited != 2'b00) && (n.waited[n.active] || n.fill) && !join_frozen[p]
                    && (!n.waited[0] || holds_word[0]) && (!n.waited[1] || holds_word[1]);
     end
-
-    // the switch formed for the picked path
-    assign active_n = (committed && switch_taken && n.waited[pending_q]) ? pending_q : n.active;
 
     always_comb begin
       first_offset_n = first_offset_q;
@@ -649,7 +665,7 @@ module read_scheduler
       end
     end
 
-    assign path_enable = hit != 2'b00 || committed || select_hit || pair_confirmed_q || pair_failed_q
+    assign path_enable = hit != 2'b00 || committed || started_q || select_hit || pair_confirmed_q || pair_failed_q
                          || join_q || (waited_q & fault_q) != 2'b00 || fault != fault_q || starved != 2'b00;
 
     clock_gate u_path_gate (
@@ -681,9 +697,10 @@ module read_scheduler
         pair_failed_q <= 1'b0;
         stale_q <= '1;
         fault_q <= '1;
+        started_q <= 1'b0;
       end else begin
         waited_q <= n.waited;
-        active_q <= active_n;
+        active_q <= n.active;
         pending_q <= pending_n;
         fill_q <= n.fill;
         join_q <= n.joining;
@@ -702,6 +719,7 @@ module read_scheduler
         pair_failed_q <= hit != 2'b00 && pair_result.failed;
         stale_q <= stale_n;
         fault_q <= fault;
+        started_q <= started;
       end
     end
 
@@ -732,10 +750,14 @@ module read_scheduler
     // bank of the read copy, and of the pending copy when a switch may come
     assign path_switch_ready[p] = waited_q == 2'b11 && !fill_q && pending_q != active_q;
     assign blocked[p] = event_valid[4 * read_copy + LANE] || (path_switch_ready[p] && event_valid[4 * pending_q + LANE]);
-    assign request[p] = eligible_q && !blocked[p] && !committed;
+    assign request[p] = eligible_q && !blocked[p] && !picked_last[p];
 
     // a fill word stands for the copy that takes over, so a picked path reads a copy that it waits for
     read_copy_waited: assert property (@(posedge clk) disable iff (!rst_n) grant[p] |-> waited_q[read_copy]);
+
+    // a count above the words of the path means that the read pointer stands on overwritten words
+    held_count_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+                                         $signed(count_q[0]) <= $signed(FULL_COUNT) && $signed(count_q[1]) <= $signed(FULL_COUNT));
 
     assign eligible[p] = eligible_q;
     assign path_read_copy[p] = read_copy;
@@ -894,8 +916,9 @@ module read_scheduler
         if (phase == 3'd4) begin
           read_q <= read_joined;
           count_q <= count_joined;
-          // the waited copy must hold every word until the joining one catches up, which the counts of step 3 tell
-          ok_q <= span[COUNT_WIDTH-1] || span < FULL_COUNT;
+          // the waited copy must hold every word until the joining one catches up, which the counts of step 3 tell,
+          // and the joining copy must still hold the word under its new pointer, with one write to come before step 6
+          ok_q <= (span[COUNT_WIDTH-1] || span < FULL_COUNT) && $signed(count_joined) < $signed(FULL_COUNT);
           first_valid_q <= first_valid_waited_q;
           last_valid_q <= last_valid_waited_q;
         end
@@ -976,10 +999,11 @@ module read_scheduler
   logic                    picked_pending;
   logic [OFFSET_WIDTH-1:0]  picked_read_offset;
   logic [OFFSET_WIDTH-1:0]  picked_pending_offset;
-  logic                    picked_first;
+  // the switch condition stays one gate of these two terms, which the B-step's metal change rewires
+  (* keep *) logic         picked_first;
   logic [2:0]              picked_bytes;
   logic                    picked_fill;
-  logic                    picked_switch_ready;
+  (* keep *) logic         picked_switch_ready;
   logic [5:0]              picked_path;
 
   always_comb begin
