@@ -6,7 +6,7 @@
  "+test=registers+revertive",
  "+test=late_join+latency",
  "+test=both_failed,switch_leave,switch_race,switch_repick",
- "+test=resets,bstep_overrun_clear",
+ "+test=resets,bstep_overrun_clear,overrun_rejoin,restart_pick",
  "+test=pointers",
  "+test=switch_busy+overrun_guard",
  "+test=b3_errors,lone_copy",

@@ -172,10 +172,12 @@
       trace_egress(int'(egress_path), egress_data, int'(egress_byte_count), egress_spe_start);
 
   // every pointer is equal modulo four bytes and both copies start together, so bursts on both copies make all eight
-  // banks write in the same cycles, which leaves egress the fewest read cycles
+  // banks write in the same cycles, which leaves egress the fewest read cycles; +burst_phase=N moves copy B's
+  // pointers by N bytes, so that its banks write a cycle apart from A's
   task automatic test_burst_limit();
     string copies;
     int delay;
+    int phase;
     int difference;
     int frames;
     int settle;
@@ -192,6 +194,7 @@
     logic [15:0] status;
 
     copies = "ab";
+    phase = 0;
     delay = 0;
     frames = 2;
     settle = 2;
@@ -200,6 +203,7 @@
     void'($value$plusargs("burst_frames=%d", frames));
     void'($value$plusargs("burst_settle=%d", settle));
     void'($value$plusargs("burst_first_word=%d", burst_first_word));
+    void'($value$plusargs("burst_phase=%d", phase));
     if (!$value$plusargs("burst_words=%d", burst_words) || burst_words < 1) begin
       fail("burst_limit needs +burst_words=N with N at least 1");
       return;
@@ -208,7 +212,7 @@
       fail($sformatf("burst_limit: +burst_copies=%s, expected a, b or ab", copies));
       return;
     end
-    if (delay < -81 || delay > 81 || frames < 1 || settle < 1 || burst_first_word < 0
+    if (delay < -81 || delay > 81 || phase < 0 || phase > 3 || frames < 1 || settle < 1 || burst_first_word < 0
         || burst_first_word >= FRAME_WORDS) begin
       fail($sformatf("burst_limit: delay %0d, frames %0d, settle %0d or first word %0d out of range", delay, frames,
                      settle, burst_first_word));
@@ -224,7 +228,7 @@
 
     for (int path = 0; path < PATHS; path++) begin
       pointer[0][path] = 20 + 4 * path + (delay < 0 ? -4 * delay : 0);
-      pointer[1][path] = pointer[0][path] + 4 * delay;
+      pointer[1][path] = pointer[0][path] + 4 * delay + phase;
     end
     start_copies(0);
 

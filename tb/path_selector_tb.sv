@@ -2525,6 +2525,10 @@ module path_selector_tb;
   int    test_errors;
 
   function automatic int watchdog_frames(string name, bit going_on);
+    case (name)
+      "overrun_rejoin": return 19;
+      "restart_pick": return 9;
+    endcase
     if (going_on)
       case (name)
         "overrun_guard": return 6;
@@ -2616,6 +2620,7 @@ module path_selector_tb;
   endtask
 
   `include "burst_tests.svh"
+  `include "rejoin_tests.svh"
 
   initial begin
     int start;
@@ -2668,6 +2673,8 @@ module path_selector_tb;
         "workload": test_workload();
         "latency": test_latency();
         "idle": test_idle();
+        "overrun_rejoin": test_overrun_rejoin();
+        "restart_pick": test_restart_pick();
         "offset": test_offset();
         "midspe_fail": test_midspe_fail();
         "both_failed": test_both_failed();

@@ -18,7 +18,7 @@
        "start_copy": return 6;
        "lone_copy", "reach_fail": return 8;
        "join_leave", "switch_leave": return 13;
-@@ -2682,10 +2686,13 @@
+@@ -2682,11 +2686,14 @@
          "overrun_guard": test_overrun_guard();
          "b3_errors": test_b3_errors();
          "join_leave": test_join_leave();
@@ -32,6 +32,7 @@
 -        "switch_repick": test_switch_repick();
 +        "switch_race": test_switch_race_aligned();
 +        "switch_repick": test_switch_repick_aligned();
+         "burst_limit": test_burst_limit();
          default: fail($sformatf("unknown test %s", test_names[index]));
        endcase
        if (stopping)
