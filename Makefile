@@ -62,9 +62,19 @@ ci: model-test xcheck bench synth place equivalence early check-floorplan
 
 # the whole sign-off of both revisions, each on its routed layout and stream, the project's own
 # checks on both, and the mask comparison; one sign-off runs at a time
-# run it as make -k signoff so that every check reports; RECORD=--record renews runs/signoff.csv
+# run it as make -k signoff so that every check reports; RECORD=--record renews runs/signoff.csv, and
+# SIGNOFF_FLAGS=--release applies the release bars; make fails unless each verdict is SIGNOFF PASS
 SIGNOFF_JOBS ?= 8
 RECORD ?=
+SIGNOFF_FLAGS ?=
+
+# SIGNOFF OPEN and PARTIAL exit 0, so the verdict line decides
+define signoff_verdict
+	@mkdir -p build/signoff
+	signoff run $(1) -j $(SIGNOFF_JOBS) $(2) $(RECORD) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/$(notdir $(basename $(1))).log
+	@grep -q '^SIGNOFF PASS' build/signoff/$(notdir $(basename $(1))).log \
+	  || { echo "$(1): not SIGNOFF PASS"; exit 1; }
+endef
 
 .PHONY: signoff-run own-checks base-signoff
 signoff: base-signoff bstep-signoff mask-compare
@@ -72,7 +82,7 @@ signoff: base-signoff bstep-signoff mask-compare
 base-signoff: signoff-run own-checks
 
 signoff-run: $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D synth=$(SYNTH_DIR) -D flow=$(FLOW_BUILD) $(RECORD)
+	$(call signoff_verdict,$(SIGNOFF_CONFIG),-D synth=$(SYNTH_DIR) -D flow=$(FLOW_BUILD))
 
 own-checks: xcheck scan-shift idle-power check-final
 

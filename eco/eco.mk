@@ -84,7 +84,7 @@ bstep-gds: $(BSTEP_FLOW)/6_final.gds
 
 # the B-step's sign-off and the project's own checks on its layout
 bstep-signoff-run: $(BSTEP_FLOW)/6_final.def $(BSTEP_FLOW)/6_final.gds bstep-synth
-	signoff run $(BSTEP_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)
+	$(call signoff_verdict,$(BSTEP_CONFIG))
 
 bstep-own-checks: $(BSTEP_SRC)/design.json $(BSTEP_FLOW)/6_final.def
 	$(MAKE) --no-print-directory xcheck DESIGN=$(BSTEP_SRC)/design.json XCHECK_DIR=$(BSTEP_DIR)/xcheck
