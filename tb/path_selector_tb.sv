@@ -2528,6 +2528,10 @@ module path_selector_tb;
     case (name)
       "overrun_rejoin": return 19;
       "restart_pick": return 9;
+      "overrun_join": return 20;
+      "overrun_active": return 24;
+      "switch_reselect": return 14;
+      "switch_pending_leave": return 26;
     endcase
     if (going_on)
       case (name)
@@ -2620,6 +2624,7 @@ module path_selector_tb;
   endtask
 
   `include "burst_tests.svh"
+  `include "meet_tests.svh"
   `include "rejoin_tests.svh"
 
   initial begin
@@ -2673,6 +2678,10 @@ module path_selector_tb;
         "workload": test_workload();
         "latency": test_latency();
         "idle": test_idle();
+        "overrun_join": test_overrun_join();
+        "overrun_active": test_overrun_active();
+        "switch_reselect": test_switch_reselect();
+        "switch_pending_leave": test_switch_pending_leave();
         "overrun_rejoin": test_overrun_rejoin();
         "restart_pick": test_restart_pick();
         "offset": test_offset();
