@@ -611,7 +611,10 @@ module read_scheduler
         n.last_valid[join_copy] = lane_join_last_valid[LANE];
         holds_word[join_copy] = lane_join_holds[LANE][hit[join_copy]];
       end
-      n.joining = join_request && !join_served[p] && !pair_failed_q && (waited_q[0] ^ waited_q[1]) && !fault_q[join_copy];
+      // a request that waits for a full count or outlasts the joining copy's J1 no longer matches the pair, so it
+      // is dropped and the copy joins at a later confirming pair
+      n.joining = join_request && !join_served[p] && !pair_failed_q && (waited_q[0] ^ waited_q[1]) && !fault_q[join_copy]
+                  && !held_full[join_copy] && !first[join_copy];
 
       // a copy that joins alone
       start_alone = (n.beyond && first[pending_n] && !fault_q[pending_n] && !n.waited[pending_n])
