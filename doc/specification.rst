@@ -129,7 +129,7 @@ Reach is not a condition for sending. A path beyond reach waits for its active c
 
 A copy that starts alone at its J1, on a path that waits for no copy or as the pending copy of a path beyond reach, holds none of the words that were picked before. When the path was picked in the cycle of the start, the commit of that pick is dropped at the next edge, so the start takes precedence and the J1 is the next word of the path that is sent. The pick itself sent a word of the old copy or a fill word.
 
-When both copies are waited for and the held count of one reaches ``WORDS_PER_PATH`` - 1 while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The copy that holds the words is kept, because it is the other copy that stalls the path, and it takes two more writes of that copy to overrun, about 130 cycles, in which the path is picked. At a delay of 81 words the earlier copy holds at most 83 words while the later one lacks the next word, so the rule never acts within reach. A write of a waited-for copy to a path whose held count is already ``WORDS_PER_PATH`` is an overrun. It raises the overrun event of that bank, which the register file counts, and the copy stops being waited for. When the copy that is read overruns, the path is flagged beyond reach and the other copy leaves with it, so the SPE ends short at the last word sent, and the path starts again at the next J1 of a copy that joins alone. Only ingress above the nominal rate overruns a bank. With the rule before it, an overrun is left only for a path that is not picked for 85 word times. Such a path exists when both copies send a whole frame as one burst at the same byte phase on every path, so that all eight banks write in the same cycles and egress can read in only about 75% of them. The held counts then grow while the later copy holds the next word, the guard does not act, and the copy with the longest lead overruns (B-step test ``bstep_overrun``).
+When both copies are waited for and the held count of one reaches ``WORDS_PER_PATH`` - 1 while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The copy that holds the words is kept, because it is the other copy that stalls the path, and it takes two more writes of that copy to overrun, about 130 cycles, in which the path is picked. At a delay of 81 words the earlier copy holds at most 83 words while the later one lacks the next word, so the rule never acts within reach. A write of a waited-for copy to a path whose held count is already ``WORDS_PER_PATH`` is an overrun. It raises the overrun event of that bank, which the register file counts, and the copy stops being waited for. When the copy that is read overruns, the path is flagged beyond reach and the other copy leaves with it, so the SPE ends short at the last word sent, and the path starts again at the next J1 of a copy that joins alone. Only ingress above the nominal rate overruns a bank. An earlier copy that is read at a delay near reach has only a few words of room, so after such a burst it can overrun again at each new start until the egress has read the backlog, about two frames in the bench's test ``overrun_active``. With the rule before it, an overrun is left only for a path that is not picked for 85 word times. Such a path exists when both copies send a whole frame as one burst at the same byte phase on every path, so that all eight banks write in the same cycles and egress can read in only about 75% of them. The held counts then grow while the later copy holds the next word, the guard does not act, and the copy with the longest lead overruns (B-step test ``bstep_overrun``).
 
 Bank load
 ^^^^^^^^^
@@ -467,9 +467,21 @@ The testbench (``tb/path_selector_tb.sv``) drives both ingress ports and the reg
    * - ``switch_race``
      - Switches at J1 to a copy 10 words ahead, with the old copy leaving one cycle after the commit of one path's switch and one cycle before the pick of another's: both stay hitless with no fill word
    * - ``switch_repick``
-     - As ``switch_race`` with the old copy leaving in the commit cycle of one path's switch and in the pick cycle of another's, each path being picked again at once. It fails on the base, because the first path sends a fill word as the second word of the SPE
+     - As ``switch_race`` with the old copy leaving in the commit cycle of one path's switch and in the pick cycle of another's, each path being picked again at once: no fill word
+   * - ``switch_pending_leave``
+     - The copy being switched to leaves one cycle before the pick, in the pick cycle or in the commit cycle of a switch at J1: no switch, no fill and no hit; one cycle after the commit, the SPE is finished with fill
+   * - ``switch_reselect``
+     - A selection of the old copy written in the pick cycle of a switch, with the old copy leaving in the commit cycle: the switch stands and no fill word is sent
+   * - ``restart_pick``
+     - A pending copy beyond reach starts alone at a J1 written in the cycle in which the path is picked: the J1 is the next word
+   * - ``overrun_rejoin``
+     - Bursts that overrun copy A: A joins again only after its next J1, and the path then runs without a hit
+   * - ``overrun_join``
+     - Bursts after which an overrun copy is confirmed while the waited copy still holds a backlog: no join above 85 held words and no second overrun
+   * - ``overrun_active``
+     - Bursts that overrun the copy being read: SPEs end short with no fill and no wrong word, and after the backlog is read both copies stay
 
-The B-step's bench (``eco/``) changes ``switch_leave``, ``switch_race`` and ``switch_repick`` and adds these tests:
+The B-step's bench (``eco/``) runs the base's tests but ``switch_pending_leave``, whose timing assumes a switch at J1. It changes ``switch_leave``, ``switch_race`` and ``switch_repick`` and adds these tests:
 
 .. list-table::
    :header-rows: 1
@@ -483,11 +495,11 @@ The B-step's bench (``eco/``) changes ``switch_leave``, ``switch_race`` and ``sw
    * - ``bstep_reach``
      - Paths beyond reach with a forced and a revertive switch take the other copy at its next J1, with a hit, never in mid-SPE
    * - ``bstep_switch_leave``
-     - As ``switch_leave`` with B the earlier copy and the switch set off by the monitor's judgment. It fails on the B-step, because a fill word goes out in mid-SPE
+     - As ``switch_leave`` with B the earlier copy and the switch set off by the monitor's judgment: no fill word in mid-SPE
    * - ``switch_race``
      - As in the base with the switches at an aligned word in mid-SPE. The copy leaving before the pick is lost in mid-SPE, so that path fills the rest of the SPE and takes B at its next J1
    * - ``switch_repick``
-     - As in the base with the switches in mid-SPE. It fails on the B-step, because both paths send a fill word
+     - As in the base with the switches in mid-SPE: no fill word
    * - ``bstep_overrun``
      - ``STATUS`` bit 15 set by each bank's overrun alone, caused from the ports, held across reads, cleared by writing 1, kept by writing 0, kept by a register port reset and cleared by a core reset, with an access in the first cycle after each reset
    * - ``bstep_overrun_clear``
