@@ -3,7 +3,7 @@ Design review
 
 The design review of the plan worked concrete cases through it and recomputed its budgets before design work began. Each finding below was shown with a failing case. The fix is part of the `Specification`_, and no requirement was eased. The last column says whether the test or run that covers the finding exists and passes. Testbench tests are named as in their plusargs (``test=NAME``), and several tests share one run of the sign-off bench.
 
-A second reading of the plan against the requirements gave DR12 to DR17, which were found by reasoning and then run on the design as built. Where the design already behaved as required, the row says so and names the run that shows it. DR18 came from the work on B7.
+A second reading of the plan against the requirements gave DR12 to DR17, which were found by reasoning and then run on the design as built. Where the design already behaved as required, the row says so and names the run that shows it. DR18 came from the work on B7, and DR19 to DR21 from the errata of release 1.1, cured in base revision 2.
 
 .. _Specification: specification.rst
 
@@ -120,11 +120,29 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
      - ``test=bstep_reach`` in the B-step bench (``eco/switch_at_aligned_word``)
      - passes on the B-step's RTL and both netlists (run r17)
    * - DR18
-     - Found by the base bench's directed test of the cases of B7 at a switch at J1: when the old active copy leaves in the commit cycle of a switch to a copy that is ahead, the path sends one all-ones fill word in place of the second word of the SPE, a hit (``test=switch_repick``, path 36). The copy leaving one cycle before the pick, in the pick cycle or one cycle after the commit gives a hitless switch.
+     - Found by the base bench's directed test of the cases of B7 at a switch at J1: when the old active copy leaves in the commit cycle of a switch to a copy that is ahead, the path sends one all-ones fill word in place of the second word of the SPE, a hit (``test=switch_repick``, path 36). The commit set the fill flag and made the pending copy active at the same edge, and the path's state is next clocked only at its own next event, so its next pick read the copy that had left.
      - serious
-     - None in the base, whose RTL is frozen, and the B-step's cure fails as B7 states. An erratum of the integration notes.
+     - Base revision 2: at the commit of a switch the pending copy becomes active before the copies that leave in that cycle are taken out, and the switch clears the fill flag. A leave of the old copy in the pick or commit cycle then sets no fill, and a leave of the pending copy cancels the switch. The scheduler's assertion ``read_copy_waited`` holds in every run.
      - ``test=switch_race`` and ``test=switch_repick``, the four cycles in one run of the sign-off bench
-     - open: fails, listed in the pending list; the base is not signed off with it (run r21)
+     - passes (run r23)
+   * - DR19
+     - Erratum E2 of release 1.1: the held count of a copy that is not waited for stopped only at exactly ``WORDS_PER_PATH``. A copy that overran left with a count of 86, which then rose and wrapped, so that a later confirming pair could rejoin it with a stale read pointer and wrong words went out.
+     - serious
+     - The count holds at ``WORDS_PER_PATH``, the test is a signed comparison at or above it, and a copy with a full count cannot join before its next J1.
+     - ``test=overrun_rejoin``, and the bursts of run r23
+     - passes (run r23)
+   * - DR20
+     - Found while measuring DR19 (run r23): a copy that overran on its own J1 write, with both copies leaving, started alone at that J1 but kept the count of 85 and the read pointer of its old reading, so it sent 85 stale words of its bank region after the J1 (a whole-frame burst at a delay of 81 words, 460 words).
+     - serious
+     - A copy that starts alone takes the J1 write's pointer and a count of 1, also when it was read until that write.
+     - The bursts of run r23 at a delay of 81 words
+     - passes (run r23)
+   * - DR21
+     - Erratum E4 of release 1.1: a copy that starts alone at its J1 in a cycle in which the path is picked, as after the overrun guard took it out and the path filled from the other copy, had its new read pointer stepped past the J1 by the commit of that pick, so the SPE start word was never sent and 3 or 4 paths misframed.
+     - serious
+     - A start sets a flag for one cycle that drops the commit of that cycle's pick, so the start takes precedence and the J1 is the next word sent. The flag clocks the path again in the next cycle, so it never goes stale.
+     - ``test=restart_pick``, and the bursts on the active copy alone of run r23
+     - passes (run r23)
 
 B-step cases
 ------------
@@ -181,8 +199,97 @@ A reading of the routed base for the B-step gave B1 to B6. Run r14 made both cha
    * - B7
      - Found by the B-step bench: when the old active copy leaves in the pick or commit cycle of a switch, the path is left reading that copy until its state is next clocked, and its next pick sends one all-ones fill word in mid-SPE, a hit (``test=bstep_switch_leave``, and ``test=switch_repick`` on paths 36 and 37).
      - serious for the B-step
-     - None within the metal-only rules (run r20). Blocking the pick in the cycle after the commit leaves the fill state in place, because a path's state is clocked only on its own events. Writing the path its pending copy again over the select bus in that cycle, with the pick blocked, passes the bench in 28 gates but misses setup by 2.195 ns on the pick loop. Reading the pending copy in that cycle loses the word to a bank write in 17.8% of cycles and takes more than 30 gates. A cure in each path's fill register takes 48 terms. The choice is the customer's: take the one-word miss, allow a change beyond 30 gates, or leave the switch change out, which leaves the base's case DR18.
-     - ``test=bstep_switch_leave`` and ``test=switch_repick`` in the B-step bench; release run r18; runs r20 and r21
-     - open: fails, listed in the pending list
+     - No metal-only cure fitted the base of release 1.1 (run r20). Base revision 2 orders the commit of a switch before the leaves of that cycle in each path's next-state logic (DR18), whatever word the switch falls on, so the B-step's switch at an aligned word is again the select-term change alone.
+     - ``test=bstep_switch_leave`` and ``test=switch_repick`` in the B-step bench, on the B-step's RTL before the base was laid out and in its sign-off
+     - passes on the B-step's RTL (run r23)
+
+Base revision 2
+---------------
+
+A reading of the scheduler's changes for base revision 2 worked every leave, join, start, restart, overrun, fault and reset one cycle before the pick, in the pick cycle, in the commit cycle and one cycle after, at J1 and at a B-step switch in mid-SPE, in the RTL and with probes in copies of the bench. It gave R1 to R12. R2 was DR20, already cured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A join formed the joining copy's count from the waited copy's backlog as well, so a copy could rejoin with a count of 89 to 93 and a read pointer on words that it had overwritten, and overran again after the burst.
+     - serious
+     - The join engine refuses a join that would leave the joining copy more than 85 words behind its writes. The assertion ``held_count_bounded`` checks every count in every run.
+     - ``test=overrun_join``
+     - passes (run r23)
+   * - R2
+     - A copy that overran on its own J1 write restarted alone at that J1 with its old count and pointer.
+     - serious
+     - As DR20.
+     - The bursts at a delay of 81 words of run r23 and ``test=overrun_rejoin``
+     - passes (run r23)
+   * - R3
+     - When the copy being read overruns, the other copy leaves as well and the SPE ends short with no fill, which the specification did not state.
+     - minor
+     - Stated: the path is beyond reach and the SPE ends short, as at a cut on the only waited copy, and an earlier copy read near reach can overrun again until the backlog is read. Keeping the other copy to pace fill was built and gave wrong byte counts at a byte phase of 2 between the copies (run r23), so it was not taken.
+     - ``test=overrun_active``
+     - passes (run r23)
+   * - R4
+     - A selection written in the pick cycle of a switch moved the switch target at the commit, and a leave of the old copy in the commit cycle then sent fill for the rest of the SPE.
+     - serious, narrow window
+     - The commit takes the copy that the pick read from the pick register.
+     - ``test=switch_reselect``
+     - passes (run r23)
+   * - R5
+     - A leave beyond reach is judged with the old active copy in a switch's commit cycle.
+     - none
+     - None needed: no source of that leave can fall in the commit cycle with both copies waited for, because the path is blocked on both banks while a switch may come. The comment was narrowed.
+     - None possible, the case is unreachable; ``read_copy_waited`` would fire if it were reached
+     - no failing case
+   * - R6
+     - The interface gave the leave window of a switch in internal cycles only.
+     - minor
+     - The interface gives it at the ports: a line defect sampled four or five cycles before the switch's SPE start leaves egress.
+     - ``test=switch_race`` and ``test=switch_repick``, which time the defects so
+     - passes (run r23)
+   * - R7
+     - The specification stated the overrun test as an equality in one place.
+     - minor
+     - Worded as the count being ``WORDS_PER_PATH`` already.
+     - Text only
+     - done
+   * - R8
+     - The dropped commit after a start was reached only by bursts of 15,450 words.
+     - test gap
+     - A directed test.
+     - ``test=restart_pick``
+     - passes (run r23)
+   * - R9
+     - The pending copy leaving at a switch was not tested.
+     - test gap
+     - A directed test at four cycles around the pick.
+     - ``test=switch_pending_leave`` in the base bench; the B-step's bench leaves it out, because its timing assumes a switch at J1
+     - passes on the base (run r23); not tested on the B-step (pending list)
+   * - R10
+     - The B-step's switch word takes its SPE-start mark and byte count from the old copy.
+     - none while the copies are aligned
+     - None needed: both copies are waited for and stand on the same word of the same SPE, so the marks agree, and a mismatch of the last-word mark at the commit keeps the copy that was read.
+     - ``test=bstep_switch`` in the B-step bench, whose switches fall on SPE starts and in mid-SPE
+     - passes on the B-step's RTL (run r23); a switch on the last word is not tested (pending list)
+   * - R11
+     - In the B-step a failure one cycle before a mid-SPE switch fills the SPE, while one cycle later the switch is hitless.
+     - minor
+     - Stated: the B-step takes a failure as the base does, and only a selection moves to the next aligned word.
+     - ``test=switch_race`` in the B-step bench (the leave before the pick fills the SPE)
+     - passes on the B-step's RTL (run r23)
+   * - R12
+     - Paths 1 and 3 sent wrong words about 9,000 cycles after both copies left at an overrun of the read copy, in a copy of the B-step's overrun test with the earlier copy selected.
+     - serious if it stands
+     - Traced in run r23: the join request of the confirming pair stood while the overrun copy's count was full, and that copy joined at its next J1, which was not of that pair. A request is now dropped when the joining copy's count is full or its J1 comes, and the copy joins at a later confirming pair.
+     - ``test=overrun_active`` in the B-step bench, which sent wrong words before the fix
+     - passes (run r23)
+
 .. _Interface: interface.rst
 
