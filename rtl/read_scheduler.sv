@@ -758,8 +758,9 @@ module read_scheduler
     // a fill word stands for the copy that takes over, so a picked path reads a copy that it waits for
     read_copy_waited: assert property (@(posedge clk) disable iff (!rst_n) grant[p] |-> waited_q[read_copy]);
 
-    // a count above the words of the path means that the read pointer stands on overwritten words
-    held_count_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+    // a count above the words of the path means that the read pointer stands on overwritten words; counts are
+    // unknown until the first reset in a four-state simulation
+    held_count_bounded: assert property (@(posedge clk) disable iff (!rst_n || $isunknown(count_q))
                                          $signed(count_q[0]) <= $signed(FULL_COUNT) && $signed(count_q[1]) <= $signed(FULL_COUNT));
 
     assign eligible[p] = eligible_q;
