@@ -10,10 +10,7 @@ BSTEP_CONFIG = signoff/$(TOP)_$(notdir $(BSTEP_DIR)).toml
 
 # the switch change awaits the customer's approval, so it can be left out: BSTEP_DIR=build/bstep_sticky
 # builds and judges the sticky overrun bit alone (or ECO_CHANGES=sticky_overrun in a folder of your own)
-# BSTEP_DIR=build/bstep_repair adds the repair of a path whose old copy leaves at a switch, which misses
-# setup timing and has no sign-off configuration
-ECO_CHANGES ?= $(if $(filter %/bstep_sticky,$(BSTEP_DIR)),sticky_overrun,switch_at_aligned_word \
-  $(if $(filter %/bstep_repair,$(BSTEP_DIR)),switch_leave_repair) sticky_overrun)
+ECO_CHANGES ?= $(if $(filter %/bstep_sticky,$(BSTEP_DIR)),sticky_overrun,switch_at_aligned_word sticky_overrun)
 ECO_PATCHES = $(foreach change,$(ECO_CHANGES),$(foreach kind,rtl tb model,$(wildcard eco/$(change)/$(kind).patch)))
 ECO_RUNS = $(if $(filter switch_at_aligned_word,$(ECO_CHANGES)),eco/bench_runs.json,eco/bench_runs_sticky.json)
 BSTEP_SOURCES = $(RTL_FILES) $(wildcard tb/*) $(wildcard model/*.py) $(wildcard tests/*.py) design.json eco/design.py

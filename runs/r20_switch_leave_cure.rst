@@ -69,3 +69,5 @@ Result
 ------
 
 No attempt cures design review B7 within the metal-only rules. The best, attempt 2, passes the bench but misses setup by 2.195 ns. It stays in the repository as a change that is not delivered, so that it can be rebuilt and measured, and it has no sign-off configuration. The delivered B-step keeps the switch change without it.
+
+Base revision 2 cured design review B7 in the base's RTL (run r23), and its scheduler no longer takes this patch, so ``eco/switch_leave_repair`` and the ``BSTEP_DIR=build/bstep_repair`` build were removed. They remain in commit 318ae0b, which rebuilds this run.
