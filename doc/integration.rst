@@ -161,14 +161,14 @@ Two revisions are delivered: the base, ``path_selector``, and the B-step, ``path
 
 The pins, their order, the outline, the supply straps, the feed points, the clock tree, the resets and the scan chains are the same in both revisions. The sticky bit's flop is a spare flop that stays in its place on chain 0 to 14, so the chain lengths do not change. ``make views VIEWS_FLOW=build/bstep/flow VIEWS_DIR=build/views/bstep`` builds the B-step's views. Its LEF equals the base's in pins and obstructions, and its GDS, netlist, SPEF and Liberty are delivered again. ``make mask-compare`` compares the two streams layer by layer and passes only when every difference lies on Metal1 to Metal5 and Via1 to Via4.
 
-The B-step with both changes is not signed off. When the old active copy leaves in the pick or commit cycle of a switch, the path sends one all-ones fill word in mid-SPE (`Design review`_, B7). Two cures were built within the metal-only rules and a third was analysed, and none both passes the bench and meets timing (run r20), so the case stays as erratum E1. The B-step with the sticky overrun bit alone was signed off with its own checks and the mask comparison before the base's erratum E1 was found (run r19). Its pins, placement and register map are those of the B-step, and its copies switch at J1 as in the base, so it keeps erratum E1 of the base. ``make views VIEWS_FLOW=build/bstep_sticky/flow VIEWS_DIR=build/views/bstep_sticky`` builds its views, in 2 minutes 15 seconds from run r19's layout with every view check passing.
+Base revision 2 orders the commit of a switch before the leaves of its cycle in each path's next-state logic, so the B-step's switch at an aligned word is hitless when the old copy leaves at the switch (`Design review`_, B7), and its change is again the switch condition's SPE-start term tied high, one pin and no gate. The sticky bit takes 14 spare gates. The B-step with the sticky overrun bit alone keeps the base's switch at J1 and is built by ``make bstep-gds BSTEP_DIR=build/bstep_sticky``, for the case that mid-frame switching is not approved.
 
 .. _Design review: design_review.rst
 
 Errata
 ------
 
-The faults below are known in the base and are not cured in the B-step. The B-step's sticky overrun bit (``STATUS`` bit 15) shows that E2 or E3 may have occurred, and it shows nothing of E1 or E4. The bench's test of E1 fails on both revisions, which are therefore not signed off at release 1.1 (run r21).
+Base revision 2 cures errata E1, E2 and E4 of release 1.1 in the RTL (`Design review`_, DR18 to DR21), in both revisions, and the bench tests ``switch_repick``, ``overrun_rejoin``, ``overrun_join``, ``overrun_active`` and ``restart_pick`` cover them. An overrun no longer sends a wrong or stale word. One item stays listed:
 
 .. list-table::
    :header-rows: 1
@@ -179,25 +179,19 @@ The faults below are known in the base and are not cured in the B-step. The B-st
      - At egress
      - Avoided by
      - Found by
-   * - E1
-     - The old active copy leaves (a line defect, as tested, or any other cause of leaving) in the commit cycle of a switch at J1 to a copy that is ahead. In the B-step also in the pick cycle, and at a switch in mid-SPE.
-     - One all-ones word in place of the SPE's second word in the base, or of any word in the B-step, with the new copy's words before and after it. The SPE keeps its 196 words and no hit is counted.
-     - No ingress pattern. The window is one or two cycles of 9.4 ns at each switch, and a switch to a copy that is behind is not affected.
-     - ``test=switch_repick``, design review DR18 and B7
-   * - E2
-     - Bursts on both copies that overrun a bank, from 434 back-to-back words of each copy at a delay of 81 words between them, and from a whole-frame burst at a delay of 48 words.
-     - After the overrun a copy can rejoin with a stale read pointer: up to 85 stale or skipped words of a path, words flagged as SPE starts in mid-SPE, and fill.
-     - Bursts on each copy of at most 210 x (83 - D) words, where D is the delay between the copies in words, 420 words at the largest delay within reach. Framers that send words at the nominal pace do so.
-     - Run r22, pending item ``overrun_rejoin``
    * - E3
-     - Overruns as in E2, with the copies at different byte phases.
-     - The pick favours high path numbers: paths 39 to 47 gained up to 60 words of backlog while paths 0 to 32 stayed near empty.
-     - As E2.
+     - Overruns as below, with the copies at different byte phases.
+     - Release 1.0's probes saw the pick favour high path numbers, by up to 60 words of backlog. In run r23, at byte phases of 0 to 3, the largest counts of all 48 paths stayed within 3 words of each other and no wrong word was sent, so it was not seen again, but its cause was not isolated.
+     - Bursts within the bounds below.
      - Pending item ``pick_fairness``
-   * - E4
-     - A burst of 15,450 words or more on the active copy alone at a delay of 0, which the overrun guard answers by taking the copy out.
-     - The path fills the rest of the SPE, a hit as the guard intends, and then 3 or 4 paths lose their next SPE start: the filled SPE stops near word 180 to 191 and the next goes on from word 1 with no start flag until the following J1. No overrun is counted.
-     - Bursts on one copy of at most 145 words while the other copy runs at the nominal pace, which kept both copies in at every delay tried (the guard took the later copy out from 150 words at a delay of 81).
-     - Run r22, pending item ``burst_misframe``
 
-The bounds of E2 and E4 are samples of equal bursts at one byte phase on every path (run r22), not proofs. A later copy taken out by a one-copy burst gives no hit.
+Ingress above the nominal rate
+------------------------------
+
+The interface allows idle cycles anywhere between ingress words, and bursts beyond the banks' depth cost hits as the `Interface`_ states, with no wrong word (run r23):
+
+- Bursts on both copies of more than about 210 x (83 - D) words, where D is the delay between the copies in words, overrun a bank (first at 434 words at a delay of 81 words, and with a whole-frame burst at a delay of 48). The copy that overruns leaves and the path is beyond reach. When it is the copy being read, its SPE ends short, and an earlier copy read at a delay near reach overruns again at each restart until the egress has read the burst's backlog, about two frames.
+- A burst of 15,450 words or more on the active copy alone at a delay of 0 makes the overrun guard take that copy out. The path fills the rest of the SPE, a hit as the guard intends, and goes on from the other copy's next J1. Release 1.1 misframed 3 or 4 paths here (E4).
+- Bursts on one copy of at most 145 words while the other runs at the nominal pace kept both copies in at every delay tried, and bursts on both copies of at most 210 x (83 - D) words gave no overrun.
+
+These bounds are samples of equal bursts at one byte phase on every path (runs r22 and r23), not proofs. A later copy taken out by a one-copy burst gives no hit.

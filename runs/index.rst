@@ -236,3 +236,13 @@ Each row is one build of the flow. Slack is at the slow corner with 5% derates a
      - 
      - 
      - 
+   * - `r23 <r23_base_revision_2.rst>`_
+     - afa1797 to 17090a4, working builds
+     - base revision 2: RTL cures, both benches, bursts and pick fairness, flow to routing of each RTL step
+     - +0.620 (flow)
+     - 0
+     - +0.057 (flow)
+     - 
+     - 0
+     - 103,630
+     - 
