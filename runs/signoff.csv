@@ -6,11 +6,11 @@ path_selector,core_area_um2,6.29071e+06
 path_selector,die_area_um2,6.40306e+06
 path_selector,excepted_endpoints,706
 path_selector,exceptions,10
-path_selector,hold_slack_ns,0.090486
+path_selector,hold_slack_ns,0.084346
 path_selector,max_delays_ns,9.4
 path_selector,period_ns,9.433
 path_selector,power_mw,52.5427
-path_selector,setup_slack_ns,0.222939
+path_selector,setup_slack_ns,0.919296
 path_selector,synth_cells,102874
 path_selector,timed_endpoints,132516
 path_selector,wire_length_um,8.9616e+06
@@ -21,11 +21,11 @@ path_selector_bstep,core_area_um2,6.29071e+06
 path_selector_bstep,die_area_um2,6.40306e+06
 path_selector_bstep,excepted_endpoints,708
 path_selector_bstep,exceptions,10
-path_selector_bstep,hold_slack_ns,0.089753
+path_selector_bstep,hold_slack_ns,0.084268
 path_selector_bstep,max_delays_ns,9.4
 path_selector_bstep,period_ns,9.433
 path_selector_bstep,power_mw,52.5167
-path_selector_bstep,setup_slack_ns,0.222939
+path_selector_bstep,setup_slack_ns,0.919296
 path_selector_bstep,synth_cells,102463
 path_selector_bstep,timed_endpoints,132520
 path_selector_bstep,wire_length_um,8.96374e+06
