@@ -36,11 +36,11 @@ path_selector_bstep_sticky,core_area_um2,6.29071e+06
 path_selector_bstep_sticky,die_area_um2,6.40306e+06
 path_selector_bstep_sticky,excepted_endpoints,708
 path_selector_bstep_sticky,exceptions,10
-path_selector_bstep_sticky,hold_slack_ns,0.089757
+path_selector_bstep_sticky,hold_slack_ns,0.084307
 path_selector_bstep_sticky,max_delays_ns,9.4
 path_selector_bstep_sticky,period_ns,9.433
 path_selector_bstep_sticky,power_mw,52.5456
-path_selector_bstep_sticky,setup_slack_ns,0.222939
+path_selector_bstep_sticky,setup_slack_ns,0.919284
 path_selector_bstep_sticky,synth_cells,102818
 path_selector_bstep_sticky,timed_endpoints,132520
 path_selector_bstep_sticky,wire_length_um,8.96373e+06
