@@ -82,7 +82,7 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
      - minor
      - At most 22 levels including buffers, checked at the first synthesis and at placement.
      - ``make pick-loop`` on the routed netlist with the sign-off run's slow parasitics
-     - closed on slack: the loop's worst path has 23 levels, 8 of them buffers or inverters, and +1.228 ns of setup slack; its longest of the five worst has 29 levels at +1.361 ns (run r15). The bound of 22 levels is exceeded, and the loop is not the design's worst path (+0.223 ns)
+     - closed on slack: in base revision 2 the loop's worst path has 27 levels, 5 of them buffers or inverters, and +2.042 ns of setup slack, and the others of the five worst have up to 29 levels (run r25). The bound of 22 levels is exceeded, and the loop is not the design's worst path (+0.919 ns)
    * - DR12
      - A copy joined only at a confirmed pair. With B cut from reset, or B cut and a new pointer on A, no pair could form and a healthy A sent nothing.
      - serious
@@ -124,13 +124,13 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
      - serious
      - Base revision 2: at the commit of a switch the pending copy becomes active before the copies that leave in that cycle are taken out, and the switch clears the fill flag. A leave of the old copy in the pick or commit cycle then sets no fill, and a leave of the pending copy cancels the switch. The scheduler's assertion ``read_copy_waited`` holds in every run.
      - ``test=switch_race`` and ``test=switch_repick``, the four cycles in one run of the sign-off bench
-     - passes (run r23)
+     - passes (runs r23 and r25)
    * - DR19
      - Erratum E2 of release 1.1: the held count of a copy that is not waited for stopped only at exactly ``WORDS_PER_PATH``. A copy that overran left with a count of 86, which then rose and wrapped, so that a later confirming pair could rejoin it with a stale read pointer and wrong words went out.
      - serious
      - The count holds at ``WORDS_PER_PATH``, the test is a signed comparison at or above it, and a copy with a full count cannot join before its next J1.
      - ``test=overrun_rejoin``, and the bursts of run r23
-     - passes (run r23)
+     - passes (runs r23 and r25; the bursts in run r23 only)
    * - DR20
      - Found while measuring DR19 (run r23): a copy that overran on its own J1 write, with both copies leaving, started alone at that J1 but kept the count of 85 and the read pointer of its old reading, so it sent 85 stale words of its bank region after the J1 (a whole-frame burst at a delay of 81 words, 460 words).
      - serious
@@ -142,7 +142,7 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
      - serious
      - A start sets a flag for one cycle that drops the commit of that cycle's pick, so the start takes precedence and the J1 is the next word sent. The flag clocks the path again in the next cycle, so it never goes stale.
      - ``test=restart_pick``, and the bursts on the active copy alone of run r23
-     - passes (run r23)
+     - passes (runs r23 and r25; the bursts in run r23 only)
 
 B-step cases
 ------------
@@ -201,7 +201,7 @@ A reading of the routed base for the B-step gave B1 to B6. Run r14 made both cha
      - serious for the B-step
      - No metal-only cure fitted the base of release 1.1 (run r20). Base revision 2 orders the commit of a switch before the leaves of that cycle in each path's next-state logic (DR18), whatever word the switch falls on, so the B-step's switch at an aligned word is again the select-term change alone.
      - ``test=bstep_switch_leave`` and ``test=switch_repick`` in the B-step bench, on the B-step's RTL before the base was laid out and in its sign-off
-     - passes on the B-step's RTL (run r23)
+     - passes on the B-step's RTL (run r23) and in its sign-off (run r25)
 
 Base revision 2
 ---------------
@@ -223,25 +223,25 @@ A reading of the scheduler's changes for base revision 2 worked every leave, joi
      - serious
      - The join engine refuses a join that would leave the joining copy more than 85 words behind its writes. The assertion ``held_count_bounded`` checks every count in every run.
      - ``test=overrun_join``
-     - passes (run r23)
+     - passes (runs r23 and r25)
    * - R2
      - A copy that overran on its own J1 write restarted alone at that J1 with its old count and pointer.
      - serious
      - As DR20.
      - The bursts at a delay of 81 words of run r23 and ``test=overrun_rejoin``
-     - passes (run r23)
+     - passes (runs r23 and r25; the bursts in run r23 only)
    * - R3
      - When the copy being read overruns, the other copy leaves as well and the SPE ends short with no fill, which the specification did not state.
      - minor
      - Stated: the path is beyond reach and the SPE ends short, as at a cut on the only waited copy, and an earlier copy read near reach can overrun again until the backlog is read. Keeping the other copy to pace fill was built and gave wrong byte counts at a byte phase of 2 between the copies (run r23), so it was not taken.
      - ``test=overrun_active``
-     - passes (run r23)
+     - passes (runs r23 and r25)
    * - R4
      - A selection written in the pick cycle of a switch moved the switch target at the commit, and a leave of the old copy in the commit cycle then sent fill for the rest of the SPE.
      - serious, narrow window
      - The commit takes the copy that the pick read from the pick register.
      - ``test=switch_reselect``
-     - passes (run r23)
+     - passes (runs r23 and r25)
    * - R5
      - A leave beyond reach is judged with the old active copy in a switch's commit cycle.
      - none
@@ -253,7 +253,7 @@ A reading of the scheduler's changes for base revision 2 worked every leave, joi
      - minor
      - The interface gives it at the ports: a line defect sampled four or five cycles before the switch's SPE start leaves egress.
      - ``test=switch_race`` and ``test=switch_repick``, which time the defects so
-     - passes (run r23)
+     - passes (runs r23 and r25)
    * - R7
      - The specification stated the overrun test as an equality in one place.
      - minor
@@ -265,31 +265,31 @@ A reading of the scheduler's changes for base revision 2 worked every leave, joi
      - test gap
      - A directed test.
      - ``test=restart_pick``
-     - passes (run r23)
+     - passes (runs r23 and r25)
    * - R9
      - The pending copy leaving at a switch was not tested.
      - test gap
      - A directed test at four cycles around the pick.
      - ``test=switch_pending_leave`` in the base bench; the B-step's bench leaves it out, because its timing assumes a switch at J1
-     - passes on the base (run r23); not tested on the B-step (pending list)
+     - passes on the base (runs r23 and r25); not tested on the B-step (pending list)
    * - R10
      - The B-step's switch word takes its SPE-start mark and byte count from the old copy.
      - none while the copies are aligned
      - None needed: both copies are waited for and stand on the same word of the same SPE, so the marks agree, and a mismatch of the last-word mark at the commit keeps the copy that was read.
      - ``test=bstep_switch`` in the B-step bench, whose switches fall on SPE starts and in mid-SPE
-     - passes on the B-step's RTL (run r23); a switch on the last word is not tested (pending list)
+     - passes on the B-step's RTL (run r23) and in its sign-off (run r25); a switch on the last word is not tested (pending list)
    * - R11
      - In the B-step a failure one cycle before a mid-SPE switch fills the SPE, while one cycle later the switch is hitless.
      - minor
      - Stated: the B-step takes a failure as the base does, and only a selection moves to the next aligned word.
      - ``test=switch_race`` in the B-step bench (the leave before the pick fills the SPE)
-     - passes on the B-step's RTL (run r23)
+     - passes on the B-step's RTL (run r23) and in its sign-off (run r25)
    * - R12
      - Paths 1 and 3 sent wrong words about 9,000 cycles after both copies left at an overrun of the read copy, in a copy of the B-step's overrun test with the earlier copy selected.
      - serious if it stands
      - Traced in run r23: the join request of the confirming pair stood while the overrun copy's count was full, and that copy joined at its next J1, which was not of that pair. A request is now dropped when the joining copy's count is full or its J1 comes, and the copy joins at a later confirming pair.
      - ``test=overrun_active`` in the B-step bench, which sent wrong words before the fix
-     - passes (run r23)
+     - passes (runs r23 and r25)
 
 .. _Interface: interface.rst
 

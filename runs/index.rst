@@ -246,3 +246,23 @@ Each row is one build of the flow. Slack is at the slow corner with 5% derates a
      - 0
      - 103,630
      - 
+   * - `r24 <r24_release_2_0.rst>`_
+     - 17090a4, clean clone
+     - whole sign-off of the base under the release bars, own checks; the B-step's result lost with its machine
+     - +0.919 (sign-off)
+     - 0
+     - +0.084 (sign-off)
+     - 
+     - 0
+     - 103,621
+     - 2.416
+   * - `r25 <r25_release_2_0.rst>`_
+     - c62822e, clean clone
+     - whole sign-off of both revisions under the release bars, own checks, mask comparison: release 2.0
+     - +0.919 (sign-off)
+     - 0
+     - +0.084 (sign-off)
+     - 
+     - 0
+     - 103,621 and 103,774
+     - 2.416
