@@ -2532,6 +2532,8 @@ module path_selector_tb;
       "overrun_active": return 24;
       "switch_reselect": return 14;
       "switch_pending_leave": return 26;
+      "invalid_run": return 13;
+      "overrun_commit": return 15;
     endcase
     if (going_on)
       case (name)
@@ -2626,6 +2628,7 @@ module path_selector_tb;
   `include "burst_tests.svh"
   `include "meet_tests.svh"
   `include "rejoin_tests.svh"
+  `include "count_tests.svh"
 
   initial begin
     int start;
@@ -2684,6 +2687,8 @@ module path_selector_tb;
         "switch_pending_leave": test_switch_pending_leave();
         "overrun_rejoin": test_overrun_rejoin();
         "restart_pick": test_restart_pick();
+        "invalid_run": test_invalid_run();
+        "overrun_commit": test_overrun_commit();
         "offset": test_offset();
         "midspe_fail": test_midspe_fail();
         "both_failed": test_both_failed();

@@ -1,0 +1,207 @@
+  // one path of each copy and lane gets invalid pointers from frame 3, A on paths 12 to 15 and B on 16 to 19, so that
+  // every pointer interpreter counts them
+  localparam int INVALID_FIRST = 12;
+  localparam int INVALID_LAST = 19;
+  localparam int INVALID_A_LAST = 15;
+  localparam int LOP_A = 9;
+
+  function automatic int invalid_copy(int path);
+    return path <= INVALID_A_LAST ? 0 : 1;
+  endfunction
+
+  // seven invalid pointers running are no loss of pointer and the copy stays waited for, and the eighth, in frame 10,
+  // is LOP-P
+  task automatic test_invalid_run();
+    logic [15:0] data;
+    int copy;
+    set_pointers(0, PATHS - 1, 60, 5, 12);
+    start_copies(21);
+    wait_frame(STEADY_FRAME);
+    for (int path = INVALID_FIRST; path <= INVALID_LAST; path++)
+      invalid_on[invalid_copy(path)][path] = 1'b1;
+
+    // LOP-P of either copy is never shown before the eighth
+    watch_reset(16'h2200, 16'h0000);
+    watch_on = 1'b1;
+
+    // the eighth comes in row 4 of frame 10, and the last judgment before it has seen at least six
+    wait_frame(JOINED_FRAME, 3000);
+    watch_on = 1'b0;
+    while (port_busy) @(negedge reg_clk);
+    for (int path = INVALID_FIRST; path <= INVALID_LAST; path++) begin
+      copy = invalid_copy(path);
+      reg_read(ADDRESS_PATH_STATUS + 10'(path), data);
+      if (data[copy ? LOP_B : LOP_A] || !data[WAITED_A + copy])
+        fail($sformatf("invalid_run, seven invalid pointers on %s: PATH_STATUS %0d reads %04h", copy ? "B" : "A",
+                       path, data));
+    end
+    if (watch_rounds < 10)
+      fail($sformatf("invalid_run: PATH_STATUS watched in %0d rounds only", watch_rounds));
+
+    // A leaves its paths in mid-SPE, which B finishes with fill
+    for (int path = INVALID_FIRST; path <= INVALID_A_LAST; path++)
+      permit(path, path, 1'b0, 1'b0, 1'b1, 1'b0);
+
+    // a whole frame of judgments after the eighth
+    wait_frame(JOINED_FRAME + 1, 4000);
+    for (int path = INVALID_FIRST; path <= INVALID_LAST; path++) begin
+      copy = invalid_copy(path);
+      reg_read(ADDRESS_PATH_STATUS + 10'(path), data);
+      if (!data[copy ? LOP_B : LOP_A] || data[WAITED_A + copy])
+        fail($sformatf("invalid_run, eight invalid pointers on %s: PATH_STATUS %0d reads %04h, expected LOP-P",
+                       copy ? "B" : "A", path, data));
+    end
+    for (int path = INVALID_FIRST; path <= INVALID_A_LAST; path++)
+      if (fill_spes[path] > 1 || hit_events[path] != 0)
+        fail($sformatf("invalid_run: path %0d had %0d SPEs with fill and %0d hits after A's loss of pointer", path,
+                       fill_spes[path], hit_events[path]));
+    expect_no_hits("invalid_run", INVALID_FIRST, INVALID_A_LAST);
+  endtask
+
+  // only path 32 has a lead, A 76 words ahead of B, and every other path has both copies in step, all with J1 on one
+  // byte phase; path 32 sits 3 bytes off that phase, so its bank writes fall in cycles where the lane's other paths
+  // leave the bank free and the path can be picked in the cycle before
+  // bursts of 3000 words on both copies hold egress back until B of path 32 has a backlog of 9 words, and A then holds
+  // 85 words when one of its writes comes in the commit cycle of a read; that write is no overrun, and no other write
+  // finds 85 words held
+  // the case rests on the pick order, so the test counts it from the ports and fails when it is no longer reached
+  localparam int COMMIT_PATH = 32;
+  localparam int COMMIT_LEAD = 76;
+  localparam int COMMIT_BURST_WORDS = 3000;
+  localparam int BANK_WORDS = 85;
+
+  bit commit_watch = 1'b0;
+  int commit_write_edge [16];
+  int commit_write_position [16];
+  int commit_egress_position [16];
+  int commit_newest;
+  int commit_read;
+  int commit_serial;
+  int commit_index;
+  int commit_sequence;
+  int commit_bytes;
+  int commit_held_max;
+  int commit_at_full;
+  int commit_overruns;
+
+  function automatic void commit_restart();
+    for (int slot = 0; slot < 16; slot++) begin
+      commit_write_edge[slot] = -1;
+      commit_write_position[slot] = -1;
+      commit_egress_position[slot] = -1;
+    end
+    commit_newest = -1;
+    commit_read = -1;
+    commit_serial = -1;
+    commit_sequence = -1;
+    commit_bytes = 0;
+    commit_held_max = 0;
+    commit_at_full = 0;
+    commit_overruns = 0;
+  endfunction
+
+  // edge that samples the last byte of each word of A, as the position serial x 196 + word
+  always @(posedge clk)
+    if (commit_watch) begin
+      int serial;
+      int bytes;
+      serial = spe_sequence[0][COMMIT_PATH];
+      bytes = spe_index[0][COMMIT_PATH];
+      if (serial != commit_sequence || bytes != commit_bytes) begin
+        commit_sequence = serial;
+        commit_bytes = bytes;
+        if (bytes % 4 == 0 || bytes == SPE_BYTES) begin
+          int sampled;
+          sampled = arrival[0][COMMIT_PATH][serial % 4][(bytes - 1) / 4];
+          commit_write_edge[sampled % 16] = sampled;
+          commit_write_position[sampled % 16] = serial * SPE_WORDS + (bytes - 1) / 4;
+        end
+      end
+    end
+
+  // the held count of A in the cycle from edge P, by the pipeline of the specification: a word sampled at E0 is
+  // counted at E0 + 4 and its event falls in the cycle from E0 + 3, and a word at egress at edge E was picked at E - 3
+  // and read in the cycle from that edge, so it leaves the count at E - 2
+  always @(negedge clk)
+    if (commit_watch) begin
+      int held;
+      int cycle;
+      bit write;
+      bit read;
+      if (egress_valid && int'(egress_path) == COMMIT_PATH && (egress_spe_start || commit_serial >= 0)) begin
+        if (egress_spe_start) begin
+          commit_serial = int'(egress_data[23:0]);
+          commit_index = 0;
+        end else begin
+          commit_index++;
+        end
+        commit_egress_position[edge_count % 16] = commit_serial * SPE_WORDS + commit_index;
+      end else begin
+        commit_egress_position[edge_count % 16] = -1;
+      end
+      cycle = edge_count - 3;
+      if (commit_write_edge[(cycle - 4) % 16] == cycle - 4)
+        commit_newest = commit_write_position[(cycle - 4) % 16];
+      if (commit_egress_position[(cycle + 2) % 16] >= 0)
+        commit_read = commit_egress_position[(cycle + 2) % 16];
+      write = commit_write_edge[(cycle - 3) % 16] == cycle - 3;
+      read = commit_egress_position[(cycle + 3) % 16] >= 0;
+      if (commit_newest >= 0 && commit_read >= 0) begin
+        held = commit_newest - commit_read;
+        if (held > commit_held_max)
+          commit_held_max = held;
+        if (write && held >= BANK_WORDS && read) begin
+          commit_at_full++;
+          $display("overrun_commit: A of path %0d writes with %0d words held in the cycle from edge %0d, the commit cycle of a read",
+                   COMMIT_PATH, held, cycle);
+        end else if (write && held >= BANK_WORDS) begin
+          commit_overruns++;
+        end
+      end
+    end
+
+  task automatic test_overrun_commit();
+    logic [15:0] data;
+    int bursts;
+    for (int path = 0; path < PATHS; path++) begin
+      pointer[0][path] = 20 + 4 * path;
+      pointer[1][path] = pointer[0][path];
+    end
+    pointer[0][COMMIT_PATH] = 23;
+    pointer[1][COMMIT_PATH] = 23 + 4 * COMMIT_LEAD;
+    start_copies(0);
+
+    wait_frame(JOINED_FRAME);
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001F, 16'h000C, "overrun_commit, both copies joined");
+    expect_delay(COMMIT_PATH, COMMIT_LEAD, 1'b1, 1'b1);
+    expect_no_overruns("overrun_commit before the bursts");
+
+    // bursts from the next frame start, and neither copy leaves any path
+    commit_restart();
+    commit_watch = 1'b1;
+    burst_words = COMMIT_BURST_WORDS;
+    burst_first_word = 0;
+    bursts = (FRAME_WORDS + burst_words - 1) / burst_words;
+    burst_window_words = bursts * burst_words;
+    watch_reset(16'h0010, 16'h000C);
+    watch_on = 1'b1;
+    burst_armed[0] = 1'b1;
+    burst_armed[1] = 1'b1;
+    while (!burst_running[0] || !burst_running[1]) @(negedge clk);
+    while (burst_running[0] || burst_running[1]) @(negedge clk);
+    wait_frame(frame_now() + 1, 6000);
+    watch_on = 1'b0;
+    commit_watch = 1'b0;
+    while (port_busy) @(negedge reg_clk);
+
+    $display("overrun_commit: A of path %0d held up to %0d words, %0d writes at %0d held in the commit cycle of a read, %0d with no read",
+             COMMIT_PATH, commit_held_max, commit_at_full, BANK_WORDS, commit_overruns);
+    if (commit_at_full == 0 || commit_overruns != 0)
+      fail($sformatf("overrun_commit: %0d writes of A at %0d held words in the commit cycle of a read and %0d with no read, expected at least one and none: the case is not reached",
+                     commit_at_full, BANK_WORDS, commit_overruns));
+    expect_no_overruns("overrun_commit after the bursts");
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001F, 16'h000C, "overrun_commit after the bursts");
+    expect_no_hits("overrun_commit");
+  endtask
