@@ -1,13 +1,13 @@
 [
  "+test=workload",
- "+test=join_leave+join_keep,bstep_overrun",
+ "+test=join_leave+join_keep,bstep_overrun,overrun_commit",
  "+test=idle,start_copy,reach_fail,far_delay,switch_reselect",
  "+test=offset+midspe_fail",
  "+test=registers+revertive",
  "+test=late_join+latency,overrun_join",
  "+test=both_failed,switch_leave,switch_race,switch_repick",
  "+test=resets,bstep_overrun_clear,overrun_rejoin,restart_pick",
- "+test=pointers",
+ "+test=pointers,invalid_run",
  "+test=switch_busy+overrun_guard,overrun_active",
  "+test=b3_errors,lone_copy",
  "+test=bstep_switch,bstep_reach,bstep_switch_leave"
