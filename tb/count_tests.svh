@@ -58,12 +58,13 @@
     expect_no_hits("invalid_run", INVALID_FIRST, INVALID_A_LAST);
   endtask
 
-  // only path 32 has a lead, A 76 words ahead of B, and every other path has both copies in step, all with J1 on one
-  // byte phase; path 32 sits 3 bytes off that phase, so its bank writes fall in cycles where the lane's other paths
-  // leave the bank free and the path can be picked in the cycle before
-  // bursts of 3000 words on both copies hold egress back until B of path 32 has a backlog of 9 words, and A then holds
-  // 85 words when one of its writes comes in the commit cycle of a read; that write is no overrun, and no other write
-  // finds 85 words held
+  // only path 32 has a lead, the earlier copy 76 words ahead of the later one, and every other path has both copies in
+  // step, all with J1 on one byte phase; path 32 sits 3 bytes off that phase, so its bank writes fall in cycles where
+  // the lane's other paths leave the bank free and the path can be picked in the cycle before
+  // bursts of 3000 words on both copies hold egress back until the later copy of path 32 has a backlog of 9 words, and
+  // the earlier copy then holds 85 words when one of its writes comes in the commit cycle of a read; that write is no
+  // overrun, and no other write finds 85 words held
+  // overrun_commit takes A as the earlier copy and overrun_commit_b takes B
   // the case rests on the pick order, so the test counts it from the ports and fails when it is no longer reached
   localparam int COMMIT_PATH = 32;
   localparam int COMMIT_LEAD = 76;
@@ -71,6 +72,7 @@
   localparam int BANK_WORDS = 85;
 
   bit commit_watch = 1'b0;
+  int commit_copy = 0;
   int commit_write_edge [16];
   int commit_write_position [16];
   int commit_egress_position [16];
@@ -100,28 +102,28 @@
     commit_overruns = 0;
   endfunction
 
-  // edge that samples the last byte of each word of A, as the position serial x 196 + word
+  // edge that samples the last byte of each word of the earlier copy, as the position serial x 196 + word
   always @(posedge clk)
     if (commit_watch) begin
       int serial;
       int bytes;
-      serial = spe_sequence[0][COMMIT_PATH];
-      bytes = spe_index[0][COMMIT_PATH];
+      serial = spe_sequence[commit_copy][COMMIT_PATH];
+      bytes = spe_index[commit_copy][COMMIT_PATH];
       if (serial != commit_sequence || bytes != commit_bytes) begin
         commit_sequence = serial;
         commit_bytes = bytes;
         if (bytes % 4 == 0 || bytes == SPE_BYTES) begin
           int sampled;
-          sampled = arrival[0][COMMIT_PATH][serial % 4][(bytes - 1) / 4];
+          sampled = arrival[commit_copy][COMMIT_PATH][serial % 4][(bytes - 1) / 4];
           commit_write_edge[sampled % 16] = sampled;
           commit_write_position[sampled % 16] = serial * SPE_WORDS + (bytes - 1) / 4;
         end
       end
     end
 
-  // the held count of A in the cycle from edge P, by the pipeline of the specification: a word sampled at E0 is
-  // counted at E0 + 4 and its event falls in the cycle from E0 + 3, and a word at egress at edge E was picked at E - 3
-  // and read in the cycle from that edge, so it leaves the count at E - 2
+  // the held count of the earlier copy in the cycle from edge P, by the pipeline of the specification: a word sampled
+  // at E0 is counted at E0 + 4 and its event falls in the cycle from E0 + 3, and a word at egress at edge E was picked
+  // at E - 3 and read in the cycle from that edge, so it leaves the count at E - 2
   always @(negedge clk)
     if (commit_watch) begin
       int held;
@@ -152,29 +154,36 @@
           commit_held_max = held;
         if (write && held >= BANK_WORDS && read) begin
           commit_at_full++;
-          $display("overrun_commit: A of path %0d writes with %0d words held in the cycle from edge %0d, the commit cycle of a read",
-                   COMMIT_PATH, held, cycle);
+          $display("overrun_commit: %s of path %0d writes with %0d words held in the cycle from edge %0d, the commit cycle of a read",
+                   commit_copy ? "B" : "A", COMMIT_PATH, held, cycle);
         end else if (write && held >= BANK_WORDS) begin
           commit_overruns++;
         end
       end
     end
 
-  task automatic test_overrun_commit();
+  // both copies waited for, and the earlier copy of path 32 active since its start; with B earlier the path can
+  // switch to A later, so the active copy is not checked after the bursts
+  function automatic logic [15:0] commit_status(int path, int copy);
+    return path == COMMIT_PATH && copy == 1 ? 16'h000D : 16'h000C;
+  endfunction
+
+  task automatic test_overrun_commit(int copy);
     logic [15:0] data;
     int bursts;
     for (int path = 0; path < PATHS; path++) begin
       pointer[0][path] = 20 + 4 * path;
       pointer[1][path] = pointer[0][path];
     end
-    pointer[0][COMMIT_PATH] = 23;
-    pointer[1][COMMIT_PATH] = 23 + 4 * COMMIT_LEAD;
+    commit_copy = copy;
+    pointer[copy][COMMIT_PATH] = 23;
+    pointer[1 - copy][COMMIT_PATH] = 23 + 4 * COMMIT_LEAD;
     start_copies(0);
 
     wait_frame(JOINED_FRAME);
     for (int path = 0; path < PATHS; path++)
-      expect_path_status(path, 16'h001F, 16'h000C, "overrun_commit, both copies joined");
-    expect_delay(COMMIT_PATH, COMMIT_LEAD, 1'b1, 1'b1);
+      expect_path_status(path, 16'h001F, commit_status(path, copy), "overrun_commit, both copies joined");
+    expect_delay(COMMIT_PATH, COMMIT_LEAD, copy == 0, 1'b1);
     expect_no_overruns("overrun_commit before the bursts");
 
     // bursts from the next frame start, and neither copy leaves any path
@@ -183,6 +192,9 @@
     burst_words = COMMIT_BURST_WORDS;
     burst_first_word = 0;
     bursts = (FRAME_WORDS + burst_words - 1) / burst_words;
+    // with B earlier the third burst makes B overrun for real, at a full count with no read, so two are sent
+    if (copy == 1)
+      bursts = 2;
     burst_window_words = bursts * burst_words;
     watch_reset(16'h0010, 16'h000C);
     watch_on = 1'b1;
@@ -195,13 +207,13 @@
     commit_watch = 1'b0;
     while (port_busy) @(negedge reg_clk);
 
-    $display("overrun_commit: A of path %0d held up to %0d words, %0d writes at %0d held in the commit cycle of a read, %0d with no read",
-             COMMIT_PATH, commit_held_max, commit_at_full, BANK_WORDS, commit_overruns);
+    $display("overrun_commit: %s of path %0d held up to %0d words, %0d writes at %0d held in the commit cycle of a read, %0d with no read",
+             copy ? "B" : "A", COMMIT_PATH, commit_held_max, commit_at_full, BANK_WORDS, commit_overruns);
     if (commit_at_full == 0 || commit_overruns != 0)
-      fail($sformatf("overrun_commit: %0d writes of A at %0d held words in the commit cycle of a read and %0d with no read, expected at least one and none: the case is not reached",
-                     commit_at_full, BANK_WORDS, commit_overruns));
+      fail($sformatf("overrun_commit: %0d writes of %s at %0d held words in the commit cycle of a read and %0d with no read, expected at least one and none: the case is not reached",
+                     commit_at_full, copy ? "B" : "A", BANK_WORDS, commit_overruns));
     expect_no_overruns("overrun_commit after the bursts");
     for (int path = 0; path < PATHS; path++)
-      expect_path_status(path, 16'h001F, 16'h000C, "overrun_commit after the bursts");
+      expect_path_status(path, copy ? 16'h001E : 16'h001F, 16'h000C, "overrun_commit after the bursts");
     expect_no_hits("overrun_commit");
   endtask

@@ -2534,6 +2534,7 @@ module path_selector_tb;
       "switch_pending_leave": return 26;
       "invalid_run": return 13;
       "overrun_commit": return 15;
+      "overrun_commit_b": return 15;
     endcase
     if (going_on)
       case (name)
@@ -2688,7 +2689,8 @@ module path_selector_tb;
         "overrun_rejoin": test_overrun_rejoin();
         "restart_pick": test_restart_pick();
         "invalid_run": test_invalid_run();
-        "overrun_commit": test_overrun_commit();
+        "overrun_commit": test_overrun_commit(0);
+        "overrun_commit_b": test_overrun_commit(1);
         "offset": test_offset();
         "midspe_fail": test_midspe_fail();
         "both_failed": test_both_failed();
