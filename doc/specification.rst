@@ -481,7 +481,9 @@ The testbench (``tb/path_selector_tb.sv``) drives both ingress ports and the reg
    * - ``overrun_active``
      - Bursts that overrun the copy being read: SPEs end short with no fill and no wrong word, and after the backlog is read both copies stay
    * - ``overrun_commit``
-     - Bursts that bring the earlier copy of one path to 85 held words with a write in the commit cycle of a read of that copy: no overrun, no hit and no fill; the bench counts the held words from the port timings and fails if the case is not reached
+     - Bursts that bring A, the earlier copy of one path, to 85 held words with a write in the commit cycle of a read of that copy: no overrun, no hit and no fill; the bench counts the held words from the port timings and fails if the case is not reached
+   * - ``overrun_commit_b``
+     - As ``overrun_commit`` with B the earlier copy, and two bursts in place of four, since a third overruns B at a full count with no read
    * - ``invalid_run``
      - Invalid pointers on one path of each copy and lane: seven in a row give no LOP-P and the copy stays waited for, and the eighth gives LOP-P and the copy leaves without a hit
 

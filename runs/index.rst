@@ -266,3 +266,23 @@ Each row is one build of the flow. Slack is at the slow corner with 5% derates a
      - 0
      - 103,621 and 103,774
      - 2.416
+   * - `r26 <r26_bstep_sticky_2_0.rst>`_
+     - 61aebc1, clone of r25
+     - the B-step with the sticky bit alone under the release bars, own checks, mask comparison; hand-off views of all three
+     - +0.919 (sign-off)
+     - 0
+     - +0.084 (sign-off)
+     - 
+     - 0
+     - 103,677
+     - 
+   * - `r27 <r27_mutant_tests.rst>`_
+     - be670a7 and 7338132, CI
+     - bench tests for the mutants that survived r25
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
