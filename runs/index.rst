@@ -286,3 +286,13 @@ Each row is one build of the flow. Slack is at the slow corner with 5% derates a
      - 
      - 
      - 
+   * - `r28 <r28_size_estimate.rst>`_
+     - 48ced83
+     - synthesis, size check against the estimate of 33,000 cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 103,621
+     - 

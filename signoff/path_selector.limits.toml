@@ -1,8 +1,7 @@
 # path selector: the specification's targets
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 200000                 # ceiling: twice the 100,000 cells measured at synthesis, which replaced the
-                               # planned 33,000 as the estimate
+cells = 33000                  # the requirements' estimate of placed cells
 
 [limits]
 ir_drop_pct = 3                # static drop on each rail
