@@ -121,3 +121,20 @@ pick-loop:
 	  PICK_REPORT=build/pick_loop/paths.rpt sta -no_init -no_splash -exit scripts/pick_loop.tcl \
 	  > build/pick_loop/sta.log 2>&1 || { tail -5 build/pick_loop/sta.log; exit 1; }
 	grep '^pick loop' build/pick_loop/sta.log | tee build/pick_loop/summary.txt
+
+# mean clock arrival at the registers, from which the port budgets count, at each corner of the routed layout
+.PHONY: clock-latency
+clock-latency: $(FLOW_BUILD)/6_final.v
+	@mkdir -p build/clock_latency
+	@rm -f build/clock_latency/summary.txt
+	@for corner in slow fast; do \
+	  libs=$$SLOW_LIBS; [ $$corner = fast ] && libs=$$FAST_LIBS; \
+	  LATENCY_LIBS="$$libs" LATENCY_CORNER=$$corner LATENCY_NETLIST=$(FLOW_BUILD)/6_final.v LATENCY_TOP=$(TOP) \
+	    LATENCY_SPEF=$(FLOW_BUILD)/6_final_$$corner.spef LATENCY_SDC=$(FUNC_SDC) \
+	    sta -no_init -no_splash -exit scripts/clock_latency.tcl > build/clock_latency/$$corner.log 2>&1 \
+	    || { tail -5 build/clock_latency/$$corner.log; exit 1; }; \
+	  grep -q '^clock latency: FAIL' build/clock_latency/$$corner.log && { grep FAIL build/clock_latency/$$corner.log; exit 1; }; \
+	  n=$$(grep -c '^clock latency: ' build/clock_latency/$$corner.log); \
+	  [ "$$n" = 2 ] || { echo "clock latency: FAIL: $$corner gave $$n lines"; exit 1; }; \
+	  grep '^clock latency: ' build/clock_latency/$$corner.log | tee -a build/clock_latency/summary.txt; \
+	done

@@ -9,7 +9,7 @@ The path selector is delivered to the chip as one hard block, ``path_selector``.
 Pins
 ----
 
-Inputs are timed with an ``sg13g2_buf_4`` driver and outputs with a 20 fF load. The external delays below are the share of the cycle that the chip takes outside the block, measured against the clock at the block pin.
+Inputs are timed with an ``sg13g2_buf_4`` driver and outputs with a 20 fF load. The external delays below are the share of the cycle that the chip takes outside the block. They count from the mean arrival of the clock at the block's registers, not from the clock pin (section Clocks).
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +90,7 @@ Clocks
      - 25 MHz (40 ns)
      - asynchronous to ``clk``
 
-No phase relation between the two clocks is needed. All crossings inside the block are synchronized and bounded to 9.4 ns. The external delays are measured against each clock at the block pin. The chip clock tree must therefore balance the ``clk`` pin of the block with the registers of the framers and the mapper, or the difference must be taken from those delays.
+No phase relation between the two clocks is needed. All crossings inside the block are synchronized and bounded to 9.4 ns. The constraints count every port budget from the mean arrival of its clock at the block's registers, over all registers of that clock, and the delivered SDC does the same. In the released layout that arrival is 2.376 ns after the ``clk`` pin and 0.628 ns after the ``reg_clk`` pin at the slow corner, and 1.055 ns and 0.267 ns at the fast corner (``make clock-latency``, run r29). The chip clock tree must therefore balance the block's registers, at that latency behind the ``clk`` pin, with the registers of the framers and the mapper, or the difference must be taken from the external delays.
 
 Resets
 ------

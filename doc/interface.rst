@@ -44,11 +44,11 @@ Copy A enters on the ``a_`` ports and copy B on the ``b_`` ports. Both are sampl
      - Marks the first word of a frame (the A1 bytes of row 1). Read only with valid.
    * - ``a_line_defect``, ``b_line_defect``
      - 1
-     - The framer reports a line defect (LOS, LOF or AIS-L). A level, read in every cycle.
+     - The framer reports a line defect (LOS, LOF or AIS-L). A level, read in every cycle. The data received meanwhile is interpreted, so the framer sends all ones while it reports a line defect.
 
 A frame is 9 rows of 1,080 words, 9,720 valid words in all, delivered in 13,250 cycles with idle cycles anywhere between words. Within a row, word ``w`` belongs to column group ``c = w / 12``, and its byte lane ``j`` (bits ``31-8j`` down to ``24-8j``) carries time slot ``4 (w mod 12) + j``. The time slot is the path number used everywhere on this page. Column groups 0 to 2 are transport overhead, and H1, H2 and H3 of each path are its bytes in groups 0, 1 and 2 of row 4 (index 3). Column groups 3 to 89 carry the SPE.
 
-The port counts the frame position from each frame start. A frame start that comes at another position than the count expects restarts the count there. Until the first frame start after a reset, the copy carries no path.
+The port counts the frame position from each frame start. A frame start that comes at another position than the count expects restarts the count there, and a frame start that does not come changes nothing, since the count wraps at the end of the frame. Until the first frame start after a reset, the copy carries no path and is in signal fail, as in a line defect, while ``STATUS`` bits 1 and 2 show the pins alone.
 
 Pointer interpretation
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -199,7 +199,7 @@ Register map
      - ``WTR_HIGH``
      - RW
      - 0x0024
-     - Wait-to-restore in frames, bits 23:16 in bits 7:0. The reset value is 2,400,000 frames (5 minutes).
+     - Wait-to-restore in frames, bits 23:16 in bits 7:0. The reset value is 2,400,000 frames (5 minutes). Other bits read 0.
    * - 0x004
      - ``SF_WINDOW``
      - RW
@@ -234,7 +234,7 @@ Register map
      - ``PATH_CONTROL``
      - RW
      - 0x0000
-     - One for each path. Bits 1:0: 0 automatic, 1 force A, 2 force B, 3 acts as 0.
+     - One for each path. Bits 1:0: 0 automatic, 1 force A, 2 force B, 3 acts as 0. Other bits read 0.
    * - 0x080 to 0x0AF
      - ``PATH_STATUS``
      - RO
@@ -282,9 +282,9 @@ Accesses that meet
 Resets alone
 ------------
 
-A core reset (``rst_n``) returns every register, context and selection to its reset value, and the banks' contents become don't-care. While it is asserted, ingress words are dropped, ``egress_valid`` is 0, and register requests are not acknowledged. After its release the monitor initializes its 144 contexts (about 150 cycles). Register requests are served from the first cycle after the release, and ``STATUS`` bit 0 shows when the initialization is done. Paths then start as after power-up. The first copy to reach a J1 in the normal pointer state joins alone and becomes active, and the other copy joins when its pairing is confirmed, at the eighth matching pair. Copy A is the selected copy, so a path that started on B moves to A at the next SPE start that both hold, without a hit.
+A core reset (``rst_n``) returns every register, context and selection to its reset value, and the banks' contents become don't-care. While it is asserted, ingress words are dropped, ``egress_valid`` is 0, and register requests are not acknowledged. After its release the monitor initializes its 144 contexts (about 150 cycles). Register requests are served from the first cycle after the release, and ``STATUS`` bit 0 shows when the initialization is done. Paths then start as after power-up. The first copy to reach a J1 in the normal pointer state joins alone and becomes active, and the other copy joins when its pairing is confirmed, at the eighth matching pair. Copy A is the selected copy, so a path that started on B moves to A at the next SPE start that both hold, without a hit. When A is still in LOP-P at the path's first judgment, selection rule 2 selects B, and the wait-to-restore, or non-revertive mode, keeps B after A recovers. When B frames a frame before A, B's first J1 finds no J1 of A within half an SPE, so the path is beyond reach and A is taken at its first J1 with a hit.
 
-A register port reset (``reg_rst_n``) returns the handshake to idle: ``reg_ack`` falls and a request in progress is dropped. A write that the core had already taken completes, and one that it had not taken is not made, so no write is partial. The registers and the traffic are not disturbed. While it is asserted, requests are ignored. A request may start in the first ``reg_clk`` cycle after the release.
+A register port reset (``reg_rst_n``) returns the handshake to idle: ``reg_ack`` falls and a request in progress is dropped. A write that the core had already taken completes, and one that it had not taken is not made, so no write is partial. The registers and the traffic are not disturbed, with one exception: a read of ``OVERRUN_COUNT`` that the core had taken clears the count, and the dropped value is lost. While it is asserted, requests are ignored. A request may start in the first ``reg_clk`` cycle after the release.
 
 B-step register change
 ----------------------

@@ -296,3 +296,13 @@ Each row is one build of the flow. Slack is at the slow corner with 5% derates a
      - 
      - 103,621
      - 
+   * - `r29 <r29_clock_latency.rst>`_
+     - 48ced83
+     - routed base as released, mean clock arrival at the registers
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 103,621
+     - 
