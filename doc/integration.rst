@@ -188,9 +188,9 @@ Base revision 2 cures errata E1, E2 and E4 of release 1.1 in the RTL (`Design re
 Ingress above the nominal rate
 ------------------------------
 
-The interface allows idle cycles anywhere between ingress words, and bursts beyond the banks' depth cost hits as the `Interface`_ states, with no wrong word (run r23):
+The interface allows idle cycles anywhere between ingress words as long as every word arrives within 160 cycles of its regular position. Bursts go beyond that placement, and bursts beyond the banks' depth cost hits as the `Interface`_ states, with no wrong word (run r23):
 
-- Bursts on both copies of more than about 210 x (83 - D) words, where D is the delay between the copies in words, overrun a bank (first at 434 words at a delay of 81 words, and with a whole-frame burst at a delay of 48). The copy that overruns leaves and the path is beyond reach. When it is the copy being read, its SPE ends short, and an earlier copy read at a delay near reach overruns again at each restart until the egress has read the burst's backlog, about two frames.
+- Bursts on both copies of more than about 210 x (83 - D) words, where D is the delay between the copies in words, overrun a bank (from about 2,500 words at a delay of 71 words, the largest within reach, and with a whole-frame burst at a delay of 48). The copy that overruns leaves and the path is beyond reach. When it is the copy being read, its SPE ends short, and an earlier copy read at a delay near reach overruns again at each restart until the egress has read the burst's backlog, about two frames.
 - A burst of 15,450 words or more on the active copy alone at a delay of 0 makes the overrun guard take that copy out. The path fills the rest of the SPE, a hit as the guard intends, and goes on from the other copy's next J1. Release 1.1 misframed 3 or 4 paths here (E4).
 - Bursts on one copy of at most 145 words while the other runs at the nominal pace kept both copies in at every delay tried, and bursts on both copies of at most 210 x (83 - D) words gave no overrun.
 

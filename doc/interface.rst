@@ -46,7 +46,7 @@ Copy A enters on the ``a_`` ports and copy B on the ``b_`` ports. Both are sampl
      - 1
      - The framer reports a line defect (LOS, LOF or AIS-L). A level, read in every cycle.
 
-A frame is 9 rows of 1,080 words, 9,720 valid words in all, delivered in 13,250 cycles with idle cycles anywhere between words. Within a row, word ``w`` belongs to column group ``c = w / 12``, and its byte lane ``j`` (bits ``31-8j`` down to ``24-8j``) carries time slot ``4 (w mod 12) + j``. The time slot is the path number used everywhere on this page. Column groups 0 to 2 are transport overhead, and H1, H2 and H3 of each path are its bytes in groups 0, 1 and 2 of row 4 (index 3). Column groups 3 to 89 carry the SPE.
+A frame is 9 rows of 1,080 words, 9,720 valid words in all. The frames of a copy have nominal starts 13,250 cycles apart, and word ``k`` of a frame (``k`` = 0 to 9,719) arrives within 160 cycles of its regular position, which is 13,250 ``k`` / 9,720 cycles (rounded down) after the nominal start. Within that bound, idle cycles may fall anywhere between words and move from frame to frame, as a clock-crossing buffer ahead of the port or idle cycles placed at random give. Ingress outside this placement, such as a frame sent as one burst, counts as above the nominal rate. Within a row, word ``w`` belongs to column group ``c = w / 12``, and its byte lane ``j`` (bits ``31-8j`` down to ``24-8j``) carries time slot ``4 (w mod 12) + j``. The time slot is the path number used everywhere on this page. Column groups 0 to 2 are transport overhead, and H1, H2 and H3 of each path are its bytes in groups 0, 1 and 2 of row 4 (index 3). Column groups 3 to 89 carry the SPE.
 
 The port counts the frame position from each frame start. A frame start that comes at another position than the count expects restarts the count there. Until the first frame start after a reset, the copy carries no path.
 
@@ -104,7 +104,7 @@ When both copies are waited for and one of them holds 84 words of the path that 
 
 A path with no waited-for copy takes the first copy that reaches a J1 in the normal pointer state with no line defect, and that copy joins alone at that J1. This is how a path starts after a reset with only one working copy, and how a path beyond reach resumes. The other copy joins later, when its pairing is confirmed.
 
-J1 pairing. The J1 of each SPE is paired with the nearest J1 of the other copy, which is the other copy's J1 written less than 98 words (half an SPE) before it. The differential delay is the number of words that the later copy's J1 word is written after the earlier one's. A path is within reach when the delay is at most 81 words (about 52 us). A pair matches when the B3 bytes of the two copies are equal. The B3 bytes compared are those that each copy received in the SPE before the pair, or, where a copy had a fault since, those of the pair's own SPEs, which arrive 21 words after the J1.
+J1 pairing. The J1 of each SPE is paired with the nearest J1 of the other copy, which is the other copy's J1 written less than 98 words (half an SPE) before it. The differential delay is the number of words that the later copy's J1 word is written after the earlier one's. A path is within reach when the delay is at most 71 words (about 45 us). A pair matches when the B3 bytes of the two copies are equal. The B3 bytes compared are those that each copy received in the SPE before the pair, or, where a copy had a fault since, those of the pair's own SPEs, which arrive 21 words after the J1.
 
 The pairing is confirmed by 8 matching pairs in a row at one delay within reach, and it stays confirmed while later pairs match at that delay. A matching pair at another delay, a pair that does not match and the first pair after a fault of either copy start the count again, and a waited-for copy stays waited for all the same. The pairing fails on 4 pairs in a row that do not match, and at once on a delay beyond reach or when no J1 of the other copy comes within half an SPE. A path whose other copy sends no J1, because it is in a fault, is therefore flagged beyond reach, and a switch to that copy before its pairing is confirmed again, 8 frames after its return, is taken at its J1 with a hit. A fault of a copy is a line defect, AIS-P, LOP-P or a new pointer. A single B3 error on either copy therefore neither fails a good pairing nor confirms a wrong one. Two unrelated SPEs match in one pair out of 256.
 

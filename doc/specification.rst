@@ -129,7 +129,7 @@ Reach is not a condition for sending. A path beyond reach waits for its active c
 
 A copy that starts alone at its J1, on a path that waits for no copy or as the pending copy of a path beyond reach, holds none of the words that were picked before. When the path was picked in the cycle of the start, the commit of that pick is dropped at the next edge, so the start takes precedence and the J1 is the next word of the path that is sent. The pick itself sent a word of the old copy or a fill word.
 
-When both copies are waited for and the held count of one reaches ``WORDS_PER_PATH`` - 1 while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The copy that holds the words is kept, because it is the other copy that stalls the path, and it takes two more writes of that copy to overrun, about 130 cycles, in which the path is picked. At a delay of 81 words the earlier copy holds at most 83 words while the later one lacks the next word, so the rule never acts within reach. A write of a waited-for copy to a path whose held count is already ``WORDS_PER_PATH`` is an overrun. It raises the overrun event of that bank, which the register file counts, and the copy stops being waited for. A pick of that path reading that copy that commits at the same edge as the write frees a word first, because the picked word leaves the bank one edge before the written word reaches it, so the count stays at ``WORDS_PER_PATH`` and no overrun is raised. When the copy that is read overruns, the path is flagged beyond reach and the other copy leaves with it, so the SPE ends short at the last word sent, and the path starts again at the next J1 of a copy that joins alone. Only ingress above the nominal rate overruns a bank. An earlier copy that is read at a delay near reach has only a few words of room, so after such a burst it can overrun again at each new start until the egress has read the backlog, about two frames in the bench's test ``overrun_active``. With the rule before it, an overrun is left only for a path that is not picked for 85 word times. Such a path exists when both copies send a whole frame as one burst at the same byte phase on every path, so that all eight banks write in the same cycles and egress can read in only about 75% of them. The held counts then grow while the later copy holds the next word, the guard does not act, and the copy with the longest lead overruns (B-step test ``bstep_overrun``).
+When both copies are waited for and the held count of one reaches ``WORDS_PER_PATH`` - 1 while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The copy that holds the words is kept, because it is the other copy that stalls the path, and it takes two more writes of that copy to overrun, about 130 cycles, in which the path is picked. Within reach the earlier copy holds at most 83 words while the later one lacks the next word, for every placement of idle cycles that the interface allows (section Reach), so the rule never acts within reach. A write of a waited-for copy to a path whose held count is already ``WORDS_PER_PATH`` is an overrun. It raises the overrun event of that bank, which the register file counts, and the copy stops being waited for. A pick of that path reading that copy that commits at the same edge as the write frees a word first, because the picked word leaves the bank one edge before the written word reaches it, so the count stays at ``WORDS_PER_PATH`` and no overrun is raised. When the copy that is read overruns, the path is flagged beyond reach and the other copy leaves with it, so the SPE ends short at the last word sent, and the path starts again at the next J1 of a copy that joins alone. Only ingress above the nominal rate overruns a bank. An earlier copy that is read at a delay near reach has only a few words of room, so after such a burst it can overrun again at each new start until the egress has read the backlog, about two frames in the bench's test ``overrun_active``. With the rule before it, an overrun is left only for a path that is not picked for 85 word times. Such a path exists when both copies send a whole frame as one burst at the same byte phase on every path, so that all eight banks write in the same cycles and egress can read in only about 75% of them. The held counts then grow while the later copy holds the next word, the guard does not act, and the copy with the longest lead overruns (B-step test ``bstep_overrun``).
 
 Bank load
 ^^^^^^^^^
@@ -143,7 +143,7 @@ The monitor serves the 96 combinations of path and copy in turn, once a frame ea
 
 The differential delay is taken from the J1 words of the two copies by the scheduler's pair engines, which report it with the reach flag. The J1 of each SPE is paired with the nearest J1 of the other copy, and the pairing is confirmed by 8 pairs in a row whose B3 bytes agree at one delay. A pairing that fails, a delay beyond reach, a copy dropped ahead of an overrun, or an overrun flags the path as beyond reach, and a later confirmation within reach clears the flag.
 
-B3 confirmation is needed because a nearest J1 is not always the right one. A true delay of more than one frame less the reach (about 73 us) and less than one frame shows a nearest J1 within reach, but on the neighbouring SPE. The B3 bytes of neighbouring SPEs differ, and the pair fails. The check has two limits. The B3 byte of an SPE is the parity of the whole previous SPE, its own B3 included. If the parity of the remaining bytes is zero in every frame, every SPE carries the same B3, and such a delay is not detected. A single comparison would also fail a good pair on any B3 error of either copy, which at a bit error ratio of 1e-6 happens about 0.064 times a second per path and copy, and it would accept an unrelated pair once in 256. A run of 8 matches to confirm and 4 mismatches to fail removes both. A wrong pair is then accepted with a probability of 256^-8, and a good pair fails only on four B3 errors in consecutive frames. A repaired copy joins 8 frames (1 ms) after its first pair, which the wait-to-restore time covers.
+B3 confirmation is needed because a nearest J1 is not always the right one. A true delay of more than one frame less the reach (about 80 us) and less than one frame shows a nearest J1 within reach, but on the neighbouring SPE. The B3 bytes of neighbouring SPEs differ, and the pair fails. The check has two limits. The B3 byte of an SPE is the parity of the whole previous SPE, its own B3 included. If the parity of the remaining bytes is zero in every frame, every SPE carries the same B3, and such a delay is not detected. A single comparison would also fail a good pair on any B3 error of either copy, which at a bit error ratio of 1e-6 happens about 0.064 times a second per path and copy, and it would accept an unrelated pair once in 256. A run of 8 matches to confirm and 4 mismatches to fail removes both. A wrong pair is then accepted with a probability of 256^-8, and a good pair fails only on four B3 errors in consecutive frames. A repaired copy joins 8 frames (1 ms) after its first pair, which the wait-to-restore time covers.
 
 Memories
 --------
@@ -169,7 +169,13 @@ Memories
 Reach
 ^^^^^
 
-One word of a path arrives every 13,250 / 196 = 67.6 cycles, or 0.638 us. The bank holds 85 words of the path, which is 54.2 us. When the later copy writes its J1 word, the earlier copy holds its J1 word and all words written since, which is the delay plus one. Within the SPE the lead grows by one more word, because the last word of every SPE holds 3 bytes and the earlier copy starts its next word one byte early. A margin of two words is kept for words that wait for the pick, and the overrun guard acts when the earlier copy holds 84 words. The largest delay within reach is therefore 85 - 2 - 2 = 81 words, or 51.7 us. This is less than half a frame (62.5 us), so the nearest J1 is the right one for any true delay within reach. At a depth of 512 words the reach is 38 words, about 24 us.
+One word of a path arrives every 13,250 / 196 = 67.6 cycles on average, or 0.638 us. Within a row the words of a path are 48 ingress words apart, which is at least 65 cycles at the regular positions. The bank holds 85 words of the path, which is 54.2 us.
+
+The lead of the earlier copy is the number of its words written less the number of words that the later copy has written. While the later copy holds no unsent word, the held count of the earlier copy equals its lead. Words that wait for the pick are held by both copies and leave the lead as it is. The overrun guard therefore never acts while the lead stays below 84 words.
+
+When the later copy writes its J1 word, the lead equals the delay. At the regular positions of the ingress words the lead exceeds the delay by at most two words at any other time: one for the part of a word that the earlier copy has received when the delay is counted, and one because the last word of every SPE holds 3 bytes, so that the earlier copy starts its next word one byte early. The words of each copy may arrive up to 160 cycles from their regular positions (Interface, section Ingress ports). Against the regular positions, the delay is shortened when at the later J1 the earlier copy's words are late and the later copy's early, by the words of a path in 2 x 160 cycles, and the lead at another time is lengthened by as many words when the reverse holds. Together these are at most the words of a path in 640 cycles, which is 10 words. The lead therefore stays within the delay plus 12 words, and the largest delay within reach is 83 - 12 = 71 words, or 45.3 us.
+
+The reach is less than half a frame (62.5 us), so the nearest J1 is the right one for any true delay within reach. At a depth of 512 words the reach is 42 - 14 = 28 words, about 18 us.
 
 SRAM timing
 ^^^^^^^^^^^
@@ -451,7 +457,7 @@ The testbench (``tb/path_selector_tb.sv``) drives both ingress ports and the reg
    * - ``start_copy``
      - Start on the other copy when the pending copy has a fault
    * - ``late_join``
-     - A repaired copy 63 and 78 words behind joins at the eighth matching pair, and switches lose or repeat no byte
+     - A repaired copy 63 and 71 words behind joins at the eighth matching pair, and switches lose or repeat no byte
    * - ``switch_busy``
      - Forced switches on every path in every frame under full load, with the banks busy with writes
    * - ``overrun_guard``

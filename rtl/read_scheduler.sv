@@ -46,8 +46,9 @@ module read_scheduler
   localparam int COUNT_WIDTH = OFFSET_WIDTH + 1;
   localparam logic [OFFSET_WIDTH-1:0] LAST_OFFSET = OFFSET_WIDTH'(WORDS_PER_PATH - 1);
   localparam logic [COUNT_WIDTH-1:0] FULL_COUNT = COUNT_WIDTH'(WORDS_PER_PATH);
-  // the earlier copy leads by up to the delay plus two words, and the guard acts at one word short of full
-  localparam logic [OFFSET_WIDTH-1:0] REACH = OFFSET_WIDTH'(WORDS_PER_PATH - 4);
+  // the earlier copy leads by at most the delay plus 12 words with both copies at the limits of their placement, and
+  // the guard acts at one word short of full
+  localparam logic [OFFSET_WIDTH-1:0] REACH = OFFSET_WIDTH'(WORDS_PER_PATH - 14);
   localparam logic [OFFSET_WIDTH-1:0] HALF_SPE = OFFSET_WIDTH'(SPE_WORDS / 2 - 1);
   localparam int SPE_STEP = SPE_WORDS % WORDS_PER_PATH;
   localparam int B3_WORD = 21;

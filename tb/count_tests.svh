@@ -58,16 +58,16 @@
     expect_no_hits("invalid_run", INVALID_FIRST, INVALID_A_LAST);
   endtask
 
-  // only path 32 has a lead, the earlier copy 76 words ahead of the later one, and every other path has both copies in
+  // only path 32 has a lead, the earlier copy 71 words ahead of the later one, and every other path has both copies in
   // step, all with J1 on one byte phase; path 32 sits 3 bytes off that phase, so its bank writes fall in cycles where
   // the lane's other paths leave the bank free and the path can be picked in the cycle before
-  // bursts of 3000 words on both copies hold egress back until the later copy of path 32 has a backlog of 9 words, and
+  // bursts of 3000 words on both copies hold egress back until the later copy of path 32 has a backlog of 14 words, and
   // the earlier copy then holds 85 words when one of its writes comes in the commit cycle of a read; that write is no
   // overrun, and no other write finds 85 words held
   // overrun_commit takes A as the earlier copy and overrun_commit_b takes B
   // the case rests on the pick order, so the test counts it from the ports and fails when it is no longer reached
   localparam int COMMIT_PATH = 32;
-  localparam int COMMIT_LEAD = 76;
+  localparam int COMMIT_LEAD = 71;
   localparam int COMMIT_BURST_WORDS = 3000;
   localparam int BANK_WORDS = 85;
 

@@ -1,5 +1,5 @@
   // overrun layout of bstep_overrun
-  // bank k holds copy k / 4 on lane k % 4, and on three paths of that lane the copy leads by 80 - 2 * stage words
+  // bank k holds copy k / 4 on lane k % 4, and on three paths of that lane the copy leads by 70 - 2 * stage words
   localparam int OVERRUN_STAGES = 8;
 
   int overrun_order [OVERRUN_STAGES] = '{0, 5, 2, 7, 1, 4, 3, 6};
@@ -38,7 +38,7 @@
         int path;
         path = 4 * (overrun_order[stage] / 4 + 2 * member) + overrun_order[stage] % 4;
         overrun_lead_copy[path] = overrun_order[stage] / 4;
-        overrun_lead[path] = 80 - 2 * stage;
+        overrun_lead[path] = 70 - 2 * stage;
         overrun_stage[path] = stage;
       end
     for (int path = 0; path < PATHS; path++) begin
@@ -123,7 +123,7 @@
   // the earlier copy is read on every stage, so the copy that overruns is the one read; the path is then beyond
   // reach and the later copy leaves with it, so that SPE ends short with no fill, and the path starts again at the
   // next J1 of a copy
-  // with a lead of up to 80 words the earlier copy has 5 words of room, so it overruns again, with another short SPE,
+  // with a lead of up to 70 words the earlier copy has 15 words of room, so it overruns again, with another short SPE,
   // until the egress has read the burst's backlog of every path, about two frames; after that both copies must stay
   // and every word must be right
   task automatic test_overrun_active();

@@ -1,5 +1,5 @@
-  localparam int REJOIN_DELAY = 81;
-  localparam int REJOIN_BURST_WORDS = 1000;
+  localparam int REJOIN_DELAY = 71;
+  localparam int REJOIN_BURST_WORDS = 3000;
   localparam int REJOIN_SETTLE_FRAMES = 3;
 
   bit rejoin_watch_on = 1'b0;
@@ -46,7 +46,7 @@
     end
   endtask
 
-  // A leads by 81 words on every path, and both copies send whole frames as bursts of 1000 words at the same byte
+  // A leads by 71 words on every path, and both copies send whole frames as bursts of 3000 words at the same byte
   // phase, so egress falls behind and A overruns on many paths; B's J1 confirms the pair of an overrun that came
   // after A's J1, and A must still wait for its own next J1 before it joins again
   // the J1s are spread over 110 words in an order unrelated to the path number, so that some overruns fall between

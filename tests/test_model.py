@@ -354,6 +354,21 @@ def run_frames(model, a, b, start, stop, path=0, commands=None):
     return history
 
 
+# frames of 13,250 ticks, word k of frame f due at tick 13,250 f + 13,250 k / 9,720 + shift(f, k); a word that
+# falls due while an earlier one is still waiting follows it in the next tick, as from a buffer
+FRAME_TICKS = 13250
+
+
+def placed_stream(generator, frames, shift, start=0):
+    stream = []
+    for frame in range(frames):
+        for index, word in enumerate(generator.next_frame()):
+            due = start + FRAME_TICKS * frame + FRAME_TICKS * index // FRAME + shift(frame, index)
+            stream.extend([IDLE] * (due - len(stream)))
+            stream.append((True, word, index == 0, False))
+    return stream
+
+
 def with_defect(stream, start, end):
     return stream[:start] + [(valid, data, first, True) for valid, data, first, _ in stream[start:end]] + stream[end:]
 
@@ -442,8 +457,8 @@ def test_hitless_switch_twenty_words_apart():
 
 
 def test_recovered_copy_joins_when_confirmed():
-    # b's J1 is 252 and 312 bytes after a's, so 63 and 78 words of a
-    offsets_b = [252, 312] + [0] * 46
+    # b's J1 is 252 and 284 bytes after a's, so 63 and 71 words of a
+    offsets_b = [252, 284] + [0] * 46
     generator_a, _, a, b = streams(16, offsets_b=offsets_b, defect_b=[(0, 3 * FRAME)])
     model = PathSelectorModel(watched=(0, 1))
     commands = {11: [(PATH_CONTROL, 2), (PATH_CONTROL + 1, 2)], 13: [(PATH_CONTROL, 1), (PATH_CONTROL + 1, 1)]}
@@ -454,7 +469,7 @@ def test_recovered_copy_joins_when_confirmed():
             statuses[path].append(model.read_register(PATH_STATUS + path))
 
     # b's first J1 after the defect is in frame 3 and its eighth matching pair in frame 10
-    for path, delay in ((0, 63), (1, 78)):
+    for path, delay in ((0, 63), (1, 71)):
         assert [status & 0xC for status in statuses[path][2:12]] == [WAITED_A] * 8 + [WAITED_A | WAITED_B] * 2
         assert model.read_register(PATH_DELAY + path) == CONFIRMED | 0x100 | delay
 
@@ -480,17 +495,17 @@ def test_beyond_reach_at_85_us():
 
 
 @pytest.mark.parametrize("delay_b, words, beyond", [
-    (3888, 78, False),
-    (4043, 81, False),
-    (4044, 82, True),
-], ids=["78", "81", "82"])
+    (3400, 68, False),
+    (3563, 71, False),
+    (3564, 72, True),
+], ids=["68", "71", "72"])
 def test_reach_edge(delay_b, words, beyond):
     _, _, a, b = streams(12, delay_b=delay_b)
     model = PathSelectorModel(watched=(0,))
     history = run_frames(model, a, b, 0, 12)
 
-    # 4,043 ticks is the last delay of 81 words, at which a holds up to 83 words after b joins,
-    # one short of the guard. One tick more gives 82, and the first pair, in frame 2, fails.
+    # 3,563 ticks is the last delay of 71 words, at which a holds up to 73 words after b joins.
+    # One tick more gives 72, and the first pair, in frame 2, fails.
     statuses = [status & 0x1C for status, _ in history[2:]]
     delays = [delay for _, delay in history[2:]]
     if beyond:
@@ -499,6 +514,33 @@ def test_reach_edge(delay_b, words, beyond):
     else:
         assert statuses == [WAITED_A] * 7 + [WAITED_A | WAITED_B] * 3
         assert delays == [0x100 | words] * 7 + [CONFIRMED | 0x100 | words] * 3
+
+
+def test_reach_at_placement_limits():
+    # path 0 at offset 0 completes its J1 word with frame word 3,312; b is 5,070 ticks later, and every word is
+    # 160 ticks from its regular position: a late and b early where b's J1 word is written, the reverse elsewhere
+    j1_word = 3 * 1080 + 6 * 12
+    a_window = (j1_word * FRAME_TICKS // FRAME + 5070) * FRAME // FRAME_TICKS
+    generator_a = FrameGenerator(0)
+    a = placed_stream(generator_a, 12, lambda frame, index: 320 if a_window - 600 <= index <= a_window + 20 else 0)
+    b = placed_stream(FrameGenerator(0), 12, lambda frame, index: 0 if j1_word - 600 <= index <= j1_word else 320,
+                      start=5070)
+    model = PathSelectorModel(frame_ticks=FRAME_TICKS, watched=(0,))
+    path = model.paths[0]
+    held = 0
+    history = []
+    for tick, (cycle_a, cycle_b) in enumerate(zip(a, b)):
+        model.tick(cycle_a, cycle_b)
+        if path.joined[COPY_B]:
+            held = max(held, len(path.banks[COPY_A]) - path.read[COPY_A])
+        if tick % FRAME_TICKS == FRAME_TICKS - 1:
+            history.append((model.read_register(PATH_STATUS) & 0x1C, model.read_register(PATH_DELAY)))
+
+    # the delay is 71 words, the largest within reach, and a never holds the 84 words at which the guard acts
+    assert [status for status, _ in history[2:]] == [WAITED_A] * 7 + [WAITED_A | WAITED_B] * 2
+    assert history[-1][1] == CONFIRMED | 0x100 | 71
+    assert 0 < held <= 83
+    assert_hitless(path.egress, generator_a.sources[0].sent)
 
 
 def test_fill_after_mid_spe_failure():
