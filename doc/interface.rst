@@ -106,7 +106,7 @@ A path with no waited-for copy takes the first copy that reaches a J1 in the nor
 
 J1 pairing. The J1 of each SPE is paired with the nearest J1 of the other copy, which is the other copy's J1 written less than 98 words (half an SPE) before it. The differential delay is the number of words that the later copy's J1 word is written after the earlier one's. A path is within reach when the delay is at most 71 words (about 45 us). A pair matches when the B3 bytes of the two copies are equal. The B3 bytes compared are those that each copy received in the SPE before the pair, or, where a copy had a fault since, those of the pair's own SPEs, which arrive 21 words after the J1.
 
-The pairing is confirmed by 8 matching pairs in a row at one delay within reach, and it stays confirmed while later pairs match at that delay. A matching pair at another delay, a pair that does not match and the first pair after a fault of either copy start the count again, and a waited-for copy stays waited for all the same. The pairing fails on 4 pairs in a row that do not match, and at once on a delay beyond reach or when no J1 of the other copy comes within half an SPE. A path whose other copy sends no J1, because it is in a fault, is therefore flagged beyond reach, and a switch to that copy before its pairing is confirmed again, 8 frames after its return, is taken at its J1 with a hit. A fault of a copy is a line defect, AIS-P, LOP-P or a new pointer. A single B3 error on either copy therefore neither fails a good pairing nor confirms a wrong one. Two unrelated SPEs match in one pair out of 256.
+The pairing is confirmed by 8 matching pairs in a row within reach, each at a delay within 10 words of the pair before it, and it stays confirmed while later pairs match in the same way. Delays are compared with their sign, so a pair at 2 words with A later and one at 3 words with B later are 5 words apart. The 10 words cover the wander of the delay that the placement of idle cycles allows (section Ingress ports). A matching pair more than 10 words from the pair before, a pair that does not match and the first pair after a fault of either copy start the count again, and a waited-for copy stays waited for all the same. The pairing fails on 4 pairs in a row that do not match, and at once on a delay beyond reach or when no J1 of the other copy comes within half an SPE. A path whose other copy sends no J1, because it is in a fault, is therefore flagged beyond reach, and a switch to that copy before its pairing is confirmed again, 8 frames after its return, is taken at its J1 with a hit. A fault of a copy is a line defect, AIS-P, LOP-P or a new pointer. A single B3 error on either copy therefore neither fails a good pairing nor confirms a wrong one. Two unrelated SPEs match in one pair out of 256.
 
 A failed pairing, a delay beyond reach, a copy that leaves because the other copy is about to overrun, or an overrun flags the path beyond reach. A later confirmation within reach clears the flag.
 
@@ -244,7 +244,7 @@ Register map
      - ``PATH_DELAY``
      - RO
      - 0x0000
-     - One for each path. Bits 7:0 the differential delay in words, bit 8 set when B is the later copy, bit 15 set while the last 8 pairs matched at the delay shown.
+     - One for each path. Bits 7:0 the differential delay in words, bit 8 set when B is the later copy, bit 15 set while the last 8 pairs matched, each within 10 words of the delay of the pair before.
 
 ``PATH_STATUS`` bits:
 

@@ -98,7 +98,7 @@ Read scheduler
 Alignment
 ^^^^^^^^^
 
-Alignment is anchored on J1. For each path and copy the scheduler keeps a held-word count, a read pointer and the J1 records of the SPE starts held in the bank (the word address and the byte count of a flushed word). Eight pair engines, one for the words of each bank, pair each J1 with the nearest J1 of the other copy. The B3 bytes are taken from the bank writes. A pair compares the B3 bytes that each copy held at its J1, and when either of these was written before a fault of its copy, or is missing, the pair waits for the B3 bytes of its own two SPEs. Each path record keeps a run of matching pairs at one delay (4 bits) and a run of pairs that do not match (3 bits). The pairing is confirmed when the first run reaches 8 and fails when the second reaches 4.
+Alignment is anchored on J1. For each path and copy the scheduler keeps a held-word count, a read pointer and the J1 records of the SPE starts held in the bank (the word address and the byte count of a flushed word). Eight pair engines, one for the words of each bank, pair each J1 with the nearest J1 of the other copy. The B3 bytes are taken from the bank writes. A pair compares the B3 bytes that each copy held at its J1, and when either of these was written before a fault of its copy, or is missing, the pair waits for the B3 bytes of its own two SPEs. Each path record keeps the delay of the last pair with its later copy, a run of matching pairs (4 bits) and a run of pairs that do not match (3 bits). A matching pair continues the first run when its delay lies within 10 words of the delay of the pair before, both taken with a sign (B later positive), and starts it again at 1 otherwise. The pairing is confirmed when the first run reaches 8 and fails when the second reaches 4.
 
 A path with no waited-for copy takes the first copy that writes a J1 in the normal state with no line defect, and that copy joins alone with its read pointer on the J1. The other copy joins at the pair that confirms the pairing, which is always a pair whose B3 bytes are compared at the later J1, because a fault of either copy restarts the run. Its read pointer is set to its own J1 word plus the number of words that the waited copy has read past its J1, so that both stand on the same word of the pair, and its count is its words written since its J1 less that number. The count goes below zero when the joining copy is the later one, and the path then waits until that copy holds the word. When the pairing fails, the copy that is not active leaves. The read pointer and count are formed by a join engine that serves the 12 paths of a lane, one join at a time over five cycles, while the path is not picked. The engine refuses the join when the joining copy would then hold more than ``WORDS_PER_PATH`` words, because its oldest words are overwritten, and the copy joins at a later confirming pair.
 
@@ -141,7 +141,7 @@ Path monitor
 
 The monitor serves the 96 combinations of path and copy in turn, once a frame each, which leaves about 138 cycles for each judgment. A judgment is a read-modify-write of the context of that path and copy in the context RAM and takes a few cycles. It reads the frame summary of the path from the pointer interpreter, clears its sticky bits, and updates the B3 error counts, the signal fail and signal degrade windows and the AIS-P and LOP-P state. The declaration and clearing of the conditions, and the selection rules, are given in Interface, section Selection. The 48 selector contexts hold the selection state of each path, such as the wait-to-restore count. The selected copy itself is kept only in scheduler flops.
 
-The differential delay is taken from the J1 words of the two copies by the scheduler's pair engines, which report it with the reach flag. The J1 of each SPE is paired with the nearest J1 of the other copy, and the pairing is confirmed by 8 pairs in a row whose B3 bytes agree at one delay. A pairing that fails, a delay beyond reach, a copy dropped ahead of an overrun, or an overrun flags the path as beyond reach, and a later confirmation within reach clears the flag.
+The differential delay is taken from the J1 words of the two copies by the scheduler's pair engines, which report it with the reach flag. The J1 of each SPE is paired with the nearest J1 of the other copy, and the pairing is confirmed by 8 pairs in a row whose B3 bytes agree, each at a delay within 10 words of the pair before. A pairing that fails, a delay beyond reach, a copy dropped ahead of an overrun, or an overrun flags the path as beyond reach, and a later confirmation within reach clears the flag.
 
 B3 confirmation is needed because a nearest J1 is not always the right one. A true delay of more than one frame less the reach (about 80 us) and less than one frame shows a nearest J1 within reach, but on the neighbouring SPE. The B3 bytes of neighbouring SPEs differ, and the pair fails. The check has two limits. The B3 byte of an SPE is the parity of the whole previous SPE, its own B3 included. If the parity of the remaining bytes is zero in every frame, every SPE carries the same B3, and such a delay is not detected. A single comparison would also fail a good pair on any B3 error of either copy, which at a bit error ratio of 1e-6 happens about 0.064 times a second per path and copy, and it would accept an unrelated pair once in 256. A run of 8 matches to confirm and 4 mismatches to fail removes both. A wrong pair is then accepted with a probability of 256^-8, and a good pair fails only on four B3 errors in consecutive frames. A repaired copy joins 8 frames (1 ms) after its first pair, which the wait-to-restore time covers.
 
@@ -173,7 +173,7 @@ One word of a path arrives every 13,250 / 196 = 67.6 cycles on average, or 0.638
 
 The lead of the earlier copy is the number of its words written less the number of words that the later copy has written. While the later copy holds no unsent word, the held count of the earlier copy equals its lead. Words that wait for the pick are held by both copies and leave the lead as it is. The overrun guard therefore never acts while the lead stays below 84 words.
 
-When the later copy writes its J1 word, the lead equals the delay. At the regular positions of the ingress words the lead exceeds the delay by at most two words at any other time: one for the part of a word that the earlier copy has received when the delay is counted, and one because the last word of every SPE holds 3 bytes, so that the earlier copy starts its next word one byte early. The words of each copy may arrive up to 160 cycles from their regular positions (Interface, section Ingress ports). Against the regular positions, the delay is shortened when at the later J1 the earlier copy's words are late and the later copy's early, by the words of a path in 2 x 160 cycles, and the lead at another time is lengthened by as many words when the reverse holds. Together these are at most the words of a path in 640 cycles, which is 10 words. The lead therefore stays within the delay plus 12 words, and the largest delay within reach is 83 - 12 = 71 words, or 45.3 us.
+When the later copy writes its J1 word, the lead equals the delay. At the regular positions of the ingress words the lead exceeds the delay by at most two words at any other time: one for the part of a word that the earlier copy has received when the delay is counted, and one because the last word of every SPE holds 3 bytes, so that the earlier copy starts its next word one byte early. The words of each copy may arrive up to 160 cycles from their regular positions (Interface, section Ingress ports). Against the regular positions, the delay is shortened when at the later J1 the earlier copy's words are late and the later copy's early, by the words of a path in 2 x 160 cycles, and the lead at another time is lengthened by as many words when the reverse holds. Together these are at most the words of a path in 640 cycles, which is 10 words. The lead therefore stays within the delay plus 12 words, and the largest delay within reach is 83 - 12 = 71 words, or 45.3 us. In the same way the delays of two pairs of steady copies differ by at most 10 words, which is the tolerance of a run of pairs (section Alignment).
 
 The reach is less than half a frame (62.5 us), so the nearest J1 is the right one for any true delay within reach. At a depth of 512 words the reach is 42 - 14 = 28 words, about 18 us.
 

@@ -26,6 +26,7 @@ BANK_DEPTH = 1024
 REACH_MARGIN = 14
 HALF_SPE = WORDS_PER_SPE // 2
 CONFIRM_PAIRS = 8
+DELAY_TOLERANCE = 10
 FAIL_PAIRS = 4
 
 NDF_NORMAL_BITS = 0b0110
@@ -667,7 +668,7 @@ class PathState:
     pairs: list = field(default_factory=list)
     matches: int = 0
     mismatches: int = 0
-    run: tuple = None
+    run: int = None
     monitors: tuple = field(default_factory=lambda: (ConditionMonitor(), ConditionMonitor()))
     active: int = COPY_A
     pending: int = COPY_A
@@ -953,11 +954,13 @@ class PathSelectorModel:
                 self._fail(path)
             return
 
-        # a run at another delay starts again at 1, and the joined copies stay
+        # delays with a sign, b later positive; a run whose delay moves by more than the tolerance starts again at 1,
+        # and the joined copies stay
         path.mismatches = 0
-        run = (pair.delay, path.later_b and pair.delay > 0)
-        path.matches = path.matches + 1 if run == path.run else 1
-        path.run = run
+        delay = pair.delay if path.later_b else -pair.delay
+        close = path.run is not None and abs(delay - path.run) <= DELAY_TOLERANCE
+        path.matches = path.matches + 1 if close else 1
+        path.run = delay
         if path.matches < CONFIRM_PAIRS:
             return
         path.beyond_reach = False

@@ -53,6 +53,7 @@ module read_scheduler
   localparam int SPE_STEP = SPE_WORDS % WORDS_PER_PATH;
   localparam int B3_WORD = 21;
   localparam logic [3:0] CONFIRM_RUN = 4'd8;
+  localparam logic signed [OFFSET_WIDTH+1:0] DELAY_TOLERANCE = (OFFSET_WIDTH + 2)'(10);
   localparam logic [2:0] FAIL_RUN = 3'd4;
   localparam logic [COUNT_WIDTH-1:0] GUARD_COUNT = COUNT_WIDTH'(WORDS_PER_PATH - 1);
 
@@ -79,8 +80,8 @@ module read_scheduler
   } pair_result_t;
 
   // pair of j1 words, checked by the B3 bytes that each copy held at its J1
-  // a run of 8 matching pairs at one delay confirms the pairing, and a run of 4 mismatches fails it, so a single B3 error
-  // neither breaks a good pairing nor confirms a wrong one
+  // a run of 8 matching pairs, each within 10 words of the delay of the pair before, confirms the pairing, and a run of
+  // 4 mismatches fails it, so a single B3 error neither breaks a good pairing nor confirms a wrong one
   function automatic pair_result_t pair_step(
     input pair_record_t                 state,
     input logic [1:0]                   hit,
@@ -105,7 +106,8 @@ module read_scheduler
     logic                         check_match;
     logic [1:0]                   b3_valid;
     logic                         pair_later;
-    logic                         same_delay;
+    logic [OFFSET_WIDTH+1:0]      delay_step;
+    logic                         delay_close;
     logic                         beyond_now;
     logic                         mismatch;
     logic                         run_match;
@@ -129,7 +131,10 @@ module read_scheduler
       pair_delay = state.count + OFFSET_WIDTH'(hit[state.copy]);
     end
     pair_later = both ? 1'b0 : closer;
-    same_delay = pair_delay == state.delay && pair_later == state.later;
+    // delays taken with a sign, B later positive
+    delay_step = (pair_later ? {2'b00, pair_delay} : -{2'b00, pair_delay})
+                 - (state.later ? {2'b00, state.delay} : -{2'b00, state.delay});
+    delay_close = $signed(delay_step) >= -DELAY_TOLERANCE && $signed(delay_step) <= DELAY_TOLERANCE;
     beyond_now = closing && pair_delay > REACH;
     opening = (first[0] || first[1]) && !closing;
     timeout = state.open && hit[state.copy] && !first[state.copy] && state.count == HALF_SPE && !closing;
@@ -181,7 +186,7 @@ module read_scheduler
     miss_next = state.miss;
     if (run_match) begin
       miss_next = '0;
-      if (closing && same_delay && state.run != 4'd0) begin
+      if (closing && delay_close && state.run != 4'd0) begin
         run_next = (state.run == CONFIRM_RUN) ? CONFIRM_RUN : state.run + 4'd1;
       end else begin
         run_next = 4'd1;

@@ -480,6 +480,41 @@ def test_recovered_copy_joins_when_confirmed():
         assert assert_hitless(words, generator_a.sources[path].sent) == (2, 13)
 
 
+def test_wandering_delay_confirms():
+    # b's frames start 1,300 ticks after a's and every other one 130 ticks later again, as a buffer ahead of the port
+    # may give; the pairs alternate between 19 and 21 words, which form one run, so b joins at the eighth
+    generator_a = FrameGenerator(0)
+    a = placed_stream(generator_a, 14, lambda frame, index: 0)
+    b = placed_stream(FrameGenerator(0), 14, lambda frame, index: 130 * (frame % 2), start=1300)
+    model = PathSelectorModel(frame_ticks=FRAME_TICKS, watched=(0,))
+    history = []
+    for frame in range(13):
+        model.run(a[frame * FRAME_TICKS:(frame + 1) * FRAME_TICKS], b[frame * FRAME_TICKS:(frame + 1) * FRAME_TICKS])
+        history.append((model.read_register(PATH_STATUS) & 0xC, model.read_register(PATH_DELAY)))
+
+    assert history[2:9] == [(WAITED_A, 0x113), (WAITED_A, 0x115)] * 3 + [(WAITED_A, 0x113)]
+    assert history[9:] == [(WAITED_A | WAITED_B, CONFIRMED | 0x115), (WAITED_A | WAITED_B, CONFIRMED | 0x113)] * 2
+    assert_hitless(model.paths[0].egress, generator_a.sources[0].sent)
+
+
+@pytest.mark.parametrize("idle, delay, kept", [(540, 30, True), (580, 31, False)], ids=["10", "11"])
+def test_run_tolerance(idle, delay, kept):
+    # b joins 20 words behind a, and idle ticks in the middle of frame 11 move it 10 or 11 words further back
+    _, _, a, b = streams(22, delay_b=960)
+    cut = 11 * FRAME + 5000
+    b = b[:cut] + [IDLE] * idle + b[cut:]
+    model = PathSelectorModel(watched=(0,))
+    history = run_frames(model, a, b, 0, 21)
+
+    # a pair more than 10 words from the one before starts the run again, and b stays waited for
+    assert [status & 0xC for status, _ in history[9:]] == [WAITED_A | WAITED_B] * 12
+    assert [value for _, value in history[9:12]] == [CONFIRMED | 0x100 | 20] * 3
+    if kept:
+        assert [value for _, value in history[12:]] == [CONFIRMED | 0x100 | delay] * 9
+    else:
+        assert [value for _, value in history[12:]] == [0x100 | delay] * 7 + [CONFIRMED | 0x100 | delay] * 2
+
+
 def test_beyond_reach_at_85_us():
     generator_a, _, a, b = streams(8, delay_b=6610)
     model = PathSelectorModel(watched=(0,))
