@@ -274,6 +274,7 @@ Accesses that meet
 - A read of ``OVERRUN_COUNT`` returns the count up to the cycle before the read and clears it. An overrun in the cycle of the read is kept for the next read, so no event is lost or counted twice.
 - A write of ``PATH_CONTROL``, ``CONTROL`` or a window takes effect at the next judgment of that path, at most one frame later. A switch that it causes takes place at the next SPE start, as any other.
 - When the active copy leaves in the cycle in which the SPE start of a switch is read, or in the next cycle, the switch is made and no fill word is sent, because both copies held that word. For a line defect these are the defects first sampled four or five ``clk`` cycles before the SPE start of the switch leaves the egress port. AIS-P, LOP-P and new pointers pass the pointer interpreter first and meet the switch some cycles later. When the copy being switched to leaves in those cycles, the switch is not made and the active copy goes on without a hit. A selection written in the cycle of the switch does not undo it. The B-step keeps this at a switch in the middle of an SPE.
+- When the active copy leaves in the cycle in which its SPE start is read with no switch pending, and the other copy is waited for, that SPE start is read again from the other copy, which sends the whole SPE. The copy therefore changes at the SPE start, and that word leaves a few cycles later.
 - A copy that starts alone at its J1 while a word of the old copy or a fill word of its path is being read sends that J1 as the next word of the path.
 - A word written to a path whose copy already holds 85 unsent words, in the cycle in which a word of that copy is read for egress, is no overrun, because the read frees its place first. No event is counted and the copy stays waited for.
 - A copy that has overrun, or whose J1 was overwritten while it was not waited for, can join again only after its next J1, so it never rejoins with a read pointer on overwritten words. A join that would leave the joining copy more than 85 words behind its writes is refused, and the copy joins at a later pair.

@@ -120,6 +120,8 @@ The active copy takes the pending copy only when the picked word is an SPE start
 
 A switch is picked in one cycle and commits at the next edge. The pick register holds the copy that the pick read, and at the commit that copy becomes active before a leave of the old active copy can set fill. The old active copy can therefore leave in the pick cycle or in the commit cycle and set no fill, because the word that starts the switch was read from the new copy, and the path is never picked while it reads a copy that it does not wait for. A new selection written in the pick cycle does not move the switch, and the path switches again at a later switch point. When the new copy itself leaves in either cycle, the switch is not made, and the old active copy, which stands on the same word, goes on without a hit. The same order holds for a switch at any aligned word in the B-step.
 
+When the active copy leaves while its read pointer stands on its J1 and the other copy is waited for, the other copy becomes active at once and sends the whole SPE. A path picked in that cycle with no switch pending has the old copy in the pick register, so that pick is dropped: ``pick_valid`` stays low, no bank is read, the commit steps no read pointer, and the J1 is picked again from the new copy. The drop is formed for each path and selected with the grant, beside the switch condition. With a switch pending the pick already reads the new copy.
+
 When the active copy fails in the middle of an SPE and the other copy is waited for, the rest of that SPE is paced by the other copy and sent as all-ones words with the byte counts that the SPE would have had. The other copy becomes active at its next J1. Such a failure is a hit in any case, but the SPE keeps its length. The B-step takes a failure in the same way: only a selection moves the switch to the next aligned word.
 
 Beyond reach and overrun

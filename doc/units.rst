@@ -131,7 +131,7 @@ Delay bank
 Read scheduler to egress formatter
 ----------------------------------
 
-The pick register (edge E5) holds ``pick_valid``, ``pick_copy``, ``pick_path`` (6 bits), the word offsets of the picked copy and of its pending copy, ``pick_first``, ``pick_bytes`` and ``pick_fill``. ``pick_address`` and the read enables are decoded from it without a further register and go to the selected bank. The egress formatter delays the rest by two cycles, selects the bank's ``read_data`` at E7, forces all-ones where ``pick_fill`` is set, and registers the egress pins at E8.
+The pick register (edge E5) holds ``pick_valid``, ``pick_copy``, ``pick_path`` (6 bits), the word offsets of the picked copy and of its pending copy, ``pick_first``, ``pick_bytes`` and ``pick_fill``. ``pick_address`` and the read enables are decoded from it without a further register and go to the selected bank. A pick that the scheduler drops, because the active copy left at its J1 in the pick cycle, leaves ``pick_valid`` low. The egress formatter delays the rest by two cycles, selects the bank's ``read_data`` at E7, forces all-ones where ``pick_fill`` is set, and registers the egress pins at E8.
 
 Lane clocking
 -------------

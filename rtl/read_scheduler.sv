@@ -356,6 +356,7 @@ module read_scheduler
   logic [PATHS-1:0]                   path_first;
   logic [PATHS-1:0][2:0]              path_bytes;
   logic [PATHS-1:0]                   path_fill;
+  logic [PATHS-1:0]                   path_handover;
   logic [PATHS-1:0]                   path_switch_ready;
   logic [PATHS-1:0][1:0][OFFSET_WIDTH-1:0] path_read;
   logic [1:0][OFFSET_WIDTH-1:0]       commit_read;
@@ -425,6 +426,7 @@ module read_scheduler
     logic [1:0]                   starved;
     logic                         lost_active;
     logic                         swap_now;
+    logic                         handover;
     logic                         committed;
     logic                         started;
     logic                         started_q;
@@ -479,8 +481,9 @@ module read_scheduler
     assign read_copy = active_q ^ fill_q;
     assign commit_copy = switch_taken ? pick_copy : read_copy;
     assign reading = waited_q;
-    // a copy that started alone holds none of the words picked before, so the commit of that cycle's pick is dropped
-    assign committed = picked_last[p] && !started_q;
+    // a copy that started alone holds none of the words picked before, so the commit of that cycle's pick is dropped,
+    // as is a pick that read no word
+    assign committed = picked_last[p] && pick_valid && !started_q;
     assign select_hit = select_write && select_path == 6'(p);
     assign pending_n = select_hit ? select_copy : pending_q;
 
@@ -504,6 +507,7 @@ module read_scheduler
       n.first_valid = first_valid_q;
       n.last_valid = last_valid_q;
       swap_now = committed ? at_last[read_copy] : at_first[read_copy];
+      handover = 1'b0;
 
       // the pick of the last cycle
       if (committed) begin
@@ -597,6 +601,7 @@ module read_scheduler
       if (lost_active && n.waited[!n.active]) begin
         if (swap_now) begin
           n.active = !n.active;
+          handover = !committed && !path_switch_ready[p];
         end else begin
           n.fill = 1'b1;
         end
@@ -629,6 +634,7 @@ module read_scheduler
         n.active = start_copy;
         n.fill = 1'b0;
         n.joining = 1'b0;
+        handover = 1'b0;
         holds_word = 2'b11;
       end
       if (pair_failed_q && n.beyond && n.waited == 2'b00 && !fault_q[pending_n] && !waited_q[pending_n]
@@ -638,6 +644,7 @@ module read_scheduler
         n.active = pending_n;
         n.fill = 1'b0;
         n.joining = 1'b0;
+        handover = 1'b0;
       end
 
       // eligibility of a picked path is formed again at that edge, and until then the path is not requested
@@ -772,6 +779,7 @@ module read_scheduler
     assign path_first[p] = at_first[read_copy];
     assign path_bytes[p] = at_last[read_copy] ? last_bytes_q[read_copy] : 3'd4;
     assign path_fill[p] = fill_q && !at_first[read_copy];
+    assign path_handover[p] = handover;
     assign path_overrun[p] = overrun_now;
 
     assign active_copy[p] = active_q;
@@ -1007,6 +1015,7 @@ module read_scheduler
   (* keep *) logic         picked_first;
   logic [2:0]              picked_bytes;
   logic                    picked_fill;
+  logic                    picked_handover;
   (* keep *) logic         picked_switch_ready;
   logic [5:0]              picked_path;
 
@@ -1018,6 +1027,7 @@ module read_scheduler
     picked_first = 1'b0;
     picked_bytes = '0;
     picked_fill = 1'b0;
+    picked_handover = 1'b0;
     picked_switch_ready = 1'b0;
     picked_path = '0;
     for (int p = 0; p < PATHS; p++) begin
@@ -1028,6 +1038,7 @@ module read_scheduler
       picked_first = picked_first | (grant[p] & path_first[p]);
       picked_bytes = picked_bytes | ({3{grant[p]}} & path_bytes[p]);
       picked_fill = picked_fill | (grant[p] & path_fill[p]);
+      picked_handover = picked_handover | (grant[p] & path_handover[p]);
       picked_switch_ready = picked_switch_ready | (grant[p] & path_switch_ready[p]);
       picked_path = picked_path | ({6{grant[p]}} & 6'(p));
     end
@@ -1109,7 +1120,7 @@ module read_scheduler
       pick_fill <= 1'b0;
       overrun <= '0;
     end else begin
-      pick_valid <= any_grant;
+      pick_valid <= any_grant && !picked_handover;
       picked_last <= grant;
       switch_taken <= switch_now;
       hungry <= (hungry | (eligible & blocked)) & eligible & ~grant;
