@@ -98,7 +98,7 @@ Selection
 
 For each path the selector has an active copy, whose words are sent, and a pending copy, which it will take. Both copies are written to delay banks of 85 words per path, and a word is sent only when every copy that the path waits for holds it. The copies therefore stay word-aligned, and a change of copy at an SPE start loses or repeats no byte. That is a hitless switch.
 
-A copy is waited for when it is in the normal pointer state, its line has no defect, and its J1 pairing with the other copy is confirmed within reach. It joins at the pair that confirms the pairing and leaves on AIS-P, LOP-P, a line defect, a new pointer that cuts or stretches its SPE, an overrun of its bank, or a pairing that fails. When a pairing fails, the copy that is not active leaves.
+A copy is waited for when it is in the normal pointer state, its line has no defect, and its J1 pairing with the other copy is confirmed within reach. It joins at the pair that confirms the pairing and leaves on AIS-P, LOP-P, a line defect, a new pointer that cuts or stretches its SPE, an overrun of its bank, or a pairing that fails. When a pairing fails, the copy that is not active leaves as soon as the active copy holds the next word of the path. Until then the guard below can still take out an active copy whose words have stopped.
 
 When both copies are waited for and one of them holds 84 words of the path that have not been sent, two writes before an overrun of its 85 words, while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The full copy goes on without loss. This happens when the delay of the later copy drifts beyond reach or its words stop before its defect is flagged, and it keeps the good copy from an overrun.
 

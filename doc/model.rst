@@ -79,7 +79,7 @@ The interface page leaves the following points open. The model takes the reading
 - The overrun guard is checked in every tick after both copies have written and before any word of that tick is sent.
 - The guard is applied as written at every delay, but within reach it does not act on steady copies. With copy B 4,043 ticks behind copy A at offset 0, the delay is 81 words, and B joins at its eighth pair and stays joined. One tick more gives 82 words. The first pair then fails, B never joins and the guard is not reached, also at 4,084 ticks, where A would hold 84 words with B joined.
 - When the guard removes the active copy, the full copy stays joined and waited for although the path is beyond reach. It paces fill words to the end of the SPE and becomes active at its next SPE start, as after any mid-SPE leave of the active copy.
-- A path beyond reach otherwise waits for its active copy alone, and a pending copy that is not active is taken at its own next J1. A failed pairing or an overrun makes the copy that is not active leave. When the active copy leaves too, the path resumes as one with no waited-for copy. A copy that returns from a fault of more than half an SPE and is selected again before its eighth matching pair is therefore taken with a hit.
+- A path beyond reach otherwise waits for its active copy alone, and a pending copy that is not active is taken at its own next J1. An overrun makes the copy that is not active leave, and so does a failed pairing once the active copy holds the next word. When the active copy leaves too, the path resumes as one with no waited-for copy. A copy that returns from a fault of more than half an SPE and is selected again before its eighth matching pair is therefore taken with a hit.
 - A switch is one tick in the model, so the RTL's pick and commit cycles are taken as the tick of the switch word and the next. When the copy that the switch has just made active leaves in either tick, before another word is sent, the switch is undone and the old copy, which holds the same word, goes on without a hit. When the old copy leaves then, the switch stands and no fill is sent.
 - A copy that starts alone at its J1 sends that J1 as the path's next word, whatever word of the old copy or fill word went before it in the same tick.
 - A copy that overran, or whose J1 lies more than ``WORDS_PER_PATH`` words back, joins again only at its next J1.
@@ -135,11 +135,11 @@ Every expected value in ``tests/test_model.py`` is worked by hand from the frame
    * - Switching
      - Hitless forced switches to B and back, all-ones fill after a mid-SPE line defect, revertive and non-revertive wait-to-restore with A taken back with a hit while the path is beyond reach after its defect, a one-copy NDF that clears bit 15 and rejoins at the new delay, failure beyond reach with one hit, and an NDF cut on the active copy filled to 196 words
    * - Overrun guard
-     - B stalling or drifting out of reach leaves while A goes on whole with no overrun, and A stalling as the active copy ahead of its defect leaves with fill paced by B
+     - B stalling or drifting out of reach leaves while A goes on whole with no overrun, A stalling as the active copy ahead of its defect leaves with fill paced by B, and a pairing failed while A, the later and active copy, lacks the next word keeps B until A holds it, or until the guard takes out A whose words stopped
    * - Events that meet
      - The active or the pending copy leaving in the tick of a switch word or the next, a pending copy beyond reach starting at a J1 written in the tick of a word of A or one tick later, a copy starting alone right after a fill word, a copy whose J1 was overwritten waiting for its next J1, and an overrun that rejoins only at the next J1
 
 B-step
 ------
 
-The B-step's patches in ``eco/`` change the model with the RTL, and ``make bstep-source`` applies them to a copy under ``build/bstep/src``. With the switch change, a selected copy within reach is taken at the first word after the judgment that both copies hold, and a path beyond reach still takes the other copy at its J1. With the sticky change, ``STATUS`` bit 15 is set in the tick after any bank's overrun, and a clearing write in the tick of an overrun leaves it set. The model overruns only for a path that the pick does not reach, which a test names with the ``held`` set, and ``tick()`` takes the writes of the register port. The patched tests (73 with both changes, 70 with the sticky change alone) cover aligned forced and revertive switches, fill after a failure in the SPE of a switch, a forced switch beyond reach, the bit set by each of the eight banks, and the clearing write in the same tick and in the next.
+The B-step's patches in ``eco/`` change the model with the RTL, and ``make bstep-source`` applies them to a copy under ``build/bstep/src``. With the switch change, a selected copy within reach is taken at the first word after the judgment that both copies hold, and a path beyond reach still takes the other copy at its J1. With the sticky change, ``STATUS`` bit 15 is set in the tick after any bank's overrun, and a clearing write in the tick of an overrun leaves it set. The model overruns only for a path that the pick does not reach, which a test names with the ``held`` set, and ``tick()`` takes the writes of the register port. The patched tests (75 with both changes, 72 with the sticky change alone) cover aligned forced and revertive switches, fill after a failure in the SPE of a switch, a forced switch beyond reach, the bit set by each of the eight banks, and the clearing write in the same tick and in the next.

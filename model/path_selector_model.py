@@ -672,6 +672,7 @@ class PathState:
     active: int = COPY_A
     pending: int = COPY_A
     beyond_reach: bool = False
+    leaving: int = None
     delay: int = 0
     later_b: bool = False
     wait: int = 0
@@ -683,9 +684,10 @@ class PathState:
         if self.read[copy] >= self.limit[copy]:
             return False
 
-        # beyond reach a joined copy is still waited for once the active copy has left
+        # beyond reach a joined copy is still waited for once the active copy has left, or until its leave after a
+        # failed pairing takes effect
         if self.beyond_reach and copy != self.active:
-            return self.joined[copy] and self.read[self.active] >= self.limit[self.active]
+            return self.joined[copy] and (self.leaving == copy or self.read[self.active] >= self.limit[self.active])
         return True
 
 
@@ -888,13 +890,33 @@ class PathSelectorModel:
     def _out_of_reach(self, path, leaving):
         path.beyond_reach = True
         path.matches = 0
+        path.leaving = None
         self._leave(path, leaving)
 
+    # the copy that is not active leaves once the active copy holds the next word, so that the guard can still take
+    # out an active copy whose words stopped
     def _fail(self, path):
-        self._out_of_reach(path, 1 - path.active)
+        leaving = 1 - path.active
+        if path.waited(leaving) and path.waited(path.active) and path.read[path.active] >= len(path.banks[path.active]):
+            path.beyond_reach = True
+            path.matches = 0
+            path.leaving = leaving
+            return
+        self._out_of_reach(path, leaving)
+
+    def _settle(self, path):
+        if path.leaving is None:
+            return
+        if not (path.beyond_reach and path.joined[path.leaving] and path.waited(path.active)):
+            path.leaving = None
+        elif path.read[path.active] < len(path.banks[path.active]):
+            leaving = path.leaving
+            path.leaving = None
+            self._leave(path, leaving)
 
     # one copy two writes short of an overrun while the other lacks the next word
     def _guard(self, path):
+        self._settle(path)
         if not (path.waited(COPY_A) and path.waited(COPY_B)):
             return
         for copy in (COPY_A, COPY_B):
@@ -961,6 +983,7 @@ class PathSelectorModel:
         if path.matches < CONFIRM_PAIRS:
             return
         path.beyond_reach = False
+        path.leaving = None
 
         reference = None
         for copy in (path.active, 1 - path.active):

@@ -584,7 +584,7 @@ module read_scheduler
         leave[c] = n.waited[c] && (fault_q[c] || overrun_now[c] || starved[c]
                    || (waited_q[c] && ((first[c] && first_valid_q[c]) || (last[c] && last_valid_q[c])))
                    || (waited_q == 2'b11 && hit[c] && event_cut[4 * c + LANE])
-                   || (n.beyond && 1'(c) != (n.active ^ n.fill) && !starved[1 - c]));
+                   || (n.beyond && 1'(c) != (n.active ^ n.fill) && holds_word[1 - c]));
       end
       n.waited = n.waited & ~leave;
 

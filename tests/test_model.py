@@ -664,6 +664,51 @@ def test_guard_drops_stalled_active_copy():
     assert assert_in_order(words[end:], generator_b.sources[0].sent)[0] == 11
 
 
+# a pairing fails, as it does in the RTL 82 words after an unpaired J1, while a, the later and active copy, lacks
+# the next word: b stays until a holds it, and when a's words have stopped the guard takes a out instead
+@pytest.mark.parametrize("stopped", [False, True], ids=["late", "stopped"])
+def test_failed_pairing_keeps_copy_until_active_holds_word(stopped):
+    generator_a, generator_b = FrameGenerator(0), FrameGenerator(0)
+    a = ingress_stream(generator_a, 14, delay=960)
+    b = ingress_stream(generator_b, 14)
+    start = 11 * FRAME + 2000
+    if stopped:
+        a = with_defect(a[:start] + [IDLE] * (FRAME * 3 // 4) + a[start:], 11 * FRAME + 9000, 14 * FRAME)
+    model = PathSelectorModel(watched=(0,))
+    model.run(a[:start], b[:start])
+    path = model.paths[0]
+    assert model.read_register(PATH_STATUS + 0) & 0x1F == 0b01100
+    assert path.read[COPY_A] == len(path.banks[COPY_A])
+    model._fail(path)
+    assert model.read_register(PATH_STATUS + 0) & 0x1F == 0b11100
+
+    if not stopped:
+        written = len(path.banks[COPY_A])
+        tick = start
+        while len(path.banks[COPY_A]) == written:
+            model.tick(a[tick], b[tick])
+            tick += 1
+        assert model.read_register(PATH_STATUS + 0) & 0x1F == 0b10100
+        sent = len(path.egress)
+        model.run(a[tick:], b[tick:])
+        words = model.paths[0].egress
+        assert len(words) > sent + 400 and all(word.copy == COPY_A for word in words[sent:])
+        assert_hitless(words, generator_a.sources[0].sent)
+        return
+
+    model.run(a[start:], b[start:])
+    assert model.read_register(PATH_STATUS + 0) & 0x1F == 0b11011
+    assert [model.read_register(OVERRUN_COUNT + bank) for bank in range(8)] == [0] * 8
+    words = model.paths[0].egress
+    starts = [index for index, word in enumerate(words) if word.spe_start]
+    broken = [(begin, end) for begin, end in zip(starts, starts[1:]) if any(word.fill for word in words[begin:end])]
+    assert len(broken) == 1
+    begin, end = broken[0]
+    check_spe_words(words[begin:end])
+    assert all(word.copy == COPY_B and not word.fill for word in words[end:])
+    assert assert_in_order(words[end:], generator_b.sources[0].sent)[0] == 11
+
+
 @pytest.mark.parametrize("copy", [COPY_A, COPY_B], ids=["a", "b"])
 def test_single_b3_error_keeps_pairing(copy):
     errors = {0: {(11, 87): 0x01}}
