@@ -107,9 +107,9 @@ A copy is waited for while it is in the normal pointer state, its line has no de
 Eligibility and the pick
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-A path is eligible when its active copy is waited for and holds the next word, every other waited-for copy holds that word too, and the bank of the active copy is not busy with a write. A path without a waited-for copy is not eligible, and it sends nothing.
+A path is eligible when its active copy is waited for and holds the next word, every other waited-for copy holds that word too, and the bank that the word is read from is not busy with a write. A fill word reads no bank, so a path that paces fill words is never held off by writes. A path without a waited-for copy is not eligible, and it sends nothing.
 
-The 48-way round-robin pick is the only loop that closes in a single cycle, and it holds one arbiter. The round-robin mask follows the pick register. A pick takes effect at the next edge, where the read pointers of the picked path step, its count falls and its eligibility is formed again, and the path is not requested in the cycle between. A path is therefore read at most every second cycle, far above its word rate of about one word in 65 cycles. At most one word is read in a cycle.
+The 48-way round-robin pick is the only loop that closes in a single cycle, and it holds one arbiter. The round-robin mask follows the pick register. A pick takes effect at the next edge, where the read pointers of the picked path step, its count falls and its eligibility is formed again, and the path is not requested in the cycle between. A path is therefore read at most every second cycle, far above its word rate of about one word in 65 cycles. At most one word is read in a cycle. Paths that a write held off since their last pick, and paths that pace fill words, are served ahead of the others and take turns in the same round robin.
 
 The pick register holds the word offset of the picked copy and of its pending copy, and the bank address, path in lane x ``WORDS_PER_PATH`` + offset, and the bank read enable are formed behind it. The read address has a full cycle to the bank pins, so the sum costs no pipeline stage, and no path keeps a bank address of its own.
 
@@ -131,7 +131,7 @@ Reach is not a condition for sending. A path beyond reach waits for its active c
 
 A copy that starts alone at its J1, on a path that waits for no copy or as the pending copy of a path beyond reach, holds none of the words that were picked before. When the path was picked in the cycle of the start, the commit of that pick is dropped at the next edge, so the start takes precedence and the J1 is the next word of the path that is sent. The pick itself sent a word of the old copy or a fill word.
 
-When both copies are waited for and the held count of one reaches ``WORDS_PER_PATH`` - 1 while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The copy that holds the words is kept, because it is the other copy that stalls the path, and it takes two more writes of that copy to overrun, about 130 cycles, in which the path is picked. At a delay of 81 words the earlier copy holds at most 83 words while the later one lacks the next word, so the rule never acts within reach. A write of a waited-for copy to a path whose held count is already ``WORDS_PER_PATH`` is an overrun. It raises the overrun event of that bank, which the register file counts, and the copy stops being waited for. A pick of that path reading that copy that commits at the same edge as the write frees a word first, because the picked word leaves the bank one edge before the written word reaches it, so the count stays at ``WORDS_PER_PATH`` and no overrun is raised. When the copy that is read overruns, the path is flagged beyond reach and the other copy leaves with it, so the SPE ends short at the last word sent, and the path starts again at the next J1 of a copy that joins alone. Only ingress above the nominal rate overruns a bank. An earlier copy that is read at a delay near reach has only a few words of room, so after such a burst it can overrun again at each new start until the egress has read the backlog, about two frames in the bench's test ``overrun_active``. With the rule before it, an overrun is left only for a path that is not picked for 85 word times. Such a path exists when both copies send a whole frame as one burst at the same byte phase on every path, so that all eight banks write in the same cycles and egress can read in only about 75% of them. The held counts then grow while the later copy holds the next word, the guard does not act, and the copy with the longest lead overruns (B-step test ``bstep_overrun``).
+When both copies are waited for and the held count of one reaches ``WORDS_PER_PATH`` - 1 while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The copy that holds the words is kept, because it is the other copy that stalls the path, and it takes two more writes of that copy to overrun, about 130 cycles, in which the path is picked. When the copy taken out was the active one, the path then paces fill words, which no write holds off and which are served first, so each such path is picked within one turn of at most 48 picks even when the guard acts on every path at once. At a delay of 81 words the earlier copy holds at most 83 words while the later one lacks the next word, so the rule never acts within reach. A write of a waited-for copy to a path whose held count is already ``WORDS_PER_PATH`` is an overrun. It raises the overrun event of that bank, which the register file counts, and the copy stops being waited for. A pick of that path reading that copy that commits at the same edge as the write frees a word first, because the picked word leaves the bank one edge before the written word reaches it, so the count stays at ``WORDS_PER_PATH`` and no overrun is raised. When the copy that is read overruns, the path is flagged beyond reach and the other copy leaves with it, so the SPE ends short at the last word sent, and the path starts again at the next J1 of a copy that joins alone. Only ingress above the nominal rate overruns a bank. An earlier copy that is read at a delay near reach has only a few words of room, so after such a burst it can overrun again at each new start until the egress has read the backlog, about two frames in the bench's test ``overrun_active``. With the rule before it, an overrun is left only for a path that is not picked for 85 word times. Such a path exists when both copies send a whole frame as one burst at the same byte phase on every path, so that all eight banks write in the same cycles and egress can read in only about 75% of them. The held counts then grow while the later copy holds the next word, the guard does not act, and the copy with the longest lead overruns (B-step test ``bstep_overrun``).
 
 Bank load
 ^^^^^^^^^

@@ -760,7 +760,7 @@ module read_scheduler
     // bank of the read copy, and of the pending copy when a switch may come
     assign path_switch_ready[p] = waited_q == 2'b11 && !fill_q && pending_q != active_q;
     assign blocked[p] = event_valid[4 * read_copy + LANE] || (path_switch_ready[p] && event_valid[4 * pending_q + LANE]);
-    assign request[p] = eligible_q && !blocked[p] && !picked_last[p];
+    assign request[p] = eligible_q && !(blocked[p] && !path_fill[p]) && !picked_last[p];
 
     // a fill word stands for the copy that takes over, so a picked path reads a copy that it waits for
     read_copy_waited: assert property (@(posedge clk) disable iff (!rst_n) grant[p] |-> waited_q[read_copy]);
@@ -982,6 +982,7 @@ module read_scheduler
 
   // a path whose bank was busy when its turn came is served first, because the writes of a lane can keep step with the pointer and starve it
   // hungry paths take turns too, or after a stall of every path the high numbers overrun while the low ones drain
+  // a path that paces fill words is served first as well, because the guard left its copy two writes short of an overrun
   assign hungry_request = request & hungry;
   assign upper_request = request & upper_mask;
   assign grant_hungry = (hungry_request & upper_mask) != '0 ? lowest_one(hungry_request & upper_mask) : lowest_one(hungry_request);
@@ -1123,7 +1124,7 @@ module read_scheduler
       pick_valid <= any_grant && !picked_handover;
       picked_last <= grant;
       switch_taken <= switch_now;
-      hungry <= (hungry | (eligible & blocked)) & eligible & ~grant;
+      hungry <= (hungry | (eligible & (blocked | path_fill))) & eligible & ~grant;
       overrun <= overrun_next;
       if (pick_valid) begin
         upper_mask <= upper_mask_next;
