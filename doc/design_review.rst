@@ -92,7 +92,7 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
    * - DR13
      - A repaired copy 40 to 50 us behind the active one was confirmed by the B3 byte of its own SPE, 22 words after its J1, when the active copy had sent up to 100 words past its J1 and its bank had overwritten the J1 word.
      - serious
-     - Already in the design: a pair compares the B3 bytes of the SPEs before it, so it is decided at the later J1, and the joining copy's read pointer takes the word that the active copy stands on. The active copy holds every word until the later one catches up, up to the reach of 82 words.
+     - Already in the design: a pair compares the B3 bytes of the SPEs before it, so it is decided at the later J1, and the joining copy's read pointer takes the word that the active copy stands on. The active copy holds every word until the later one catches up, up to the reach.
      - ``test=late_join``
      - passes (run r10)
    * - DR14

@@ -98,7 +98,7 @@ Selection
 
 For each path the selector has an active copy, whose words are sent, and a pending copy, which it will take. Both copies are written to delay banks of 85 words per path, and a word is sent only when every copy that the path waits for holds it. The copies therefore stay word-aligned, and a change of copy at an SPE start loses or repeats no byte. That is a hitless switch.
 
-A copy is waited for when it is in the normal pointer state, its line has no defect, and its J1 pairing with the other copy is confirmed within reach. It joins at the pair that confirms the pairing and leaves on AIS-P, LOP-P, a line defect, a new pointer that cuts or stretches its SPE, an overrun of its bank, or a pairing that fails. When a pairing fails, the copy that is not active leaves.
+A copy is waited for when it is in the normal pointer state, its line has no defect, and its J1 pairing with the other copy is confirmed within reach. It joins at the pair that confirms the pairing and leaves on AIS-P, LOP-P, a line defect, a new pointer that cuts or stretches its SPE, an overrun of its bank, or a pairing that fails. When a pairing fails, the copy that is not active leaves as soon as the active copy holds the next word of the path. Until then the guard below can still take out an active copy whose words have stopped.
 
 When both copies are waited for and one of them holds 84 words of the path that have not been sent, two writes before an overrun of its 85 words, while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The full copy goes on without loss. This happens when the delay of the later copy drifts beyond reach or its words stop before its defect is flagged, and it keeps the good copy from an overrun.
 
@@ -274,6 +274,7 @@ Accesses that meet
 - A read of ``OVERRUN_COUNT`` returns the count up to the cycle before the read and clears it. An overrun in the cycle of the read is kept for the next read, so no event is lost or counted twice.
 - A write of ``PATH_CONTROL``, ``CONTROL`` or a window takes effect at the next judgment of that path, at most one frame later. A switch that it causes takes place at the next SPE start, as any other.
 - When the active copy leaves in the cycle in which the SPE start of a switch is read, or in the next cycle, the switch is made and no fill word is sent, because both copies held that word. For a line defect these are the defects first sampled four or five ``clk`` cycles before the SPE start of the switch leaves the egress port. AIS-P, LOP-P and new pointers pass the pointer interpreter first and meet the switch some cycles later. When the copy being switched to leaves in those cycles, the switch is not made and the active copy goes on without a hit. A selection written in the cycle of the switch does not undo it. The B-step keeps this at a switch in the middle of an SPE.
+- When the active copy leaves in the cycle in which its SPE start is read with no switch pending, and the other copy is waited for, that SPE start is read again from the other copy, which sends the whole SPE. The copy therefore changes at the SPE start, and that word leaves a few cycles later.
 - A copy that starts alone at its J1 while a word of the old copy or a fill word of its path is being read sends that J1 as the next word of the path.
 - A word written to a path whose copy already holds 85 unsent words, in the cycle in which a word of that copy is read for egress, is no overrun, because the read frees its place first. No event is counted and the copy stays waited for.
 - A copy that has overrun, or whose J1 was overwritten while it was not waited for, can join again only after its next J1, so it never rejoins with a read pointer on overwritten words. A join that would leave the joining copy more than 85 words behind its writes is refused, and the copy joins at a later pair.

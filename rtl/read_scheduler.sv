@@ -362,6 +362,7 @@ module read_scheduler
   logic [PATHS-1:0]                   path_first;
   logic [PATHS-1:0][2:0]              path_bytes;
   logic [PATHS-1:0]                   path_fill;
+  logic [PATHS-1:0]                   path_handover;
   logic [PATHS-1:0]                   path_switch_ready;
   logic [PATHS-1:0][1:0][OFFSET_WIDTH-1:0] path_read;
   logic [1:0][OFFSET_WIDTH-1:0]       commit_read;
@@ -431,6 +432,7 @@ module read_scheduler
     logic [1:0]                   starved;
     logic                         lost_active;
     logic                         swap_now;
+    logic                         handover;
     logic                         committed;
     logic                         started;
     logic                         started_q;
@@ -485,8 +487,9 @@ module read_scheduler
     assign read_copy = active_q ^ fill_q;
     assign commit_copy = switch_taken ? pick_copy : read_copy;
     assign reading = waited_q;
-    // a copy that started alone holds none of the words picked before, so the commit of that cycle's pick is dropped
-    assign committed = picked_last[p] && !started_q;
+    // a copy that started alone holds none of the words picked before, so the commit of that cycle's pick is dropped,
+    // as is a pick that read no word
+    assign committed = picked_last[p] && pick_valid && !started_q;
     assign select_hit = select_write && select_path == 6'(p);
     assign pending_n = select_hit ? select_copy : pending_q;
 
@@ -510,6 +513,7 @@ module read_scheduler
       n.first_valid = first_valid_q;
       n.last_valid = last_valid_q;
       swap_now = committed ? at_last[read_copy] : at_first[read_copy];
+      handover = 1'b0;
 
       // the pick of the last cycle
       if (committed) begin
@@ -586,7 +590,7 @@ module read_scheduler
         leave[c] = n.waited[c] && (fault_q[c] || overrun_now[c] || starved[c]
                    || (waited_q[c] && ((first[c] && first_valid_q[c]) || (last[c] && last_valid_q[c])))
                    || (waited_q == 2'b11 && hit[c] && event_cut[4 * c + LANE])
-                   || (n.beyond && 1'(c) != (n.active ^ n.fill) && !starved[1 - c]));
+                   || (n.beyond && 1'(c) != (n.active ^ n.fill) && holds_word[1 - c]));
       end
       n.waited = n.waited & ~leave;
 
@@ -603,6 +607,7 @@ module read_scheduler
       if (lost_active && n.waited[!n.active]) begin
         if (swap_now) begin
           n.active = !n.active;
+          handover = !committed && !path_switch_ready[p];
         end else begin
           n.fill = 1'b1;
         end
@@ -635,6 +640,7 @@ module read_scheduler
         n.active = start_copy;
         n.fill = 1'b0;
         n.joining = 1'b0;
+        handover = 1'b0;
         holds_word = 2'b11;
       end
       if (pair_failed_q && n.beyond && n.waited == 2'b00 && !fault_q[pending_n] && !waited_q[pending_n]
@@ -644,6 +650,7 @@ module read_scheduler
         n.active = pending_n;
         n.fill = 1'b0;
         n.joining = 1'b0;
+        handover = 1'b0;
       end
 
       // eligibility of a picked path is formed again at that edge, and until then the path is not requested
@@ -759,7 +766,7 @@ module read_scheduler
     // bank of the read copy, and of the pending copy when a switch may come
     assign path_switch_ready[p] = waited_q == 2'b11 && !fill_q && pending_q != active_q;
     assign blocked[p] = event_valid[4 * read_copy + LANE] || (path_switch_ready[p] && event_valid[4 * pending_q + LANE]);
-    assign request[p] = eligible_q && !blocked[p] && !picked_last[p];
+    assign request[p] = eligible_q && !(blocked[p] && !path_fill[p]) && !picked_last[p];
 
     // a fill word stands for the copy that takes over, so a picked path reads a copy that it waits for
     read_copy_waited: assert property (@(posedge clk) disable iff (!rst_n) grant[p] |-> waited_q[read_copy]);
@@ -778,6 +785,7 @@ module read_scheduler
     assign path_first[p] = at_first[read_copy];
     assign path_bytes[p] = at_last[read_copy] ? last_bytes_q[read_copy] : 3'd4;
     assign path_fill[p] = fill_q && !at_first[read_copy];
+    assign path_handover[p] = handover;
     assign path_overrun[p] = overrun_now;
 
     assign active_copy[p] = active_q;
@@ -980,6 +988,7 @@ module read_scheduler
 
   // a path whose bank was busy when its turn came is served first, because the writes of a lane can keep step with the pointer and starve it
   // hungry paths take turns too, or after a stall of every path the high numbers overrun while the low ones drain
+  // a path that paces fill words is served first as well, because the guard left its copy two writes short of an overrun
   assign hungry_request = request & hungry;
   assign upper_request = request & upper_mask;
   assign grant_hungry = (hungry_request & upper_mask) != '0 ? lowest_one(hungry_request & upper_mask) : lowest_one(hungry_request);
@@ -1013,6 +1022,7 @@ module read_scheduler
   (* keep *) logic         picked_first;
   logic [2:0]              picked_bytes;
   logic                    picked_fill;
+  logic                    picked_handover;
   (* keep *) logic         picked_switch_ready;
   logic [5:0]              picked_path;
 
@@ -1024,6 +1034,7 @@ module read_scheduler
     picked_first = 1'b0;
     picked_bytes = '0;
     picked_fill = 1'b0;
+    picked_handover = 1'b0;
     picked_switch_ready = 1'b0;
     picked_path = '0;
     for (int p = 0; p < PATHS; p++) begin
@@ -1034,6 +1045,7 @@ module read_scheduler
       picked_first = picked_first | (grant[p] & path_first[p]);
       picked_bytes = picked_bytes | ({3{grant[p]}} & path_bytes[p]);
       picked_fill = picked_fill | (grant[p] & path_fill[p]);
+      picked_handover = picked_handover | (grant[p] & path_handover[p]);
       picked_switch_ready = picked_switch_ready | (grant[p] & path_switch_ready[p]);
       picked_path = picked_path | ({6{grant[p]}} & 6'(p));
     end
@@ -1115,10 +1127,10 @@ module read_scheduler
       pick_fill <= 1'b0;
       overrun <= '0;
     end else begin
-      pick_valid <= any_grant;
+      pick_valid <= any_grant && !picked_handover;
       picked_last <= grant;
       switch_taken <= switch_now;
-      hungry <= (hungry | (eligible & blocked)) & eligible & ~grant;
+      hungry <= (hungry | (eligible & (blocked | path_fill))) & eligible & ~grant;
       overrun <= overrun_next;
       if (pick_valid) begin
         upper_mask <= upper_mask_next;
