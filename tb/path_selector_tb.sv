@@ -2535,6 +2535,8 @@ module path_selector_tb;
       "invalid_run": return 13;
       "overrun_commit": return 15;
       "overrun_commit_b": return 15;
+      "defect_between_pairs": return 21;
+      "pointer_between_pairs": return 23;
     endcase
     if (going_on)
       case (name)
@@ -2630,6 +2632,7 @@ module path_selector_tb;
   `include "meet_tests.svh"
   `include "rejoin_tests.svh"
   `include "count_tests.svh"
+  `include "selection_tests.svh"
 
   initial begin
     int start;
@@ -2682,6 +2685,8 @@ module path_selector_tb;
         "workload": test_workload();
         "latency": test_latency();
         "idle": test_idle();
+        "defect_between_pairs": test_defect_between_pairs();
+        "pointer_between_pairs": test_pointer_between_pairs();
         "overrun_join": test_overrun_join();
         "overrun_active": test_overrun_active();
         "switch_reselect": test_switch_reselect();

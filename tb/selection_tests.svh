@@ -1,0 +1,151 @@
+  // line defect of one copy held for the given cycles, first sampled the given number of edges after the edge that
+  // samples the last byte of the J1 word of one SPE at the ingress port
+  task automatic defect_hold(int copy, int path, int serial, int edges, int cycles);
+    int first_edge;
+    while (spe_sequence[copy][path] != serial || spe_index[copy][path] < 4)
+      @(negedge clk);
+    first_edge = arrival[copy][path][serial % 4][0];
+    while (edge_count < first_edge + edges - 1)
+      @(negedge clk);
+    line_defect[copy] = 1'b1;
+    wait_cycles(cycles);
+    line_defect[copy] = 1'b0;
+  endtask
+
+  // A's J1 at one offset on every path and B 10 to 47 words later, both copies waited for and A active; A's line
+  // defect starts about 12 cycles after A writes the J1 word of path 35 and ends before B's J1 on every path, so the
+  // pair of that SPE is opened before the fault and closed after it
+  // A leaves in the SPE being sent, which B finishes with fill, and A must stay out until a new eighth matching pair;
+  // whether that pair of the fault's SPE is the first of the new run or not, the seven pairs from it cannot confirm A
+  localparam int BETWEEN_PATH = 35;
+  localparam int BETWEEN_EDGES = 16;
+  localparam int BETWEEN_CYCLES = 384;
+
+  task automatic test_defect_between_pairs();
+    int serial;
+    for (int path = 0; path < PATHS; path++) begin
+      pointer[0][path] = 200;
+      pointer[1][path] = 200 + 4 * (10 + 7 * path % 38);
+    end
+    start_copies(21);
+    wait_frame(JOINED_FRAME);
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001F, 16'h000C, "defect_between_pairs, both waited for");
+
+    serial = sequence_base[0] + JOINED_FRAME;
+    permit(0, PATHS - 1, 1'b0, 1'b0, 1'b1, 1'b0);
+    defect_hold(0, BETWEEN_PATH, serial, BETWEEN_EDGES, BETWEEN_CYCLES);
+    watch_reset(16'h0014, 16'h0008);
+    watch_on = 1'b1;
+    wait_frame(JOINED_FRAME + 1);
+    permit(0, PATHS - 1, 1'b0, 1'b0, 1'b0, 1'b0);
+    for (int path = 0; path < PATHS; path++)
+      if (fill_spes[path] != 1 || hit_events[path] != 0)
+        fail($sformatf("defect_between_pairs: path %0d had %0d SPEs with fill and %0d hits after A's defect, expected 1 and 0",
+                       path, fill_spes[path], hit_events[path]));
+
+    // the eighth pair from the fault's SPE starts with A's J1 in row 5
+    wait_frame(JOINED_FRAME + CONFIRM_PAIRS - 1, 3000);
+    watch_on = 1'b0;
+    if (watch_rounds < 20)
+      fail($sformatf("defect_between_pairs: PATH_STATUS watched in %0d rounds only", watch_rounds));
+
+    // A back at the eighth pair, and taken again at a J1 if it is still selected
+    wait_frame(JOINED_FRAME + CONFIRM_PAIRS + 1);
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001C, 16'h000C, "defect_between_pairs, A back");
+    mark_words(words_before_mark);
+    wait_frame(JOINED_FRAME + CONFIRM_PAIRS + 2);
+    expect_progress(0, PATHS - 1, words_before_mark, 1, "defect_between_pairs, A back");
+    for (int path = 0; path < PATHS; path++)
+      if (fill_spes[path] != 1 || hit_events[path] != 0 || short_spes[path] != 0)
+        fail($sformatf("defect_between_pairs: path %0d had %0d SPEs with fill, %0d hits and %0d short SPEs, expected 1, 0 and 0",
+                       path, fill_spes[path], hit_events[path], short_spes[path]));
+  endtask
+
+  // PATH_STATUS of every path polled in turn while return_watch_on is set; once a read finds the watched copy out,
+  // no later read may find it waited for, and the other copy must stay waited for within reach
+  bit return_watch_on = 1'b0;
+  bit return_out [PATHS];
+  int return_rounds = 0;
+
+  task automatic return_watch(string name, int copy);
+    logic [15:0] data;
+    for (int path = 0; path < PATHS; path++)
+      return_out[path] = 1'b0;
+    return_rounds = 0;
+    while (return_watch_on) begin
+      for (int path = 0; path < PATHS && return_watch_on; path++) begin
+        reg_read(ADDRESS_PATH_STATUS + 10'(path), data);
+        if (!return_watch_on)
+          break;
+        if (data[BEYOND_REACH] || !data[WAITED_A + 1 - copy])
+          fail($sformatf("%s: PATH_STATUS %0d reads %04h, copy %s left or the path is beyond reach", name, path, data,
+                         copy ? "A" : "B"));
+        if (!data[WAITED_A + copy])
+          return_out[path] = 1'b1;
+        else if (return_out[path])
+          fail($sformatf("%s: copy %s of path %0d, seen out since its new pointer, is waited for again before a new eighth matching pair (PATH_STATUS %04h)",
+                         name, copy ? "B" : "A", path, data));
+      end
+      return_rounds++;
+    end
+  endtask
+
+  // B's port ANNOUNCE_DELAY words behind A's, with equal offsets of 730 to 753, so every J1 lies in rows 0 to 2; in
+  // frame 11 A sends a new data flag 8 to 20 bytes earlier, which its H1 and H2 announce after A's J1 and before B's
+  // J1 of the SPE in progress, and which cuts A's SPE at its new J1 in frame 12
+  // A may leave at the announcement or at the new J1, and once out it must stay out until a new eighth matching pair,
+  // in frame 19 at the new delay
+  localparam int ANNOUNCE_DELAY = 24;
+
+  task automatic test_pointer_between_pairs();
+    for (int path = 0; path < PATHS; path++) begin
+      pointer[0][path] = 730 + path % 24;
+      pointer[1][path] = pointer[0][path];
+    end
+    start_copies(ANNOUNCE_DELAY * 4 * FRAME_CYCLES / SPE_BYTES);
+    wait_frame(JOINED_FRAME + 1);
+    for (int path = 0; path < PATHS; path++) begin
+      pending_pointer[0][path] = pointer[0][path] - 8 - path % 13;
+      pending_action[0][path] = POINTER_NEW;
+    end
+    permit(0, PATHS - 1, 1'b0, 1'b0, 1'b1, 1'b0);
+    for (int path = 0; path < PATHS; path += 7) begin
+      expect_path_status(path, 16'h001F, 16'h000C, "pointer_between_pairs, both waited for");
+      expect_delay(path, ANNOUNCE_DELAY, 1'b1, 1'b1);
+    end
+    return_watch_on = 1'b1;
+    fork
+      return_watch("pointer_between_pairs", 0);
+    join_none
+
+    wait_frame(JOINED_FRAME + 3);
+    permit(0, PATHS - 1, 1'b0, 1'b0, 1'b0, 1'b0);
+    for (int path = 0; path < PATHS; path++)
+      if (fill_spes[path] != 1 || hit_events[path] != 0 || short_spes[path] != 0)
+        fail($sformatf("pointer_between_pairs: path %0d had %0d SPEs with fill, %0d hits and %0d short SPEs after A's new pointer, expected 1, 0 and 0",
+                       path, fill_spes[path], hit_events[path], short_spes[path]));
+
+    // seven pairs from the new J1, with B's J1 of the eighth in row 4
+    wait_frame(JOINED_FRAME + 1 + CONFIRM_PAIRS, 3240);
+    return_watch_on = 1'b0;
+    while (port_busy) @(negedge reg_clk);
+    for (int path = 0; path < PATHS; path++)
+      if (!return_out[path])
+        fail($sformatf("pointer_between_pairs: copy A of path %0d was never seen out after its new pointer", path));
+    if (return_rounds < 20)
+      fail($sformatf("pointer_between_pairs: PATH_STATUS watched in %0d rounds only", return_rounds));
+
+    wait_frame(JOINED_FRAME + 1 + CONFIRM_PAIRS + 2);
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001C, 16'h000C, "pointer_between_pairs, A back");
+    for (int path = 0; path < PATHS; path += 7)
+      expect_delay(path, ANNOUNCE_DELAY + (8 + path % 13) / 4, 1'b1, 1'b1);
+    wait_frame(JOINED_FRAME + 1 + CONFIRM_PAIRS + 2, 8000);
+    for (int path = 0; path < PATHS; path++)
+      if (fill_spes[path] != 1 || hit_events[path] != 0 || short_spes[path] != 0)
+        fail($sformatf("pointer_between_pairs: path %0d had %0d SPEs with fill, %0d hits and %0d short SPEs, expected 1, 0 and 0",
+                       path, fill_spes[path], hit_events[path], short_spes[path]));
+  endtask
+
