@@ -434,6 +434,7 @@ module path_selector_tb;
   bit          allow_cut [PATHS];
   bit          allow_fill [PATHS];
   bit          allow_ones [PATHS];
+  bit          whole_cut [PATHS];
   bit          expect_silent [PATHS];
   bit          egress_open [PATHS];
   bit          egress_cut [PATHS];
@@ -571,6 +572,9 @@ module path_selector_tb;
         if (egress_bytes[path] > cut_length[copy][path][serial % 4])
           fail($sformatf("path %0d SPE %0d cut after %0d bytes, but copy %s sent only %0d of it", path, serial,
                          egress_bytes[path], copy ? "B" : "A", cut_length[copy][path][serial % 4]));
+        else if (whole_cut[path] && egress_bytes[path] != cut_length[copy][path][serial % 4])
+          fail($sformatf("path %0d SPE %0d ended after %0d bytes, but copy %s sent %0d of it before its new J1",
+                         path, serial, egress_bytes[path], copy ? "B" : "A", cut_length[copy][path][serial % 4]));
         return;
       end
     fail($sformatf("path %0d SPE %0d cut after %0d bytes without a new pointer", path, serial, egress_bytes[path]));
@@ -1010,6 +1014,7 @@ module path_selector_tb;
       allow_cut[path] = 1'b0;
       allow_fill[path] = 1'b0;
       allow_ones[path] = 1'b0;
+      whole_cut[path] = 1'b0;
       expect_silent[path] = 1'b0;
       hit_events[path] = 0;
       short_spes[path] = 0;
@@ -2535,6 +2540,7 @@ module path_selector_tb;
       "invalid_run": return 13;
       "overrun_commit": return 15;
       "overrun_commit_b": return 15;
+      "lone_new_pointer": return 8;
       "defect_between_pairs": return 21;
       "pointer_between_pairs": return 23;
     endcase
@@ -2687,6 +2693,7 @@ module path_selector_tb;
         "idle": test_idle();
         "defect_between_pairs": test_defect_between_pairs();
         "pointer_between_pairs": test_pointer_between_pairs();
+        "lone_new_pointer": test_lone_new_pointer();
         "overrun_join": test_overrun_join();
         "overrun_active": test_overrun_active();
         "switch_reselect": test_switch_reselect();

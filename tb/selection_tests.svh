@@ -149,3 +149,38 @@
                        path, fill_spes[path], hit_events[path], short_spes[path]));
   endtask
 
+  // B idle from reset, so A is the only copy on every path; in frame 4 every path takes a new data flag on A, 1 to 60
+  // bytes earlier on even paths, which cuts the SPE in progress, and as much later on odd ones, which stretches it
+  // a cut SPE must carry every byte that A sent of it, ending in a word of 1 to 4 bytes, and a stretched SPE all its
+  // 196 words, and the next word of the path is A's new J1
+  function automatic int lone_step(int path);
+    return 1 + path * 5 % 59;
+  endfunction
+
+  task automatic test_lone_new_pointer();
+    for (int path = 0; path < PATHS; path++)
+      pointer[0][path] = 100 + 13 * path;
+    copy_running[0] = 1'b1;
+    wait_frame(STEADY_FRAME + 1);
+    for (int path = 0; path < PATHS; path++) begin
+      pending_pointer[0][path] = pointer[0][path] + (path % 2 == 0 ? -lone_step(path) : lone_step(path));
+      pending_action[0][path] = POINTER_NEW;
+      permit(path, path, 1'b0, path % 2 == 0, 1'b0, 1'b0);
+      whole_cut[path] = 1'b1;
+    end
+    for (int path = 0; path < PATHS; path += 3)
+      expect_path_status(path, 16'h000F, 16'h0004, "lone_new_pointer, A alone");
+
+    wait_frame(STEADY_FRAME + 3);
+    permit(0, PATHS - 1, 1'b0, 1'b0, 1'b0, 1'b0);
+    for (int path = 0; path < PATHS; path++)
+      if (short_spes[path] != int'(path % 2 == 0) || hit_events[path] != short_spes[path] || fill_spes[path] != 0)
+        fail($sformatf("lone_new_pointer: path %0d had %0d short SPEs, %0d hits and %0d SPEs with fill, expected %0d, %0d and 0",
+                       path, short_spes[path], hit_events[path], fill_spes[path], path % 2 == 0, path % 2 == 0));
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h000F, 16'h0004, "lone_new_pointer, A alone after its new pointer");
+    mark_words(words_before_mark);
+    wait_frame(STEADY_FRAME + 4);
+    expect_progress(0, PATHS - 1, words_before_mark, 1, "lone_new_pointer, after the new pointer");
+  endtask
+
