@@ -387,11 +387,86 @@ module path_selector_tb;
     return word;
   endfunction
 
+  // a placement pattern, when switched on for a copy, takes the place of the even pace: the frame's words go in the
+  // cycles that the pattern marks, the same in every frame; with a wander, each frame is delayed by 0 to that many
+  // cycles, chosen afresh, and the copy takes up the change at the frame start by inserting or skipping idle cycles,
+  // so every frame still comes within 13,250 cycles of its frame start
+  bit          placement_on [2];
+  bit          placement_send [FRAME_CYCLES];
+  int          placement_cycle [2];
+  int          placement_wander = 0;
+  int          placement_delay [2];
+  int          placement_shift [2];
+  int unsigned placement_state [2];
+
+  function automatic int unsigned placement_random(inout int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  // the pattern of the even pace
+  function automatic void placement_even();
+    int credit;
+    credit = 0;
+    for (int cycle = 0; cycle < FRAME_CYCLES; cycle++) begin
+      credit += FRAME_WORDS;
+      placement_send[cycle] = credit >= FRAME_CYCLES;
+      if (placement_send[cycle])
+        credit -= FRAME_CYCLES;
+    end
+  endfunction
+
+  // the idle cycles at random places
+  function automatic void placement_scatter(int unsigned seed);
+    int unsigned state;
+    int idle;
+    int cycle;
+    state = seed;
+    idle = 0;
+    for (cycle = 0; cycle < FRAME_CYCLES; cycle++)
+      placement_send[cycle] = 1'b1;
+    while (idle < FRAME_CYCLES - FRAME_WORDS) begin
+      cycle = int'(placement_random(state) % FRAME_CYCLES);
+      if (placement_send[cycle]) begin
+        placement_send[cycle] = 1'b0;
+        idle++;
+      end
+    end
+  endfunction
+
+  function automatic bit placement_next(int copy);
+    bit send;
+    int delay;
+    if (placement_shift[copy] > 0) begin
+      placement_shift[copy]--;
+      return 1'b0;
+    end
+    while (placement_shift[copy] < 0 && placement_cycle[copy] < FRAME_CYCLES - 1
+           && !placement_send[placement_cycle[copy]]) begin
+      placement_cycle[copy]++;
+      placement_shift[copy]++;
+    end
+    send = placement_send[placement_cycle[copy]];
+    placement_cycle[copy]++;
+    if (placement_cycle[copy] == FRAME_CYCLES) begin
+      placement_cycle[copy] = 0;
+      if (placement_wander > 0) begin
+        delay = int'(placement_random(placement_state[copy]) % (placement_wander + 1));
+        placement_shift[copy] += delay - placement_delay[copy];
+        placement_delay[copy] = delay;
+      end
+    end
+    return send;
+  endfunction
+
   // idle cycles carry junk, and a frame start without valid, which the port must ignore
   // a copy with a stretch spreads its frame over that many more cycles, as a slow line clock would
   function automatic void drive_copy(int copy);
     logic [31:0] word;
     int period;
+    bit send;
     if (!copy_running[copy]) begin
       ingress_valid[copy] = 1'b0;
       ingress_frame_start[copy] = 1'b0;
@@ -405,16 +480,23 @@ module path_selector_tb;
       burst_pace[copy] = pace[copy];
     end
     period = FRAME_CYCLES + stretch[copy];
-    if (burst_active[copy] && burst_idle[copy] > 0)
-      burst_idle[copy] = burst_idle[copy] - 1;
-    else
-      pace[copy] = pace[copy] + (burst_active[copy] ? period : FRAME_WORDS);
-    if (pace[copy] >= period) begin
-      pace[copy] = pace[copy] - period;
-      if (burst_active[copy] && word_index[copy] == FRAME_WORDS - 1) begin
-        burst_active[copy] = 1'b0;
-        pace[copy] = burst_pace[copy];
+    if (placement_on[copy]) begin
+      send = placement_next(copy);
+    end else begin
+      if (burst_active[copy] && burst_idle[copy] > 0)
+        burst_idle[copy] = burst_idle[copy] - 1;
+      else
+        pace[copy] = pace[copy] + (burst_active[copy] ? period : FRAME_WORDS);
+      send = pace[copy] >= period;
+      if (send) begin
+        pace[copy] = pace[copy] - period;
+        if (burst_active[copy] && word_index[copy] == FRAME_WORDS - 1) begin
+          burst_active[copy] = 1'b0;
+          pace[copy] = burst_pace[copy];
+        end
       end
+    end
+    if (send) begin
       if (word_index[copy] == 0)
         frame_count[copy] = frame_count[copy] + 1;
       word = frame_word(copy, word_index[copy]);
@@ -970,6 +1052,11 @@ module path_selector_tb;
       burst_request[copy] = 1'b0;
       burst_active[copy] = 1'b0;
       stretch[copy] = 0;
+      placement_on[copy] = 1'b0;
+      placement_cycle[copy] = 0;
+      placement_delay[copy] = 0;
+      placement_shift[copy] = 0;
+      placement_state[copy] = 32'h9E3779B9 + 32'(copy);
       pace[copy] = 0;
       word_index[copy] = 0;
       frame_count[copy] = -1;
@@ -998,6 +1085,7 @@ module path_selector_tb;
         end
       end
     end
+    placement_wander = 0;
     for (int path = 0; path < PATHS; path++) begin
       for (int slot = 0; slot < 4; slot++)
         balance_sequence[path][slot] = -1;
@@ -2541,6 +2629,8 @@ module path_selector_tb;
       "overrun_commit": return 15;
       "overrun_commit_b": return 15;
       "lone_new_pointer": return 8;
+      "frame_wander": return 15;
+      "scattered_idle": return 16;
       "defect_between_pairs": return 21;
       "pointer_between_pairs": return 23;
     endcase
@@ -2694,6 +2784,8 @@ module path_selector_tb;
         "defect_between_pairs": test_defect_between_pairs();
         "pointer_between_pairs": test_pointer_between_pairs();
         "lone_new_pointer": test_lone_new_pointer();
+        "frame_wander": test_frame_wander();
+        "scattered_idle": test_scattered_idle();
         "overrun_join": test_overrun_join();
         "overrun_active": test_overrun_active();
         "switch_reselect": test_switch_reselect();

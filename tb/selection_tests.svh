@@ -184,3 +184,143 @@
     expect_progress(0, PATHS - 1, words_before_mark, 1, "lone_new_pointer, after the new pointer");
   endtask
 
+  // both ports start together at the even pace, B's J1 exactly 5 to 60 words after A's, so that B's J1 word and A's
+  // word at the delay end in the same cycle; each copy's frames are then delayed by 0 to 8 cycles chosen afresh, as
+  // a clock-crossing buffer ahead of the port gives, so the delay counted at B's J1 moves by one word from pair to
+  // pair on every path
+  // B must join all the same, and a switch to B must be hitless
+  localparam int WANDER_CYCLES = 8;
+
+  function automatic int wander_delay(int path);
+    return 5 + 11 * path % 56;
+  endfunction
+
+  task automatic test_frame_wander();
+    placement_even();
+    placement_wander = WANDER_CYCLES;
+    placement_on[0] = 1'b1;
+    placement_on[1] = 1'b1;
+    for (int path = 0; path < PATHS; path++) begin
+      pointer[0][path] = 20 + 5 * path;
+      pointer[1][path] = pointer[0][path] + 4 * wander_delay(path);
+    end
+    start_copies(0);
+
+    // a frame more than the eighth pair needs
+    wait_frame(JOINED_FRAME + 1);
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001F, 16'h000C, "frame_wander, both waited for");
+    for (int path = 0; path < PATHS; path += 5)
+      expect_delay(path, wander_delay(path), 1'b1, 1'b1);
+
+    watch_reset(16'h0010, 16'h000C);
+    watch_on = 1'b1;
+    force_paths(0, PATHS - 1, 16'h0002);
+    mark_words(words_before_mark);
+    wait_frame(JOINED_FRAME + 3);
+    watch_on = 1'b0;
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001F, 16'h000F, "frame_wander, switched to B");
+    expect_progress(0, PATHS - 1, words_before_mark, 1, "frame_wander");
+    expect_no_hits("frame_wander");
+  endtask
+
+  // one random placement of the idle cycles in every frame of both copies, and B's port started SCATTER_DELAY word
+  // times after A's, with equal offsets spread over the frame, so that each path's J1 delay lies within a word of it;
+  // the earlier copy's lead then moves through the frame by more than with evenly spread idle cycles
+  // the paths whose J1 delay, counted from the words sent, is within SCATTER_DELAY must be confirmed and stay so with no
+  // guard action and no hit; B is forced on half of them, so that a guard action there also shows at egress
+  // SCATTER_DELAY is the largest delay within reach
+  localparam int SCATTER_DELAY = 81;
+  localparam int unsigned SCATTER_SEED = 32'hE5BA7A6F;
+  localparam int SCATTER_MIN_PATHS = 16;
+
+  bit scatter_within [PATHS];
+
+  // A's words of the path written before B's J1 word, from the edges that sampled them; tied is set when one came in
+  // the cycle of B's J1 word
+  function automatic int scatter_count(int path, int serial, output bit tied);
+    int slot;
+    int later;
+    int count;
+    slot = serial % 4;
+    later = arrival[1][path][slot][0];
+    count = 0;
+    tied = 1'b0;
+    for (int index = 1; index < SPE_WORDS; index++)
+      if (arrival[0][path][slot][index] < later)
+        count++;
+      else if (arrival[0][path][slot][index] == later)
+        tied = 1'b1;
+    return count;
+  endfunction
+
+  task automatic test_scattered_idle();
+    int serial;
+    int count;
+    bit tied;
+    int checked;
+    int lowest;
+    int highest;
+    int forced;
+    placement_scatter(SCATTER_SEED);
+    placement_on[0] = 1'b1;
+    placement_on[1] = 1'b1;
+    for (int path = 0; path < PATHS; path++) begin
+      pointer[0][path] = 10 + 16 * path;
+      pointer[1][path] = pointer[0][path];
+    end
+    start_copies(SCATTER_DELAY * 4 * FRAME_CYCLES / SPE_BYTES);
+
+    // delays of the SPEs whose pointers came in frame 9
+    wait_frame(JOINED_FRAME + 1);
+    serial = sequence_base[0] + JOINED_FRAME - 1;
+    checked = 0;
+    lowest = SPE_WORDS;
+    highest = 0;
+    forced = 0;
+    for (int path = 0; path < PATHS; path++) begin
+      scatter_within[path] = 1'b0;
+      if (arrival_sequence[0][path][serial % 4] != serial || arrival_sequence[1][path][serial % 4] != serial) begin
+        fail($sformatf("scattered_idle: J1 of SPE %0d of path %0d not seen on both copies", serial, path));
+        continue;
+      end
+      count = scatter_count(path, serial, tied);
+      if (count + int'(tied) <= SCATTER_DELAY) begin
+        scatter_within[path] = 1'b1;
+        checked++;
+        if (count < lowest)
+          lowest = count;
+        if (count + int'(tied) > highest)
+          highest = count + int'(tied);
+      end
+    end
+    $display("scattered_idle: %0d paths with J1 delays of %0d to %0d words, within %0d", checked, lowest, highest,
+             SCATTER_DELAY);
+    if (checked < SCATTER_MIN_PATHS)
+      fail($sformatf("scattered_idle: only %0d paths within %0d words, so the case is hardly reached", checked,
+                     SCATTER_DELAY));
+
+    watch_reset(16'h0000, 16'h0000);
+    for (int path = 0; path < PATHS; path++)
+      if (scatter_within[path]) begin
+        watch_paths_set(path, path, 16'h0010, 16'h000C);
+        if (forced % 2 == 1)
+          force_paths(path, path, 16'h0002);
+        forced++;
+      end
+    watch_on = 1'b1;
+    for (int path = 0; path < PATHS; path++)
+      if (scatter_within[path]) begin
+        count = scatter_count(path, serial, tied);
+        expect_delay(path, count, 1'b1, 1'b1);
+      end
+    mark_words(words_before_mark);
+    wait_frame(JOINED_FRAME + 4);
+    watch_on = 1'b0;
+    if (watch_rounds < 20)
+      fail($sformatf("scattered_idle: PATH_STATUS watched in %0d rounds only", watch_rounds));
+    expect_no_overruns("scattered_idle");
+    expect_progress(0, PATHS - 1, words_before_mark, 2, "scattered_idle");
+    expect_no_hits("scattered_idle");
+  endtask
