@@ -50,7 +50,7 @@
     if (watch_rounds < 20)
       fail($sformatf("defect_between_pairs: PATH_STATUS watched in %0d rounds only", watch_rounds));
 
-    // A back at the eighth pair, and taken again at a J1 if it is still selected
+    // A back at the eighth pair, and active again if it is still selected
     wait_frame(JOINED_FRAME + CONFIRM_PAIRS + 1);
     for (int path = 0; path < PATHS; path++)
       expect_path_status(path, 16'h001C, 16'h000C, "defect_between_pairs, A back");
