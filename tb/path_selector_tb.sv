@@ -720,16 +720,20 @@ module path_selector_tb;
   int ack_timeout = 80;
   logic reg_ack_last = 1'b0;
   bit request_open = 1'b0;
-  int core_reset_age = 100;
+
+  // rst_n is taken as reg_ack rises, because a core reset that starts after the rise and before the check is no fault
+  bit ack_rose_in_reset = 1'b0;
+
+  always @(posedge reg_ack)
+    ack_rose_in_reset = !rst_n;
 
   always @(negedge reg_clk) begin
-    core_reset_age = rst_n ? core_reset_age + 1 : 0;
     if (reset_applied) begin
       if (!reg_rst_n && reg_ack)
         fail("reg_ack high during register port reset");
       if (reg_ack && !reg_ack_last && !request_open)
         fail("reg_ack rose without a request");
-      if (reg_ack && !reg_ack_last && !rst_n && core_reset_age == 0)
+      if (reg_ack && !reg_ack_last && ack_rose_in_reset)
         fail("register request acknowledged during core reset");
     end
     reg_ack_last = reg_ack;
@@ -2535,6 +2539,7 @@ module path_selector_tb;
       "invalid_run": return 13;
       "overrun_commit": return 15;
       "overrun_commit_b": return 15;
+      "reset_in_access": return 3;
     endcase
     if (going_on)
       case (name)
@@ -2630,6 +2635,7 @@ module path_selector_tb;
   `include "meet_tests.svh"
   `include "rejoin_tests.svh"
   `include "count_tests.svh"
+  `include "status_tests.svh"
 
   initial begin
     int start;
@@ -2691,6 +2697,7 @@ module path_selector_tb;
         "invalid_run": test_invalid_run();
         "overrun_commit": test_overrun_commit(0);
         "overrun_commit_b": test_overrun_commit(1);
+        "reset_in_access": test_reset_in_access();
         "offset": test_offset();
         "midspe_fail": test_midspe_fail();
         "both_failed": test_both_failed();

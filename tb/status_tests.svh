@@ -1,0 +1,88 @@
+  // core resets in the middle of register accesses, with both ports idle
+  int access_reset_cycles = -1;
+
+  always @(posedge reg_ack)
+    if (access_reset_cycles >= 0 && !rst_n)
+      fail($sformatf("reset_in_access: reg_ack rose during a core reset asserted %0d cycles after reg_req rose",
+                     access_reset_cycles));
+
+  task automatic reset_after_request(int cycles);
+    @(posedge reg_req);
+    repeat (cycles) @(posedge clk);
+    core_reset_pulse(40 * period_ns);
+  endtask
+
+  // a write whose reg_ack is met by a core reset of the given cycles, and whose request falls the given reg_clk cycles
+  // after reg_ack is seen
+  task automatic write_then_reset(logic [9:0] address, logic [15:0] value, int hold, int cycles);
+    int waited;
+    while (port_busy) @(negedge reg_clk);
+    port_busy = 1'b1;
+    @(negedge reg_clk);
+    request_open = 1'b1;
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = address;
+    reg_wdata = value;
+    waited = 0;
+    while (!reg_ack && waited <= ack_timeout) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (!reg_ack)
+      fail($sformatf("reset_in_access: no reg_ack for the write of address %03h", address));
+    // the reset starts just after the edge at which reg_ack is seen, so that the port's own check of that edge sees
+    // the acknowledge come before it
+    fork
+      begin
+        #(1.0);
+        rst_n = 1'b0;
+        #(cycles * period_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (hold) @(negedge reg_clk);
+        reg_req = 1'b0;
+      end
+    join
+    waited = 0;
+    while (reg_ack && waited <= ack_timeout) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack)
+      fail("reset_in_access: reg_ack does not fall after the write");
+    request_open = 1'b0;
+    port_busy = 1'b0;
+  endtask
+
+  task automatic test_reset_in_access();
+    logic [15:0] data;
+    wait_init_done();
+
+    // a read of ID with the core reset asserted 0 to 47 cycles after the request, for 40 cycles
+    for (int cycles = 0; cycles < 48; cycles++) begin
+      access_reset_cycles = cycles;
+      ack_timeout = 200;
+      fork
+        reg_read(ADDRESS_ID, data);
+        reset_after_request(cycles);
+      join
+      ack_timeout = 80;
+      access_reset_cycles = -1;
+      if (data != 16'h5053)
+        fail($sformatf("reset_in_access: ID reads %04h with a core reset %0d cycles after the request, expected 5053",
+                       data, cycles));
+    end
+
+    // a core reset of 1 to 3 cycles from the acknowledge of a write, with the request held 0 to 4 cycles longer
+    for (int hold = 0; hold <= 4; hold++)
+      for (int cycles = 1; cycles <= 3; cycles++) begin
+        write_then_reset(ADDRESS_PATH_CONTROL, 16'h0002, hold, cycles);
+        wait_cycles(20);
+        reg_read(ADDRESS_PATH_CONTROL, data);
+        if (data != 16'h0000)
+          fail($sformatf("reset_in_access: PATH_CONTROL 0 reads %04h after a core reset of %0d cycles at the acknowledge of its write, with the request held %0d reg_clk cycles after it, expected 0000",
+                         data, cycles, hold));
+      end
+  endtask
