@@ -2539,6 +2539,7 @@ module path_selector_tb;
       "invalid_run": return 13;
       "overrun_commit": return 15;
       "overrun_commit_b": return 15;
+      "delay_without_pair": return 7;
       "reset_in_access": return 3;
     endcase
     if (going_on)
@@ -2697,6 +2698,7 @@ module path_selector_tb;
         "invalid_run": test_invalid_run();
         "overrun_commit": test_overrun_commit(0);
         "overrun_commit_b": test_overrun_commit(1);
+        "delay_without_pair": test_delay_without_pair();
         "reset_in_access": test_reset_in_access();
         "offset": test_offset();
         "midspe_fail": test_midspe_fail();

@@ -1,3 +1,28 @@
+  // B later by 96.5 to 99.25 words, so that some J1 words pair at 96 or 97 words and others find no J1 of the other
+  // copy within half an SPE; PATH_DELAY shows the last pair formed, which is never at 98 words or more
+  task automatic test_delay_without_pair();
+    logic [15:0] data;
+    int reads;
+    for (int path = 0; path < PATHS; path++) begin
+      pointer[0][path] = 10 + 7 * path;
+      pointer[1][path] = pointer[0][path] + 386 + path % 12;
+    end
+    start_copies(21);
+    wait_frame(STEADY_FRAME);
+    reads = 0;
+    while (frame_now() < STEADY_FRAME + 2)
+      for (int path = 0; path < PATHS; path++) begin
+        reg_read(ADDRESS_PATH_DELAY + 10'(path), data);
+        reads++;
+        if (int'(data[7:0]) >= 98 || data[15])
+          fail($sformatf("delay_without_pair: PATH_DELAY %0d reads %04h, a delay of %0d words, but no pair is formed at 98 words or more",
+                         path, data, data[7:0]));
+      end
+    if (reads < 4 * PATHS)
+      fail($sformatf("delay_without_pair: PATH_DELAY read %0d times only", reads));
+    expect_no_hits("delay_without_pair");
+  endtask
+
   // core resets in the middle of register accesses, with both ports idle
   int access_reset_cycles = -1;
 
