@@ -2539,6 +2539,7 @@ module path_selector_tb;
       "invalid_run": return 13;
       "overrun_commit": return 15;
       "overrun_commit_b": return 15;
+      "short_line_defect": return 14;
       "delay_without_pair": return 7;
       "reset_in_access": return 3;
     endcase
@@ -2698,6 +2699,7 @@ module path_selector_tb;
         "invalid_run": test_invalid_run();
         "overrun_commit": test_overrun_commit(0);
         "overrun_commit_b": test_overrun_commit(1);
+        "short_line_defect": test_short_line_defect();
         "delay_without_pair": test_delay_without_pair();
         "reset_in_access": test_reset_in_access();
         "offset": test_offset();

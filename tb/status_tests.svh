@@ -1,3 +1,40 @@
+  localparam int SIGNAL_FAIL_B = 14;
+
+  // the status shows the line defect of the moment as well, so each watch starts after the defect has ended
+  task automatic test_short_line_defect();
+    int lengths [4] = '{1, 30, 300, 1000};
+    int missing;
+    int first_missing;
+    set_pointers(0, PATHS - 1, 60, 5, 40);
+    start_copies(21);
+
+    // two frames apart, so that each signal fail has cleared before the next defect
+    foreach (lengths[i]) begin
+      wait_frame(STEADY_FRAME + 1 + 2 * i, 3000);
+      line_defect[1] = 1'b1;
+      wait_cycles(lengths[i]);
+      line_defect[1] = 1'b0;
+      wait_cycles(2);
+      watch_reset(16'h3F00, 16'h0000);
+      watch_on = 1'b1;
+      wait_cycles(FRAME_CYCLES + 3000);
+      watch_on = 1'b0;
+      while (port_busy) @(negedge reg_clk);
+      missing = 0;
+      first_missing = -1;
+      for (int path = 0; path < PATHS; path++)
+        if (!watch_high_seen[path][SIGNAL_FAIL_B]) begin
+          missing++;
+          if (first_missing < 0)
+            first_missing = path;
+        end
+      if (missing != 0)
+        fail($sformatf("short_line_defect: B's line defect of %0d cycles showed no signal fail on B at the next judgment on %0d of %0d paths, the first path %0d",
+                       lengths[i], missing, PATHS, first_missing));
+    end
+    expect_no_hits("short_line_defect");
+  endtask
+
   // B later by 96.5 to 99.25 words, so that some J1 words pair at 96 or 97 words and others find no J1 of the other
   // copy within half an SPE; PATH_DELAY shows the last pair formed, which is never at 98 words or more
   task automatic test_delay_without_pair();
