@@ -246,6 +246,10 @@ module path_selector_tb;
   int              b3_step [2][PATHS];
   logic [7:0]      b3_flip [2][PATHS];
 
+  // the J1 byte of one SPE of a copy sent with bit 6 inverted, a J1 word that the checker refuses at egress, so that a
+  // test can tell which copy a J1 came from
+  int              j1_mark_serial [2][PATHS];
+
   // what each copy sent, for the checker
   int          error_sequence [2][PATHS][8];
   logic [7:0]  error_value [2][PATHS][8];
@@ -269,6 +273,8 @@ module path_selector_tb;
       value = value ^ spe_error[copy][path];
     if (index == B3_BYTE)
       value = spe_b3[copy][path];
+    if (index == 0 && serial == j1_mark_serial[copy][path])
+      value = value ^ 8'h40;
     arrival[copy][path][serial % 4][index / 4] = copy_gated[copy] ? NOT_ARRIVED : edge_count + 1;
     spe_index[copy][path] = index + 1;
     if (index + 1 == SPE_BYTES)
@@ -578,6 +584,7 @@ module path_selector_tb;
 
   function automatic void spe_start_word(int path, logic [31:0] data, int count);
     bit event_seen;
+    bit marked;
     int serial;
     event_seen = 1'b0;
     if (egress_open[path] || egress_cut[path]) begin
@@ -599,7 +606,14 @@ module path_selector_tb;
       egress_known[path] = 1'b0;
     end else begin
       serial = int'(data[23:0]);
-      if (data[31:24] != {2'b10, egress_path}) begin
+      marked = 1'b0;
+      for (int copy = 0; copy < 2; copy++)
+        if (data[31:24] == {2'b11, egress_path} && j1_mark_serial[copy][path] == serial) begin
+          fail($sformatf("path %0d SPE %0d starts with the J1 word of copy %s, which must not be sent", path, serial,
+                         copy ? "B" : "A"));
+          marked = 1'b1;
+        end
+      if (data[31:24] != {2'b10, egress_path} && !marked) begin
         fail($sformatf("path %0d SPE start carries J1 %02h", path, data[31:24]));
         serial = -1;
       end else if (egress_known[path] && serial != egress_next[path]) begin
@@ -988,6 +1002,7 @@ module path_selector_tb;
         b3_last[copy][path] = 0;
         b3_step[copy][path] = 0;
         b3_flip[copy][path] = 8'h00;
+        j1_mark_serial[copy][path] = -1;
         for (int slot = 0; slot < 8; slot++) begin
           error_sequence[copy][path][slot] = -1;
           b3_sequence[copy][path][slot] = -1;
@@ -2540,6 +2555,7 @@ module path_selector_tb;
       "overrun_commit": return 15;
       "overrun_commit_b": return 15;
       "short_line_defect": return 14;
+      "leave_at_own_j1": return 14;
       "delay_without_pair": return 7;
       "reset_in_access": return 3;
     endcase
@@ -2700,6 +2716,7 @@ module path_selector_tb;
         "overrun_commit": test_overrun_commit(0);
         "overrun_commit_b": test_overrun_commit(1);
         "short_line_defect": test_short_line_defect();
+        "leave_at_own_j1": test_leave_at_own_j1();
         "delay_without_pair": test_delay_without_pair();
         "reset_in_access": test_reset_in_access();
         "offset": test_offset();

@@ -35,6 +35,55 @@
     expect_no_hits("short_line_defect");
   endtask
 
+  // only the paths of slot 9 carry SPEs, at one pointer, and B's port starts 21 cycles after A's, so A starts alone
+  // and stays active and selected once B joins; A's one-cycle line defect makes A leave path 36 in the pick cycle of
+  // its J1 of frame 11, and paths 37 to 39, picked in the cycles after, before theirs
+  // A sends those J1 bytes marked, so that egress shows which copy a J1 came from; with no switch pending the copy
+  // changes at a J1 only, so B must send that J1 and the whole SPE
+  task automatic test_leave_at_own_j1();
+    int paths [4] = '{36, 37, 38, 39};
+    int serial;
+    int defect_edge;
+    int waiting;
+    for (int path = 0; path < PATHS; path++) begin
+      ais_on[0][path] = !(path inside {[36:39]});
+      ais_on[1][path] = !(path inside {[36:39]});
+    end
+    set_pointers(36, 39, 200, 0, 0);
+    start_copies(21);
+    wait_frame(JOINED_FRAME);
+    foreach (paths[i])
+      expect_path_status(paths[i], 16'h001F, 16'h000C, "leave_at_own_j1, both waited for");
+    mark_words(words_before_mark);
+
+    // the J1 word is picked in the cycle after the edge that samples the defect and leaves egress 4 edges later
+    serial = sequence_base[0] + JOINED_FRAME + 1;
+    foreach (paths[i])
+      j1_mark_serial[0][paths[i]] = serial;
+    defect_pulse(1, paths[0], serial, 0, switch_edges - 1, defect_edge);
+    do begin
+      @(negedge clk);
+      waiting = 0;
+      foreach (paths[i])
+        waiting += start_serial[paths[i]] != serial;
+    end while (waiting > 0 && edge_count < defect_edge + 100);
+    foreach (paths[i])
+      if (start_serial[paths[i]] != serial)
+        fail($sformatf("leave_at_own_j1: SPE %0d of path %0d did not start within 100 edges of A's line defect",
+                       serial, paths[i]));
+    $display("leave_at_own_j1: A's line defect sampled at edge %0d, SPE %0d started at edges %0d %0d %0d %0d", defect_edge,
+             serial, start_edge[36], start_edge[37], start_edge[38], start_edge[39]);
+    if (start_edge[paths[0]] != defect_edge + 5)
+      fail($sformatf("leave_at_own_j1: SPE %0d of path %0d left egress %0d edges after the edge that sampled A's line defect, expected 5: A does not leave in the pick cycle of its J1",
+                     serial, paths[0], start_edge[paths[0]] - defect_edge));
+
+    wait_frame(JOINED_FRAME + 2, 7000);
+    foreach (paths[i])
+      expect_path_status(paths[i], 16'h000D, 16'h0009, "leave_at_own_j1, B active after A's defect");
+    expect_progress(36, 39, words_before_mark, 2, "leave_at_own_j1");
+    expect_no_hits("leave_at_own_j1");
+  endtask
+
   // B later by 96.5 to 99.25 words, so that some J1 words pair at 96 or 97 words and others find no J1 of the other
   // copy within half an SPE; PATH_DELAY shows the last pair formed, which is never at 98 words or more
   task automatic test_delay_without_pair();
