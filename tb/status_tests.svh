@@ -1,5 +1,84 @@
   localparam int SIGNAL_FAIL_B = 14;
 
+  // the valid of a copy stops at a given word of one of its frames and stays low, with no line defect
+  int stop_frame [2] = '{-1, -1};
+  int stop_word [2];
+
+  always @(posedge clk)
+    for (int copy = 0; copy < 2; copy++)
+      if (stop_frame[copy] >= 0 && copy_running[copy] && frame_count[copy] == stop_frame[copy]
+          && word_index[copy] >= stop_word[copy]) begin
+        copy_gated[copy] = 1'b1;
+        stop_frame[copy] = -1;
+      end
+
+  task automatic stop_copy(int copy, int frame, int word);
+    stop_frame[copy] = frame_base + frame;
+    stop_word[copy] = word;
+    while (!copy_gated[copy]) @(negedge clk);
+  endtask
+
+  // A's J1 at offset 300 on every path lies in column group 42 of row 6, and the last byte of its SPE in group 41, so
+  // A stops between the two on every path; B is 10 to 50 words earlier
+  localparam int STOP_OFFSET = 300;
+  localparam int STOP_J1_WORD = 6 * ROW_WORDS + 42 * 12;
+
+  task automatic test_stop_between_spes();
+    for (int path = 0; path < PATHS; path++) begin
+      pointer[0][path] = STOP_OFFSET;
+      pointer[1][path] = STOP_OFFSET - 4 * (10 + path % 41);
+    end
+    start_copies(21);
+    wait_frame(JOINED_FRAME + 1);
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001F, 16'h000C, "stop_between_spes, A active and both waited for");
+
+    // B holds 84 words about 74 word times later at the most, and A must leave then
+    stop_copy(0, JOINED_FRAME + 1, STOP_J1_WORD);
+    mark_words(words_before_mark);
+    wait_cycles(6500);
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001D, 16'h0019, "stop_between_spes, A stopped after the end of its SPE");
+
+    wait_frame(JOINED_FRAME + 3);
+    expect_progress(0, PATHS - 1, words_before_mark, 1, "stop_between_spes, B alone");
+    expect_no_overruns("stop_between_spes");
+    expect_no_hits("stop_between_spes");
+  endtask
+
+  // A later by 12 words on every path, so that B reaches the guard's count on all paths within one word time and
+  // every path then paces fill words from B at once
+  // A's J1 lies in rows 4 to 8 on every path, so that a stop at the start of row 3's SPE columns falls between 37 and
+  // 112 words before the end of A's SPE on every path
+  localparam int STOP_LEAD = 12;
+  localparam int STOP_MID_WORD = 3 * ROW_WORDS + 36;
+
+  task automatic test_stop_in_spe();
+    for (int path = 0; path < PATHS; path++) begin
+      pointer[1][path] = 100 + (path * 37) % 300;
+      pointer[0][path] = pointer[1][path] + 4 * STOP_LEAD;
+    end
+    start_copies(21);
+    wait_frame(JOINED_FRAME + 1);
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001F, 16'h000C, "stop_in_spe, A active and both waited for");
+
+    permit(0, PATHS - 1, 1'b0, 1'b0, 1'b1, 1'b0);
+    stop_copy(0, JOINED_FRAME + 1, STOP_MID_WORD);
+    mark_words(words_before_mark);
+
+    // the guard acts about 72 word times after the stop, and B's backlog of 84 words drains within a frame after
+    wait_frame(JOINED_FRAME + 3, STOP_MID_WORD);
+    expect_no_overruns("stop_in_spe");
+    for (int path = 0; path < PATHS; path++) begin
+      if (fill_spes[path] > 1 || hit_events[path] != 0)
+        fail($sformatf("stop_in_spe: path %0d had %0d SPEs with fill and %0d hits, expected at most one and none",
+                       path, fill_spes[path], hit_events[path]));
+      expect_path_status(path, 16'h001D, 16'h0019, "stop_in_spe, A stopped in mid-SPE");
+    end
+    expect_progress(0, PATHS - 1, words_before_mark, 2, "stop_in_spe");
+  endtask
+
   // the status shows the line defect of the moment as well, so each watch starts after the defect has ended
   task automatic test_short_line_defect();
     int lengths [4] = '{1, 30, 300, 1000};
