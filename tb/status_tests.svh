@@ -1,0 +1,278 @@
+  localparam int SIGNAL_FAIL_B = 14;
+
+  // the valid of a copy stops at a given word of one of its frames and stays low, with no line defect
+  int stop_frame [2] = '{-1, -1};
+  int stop_word [2];
+
+  always @(posedge clk)
+    for (int copy = 0; copy < 2; copy++)
+      if (stop_frame[copy] >= 0 && copy_running[copy] && frame_count[copy] == stop_frame[copy]
+          && word_index[copy] >= stop_word[copy]) begin
+        copy_gated[copy] = 1'b1;
+        stop_frame[copy] = -1;
+      end
+
+  task automatic stop_copy(int copy, int frame, int word);
+    stop_frame[copy] = frame_base + frame;
+    stop_word[copy] = word;
+    while (!copy_gated[copy]) @(negedge clk);
+  endtask
+
+  // A's J1 at offset 300 on every path lies in column group 42 of row 6, and the last byte of its SPE in group 41, so
+  // A stops between the two on every path; B is 10 to 50 words earlier
+  localparam int STOP_OFFSET = 300;
+  localparam int STOP_J1_WORD = 6 * ROW_WORDS + 42 * 12;
+
+  task automatic test_stop_between_spes();
+    for (int path = 0; path < PATHS; path++) begin
+      pointer[0][path] = STOP_OFFSET;
+      pointer[1][path] = STOP_OFFSET - 4 * (10 + path % 41);
+    end
+    start_copies(21);
+    wait_frame(JOINED_FRAME + 1);
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001F, 16'h000C, "stop_between_spes, A active and both waited for");
+
+    // B holds 84 words about 74 word times later at the most, and A must leave then
+    stop_copy(0, JOINED_FRAME + 1, STOP_J1_WORD);
+    mark_words(words_before_mark);
+    wait_cycles(6500);
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001D, 16'h0019, "stop_between_spes, A stopped after the end of its SPE");
+
+    wait_frame(JOINED_FRAME + 3);
+    expect_progress(0, PATHS - 1, words_before_mark, 1, "stop_between_spes, B alone");
+    expect_no_overruns("stop_between_spes");
+    expect_no_hits("stop_between_spes");
+  endtask
+
+  // A later by 12 words on every path, so that B reaches the guard's count on all paths within one word time and
+  // every path then paces fill words from B at once
+  // A's J1 lies in rows 4 to 8 on every path, so that a stop at the start of row 3's SPE columns falls between 37 and
+  // 112 words before the end of A's SPE on every path
+  localparam int STOP_LEAD = 12;
+  localparam int STOP_MID_WORD = 3 * ROW_WORDS + 36;
+
+  task automatic test_stop_in_spe();
+    for (int path = 0; path < PATHS; path++) begin
+      pointer[1][path] = 100 + (path * 37) % 300;
+      pointer[0][path] = pointer[1][path] + 4 * STOP_LEAD;
+    end
+    start_copies(21);
+    wait_frame(JOINED_FRAME + 1);
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001F, 16'h000C, "stop_in_spe, A active and both waited for");
+
+    permit(0, PATHS - 1, 1'b0, 1'b0, 1'b1, 1'b0);
+    stop_copy(0, JOINED_FRAME + 1, STOP_MID_WORD);
+    mark_words(words_before_mark);
+
+    // the guard acts about 72 word times after the stop, and B's backlog of 84 words drains within a frame after
+    wait_frame(JOINED_FRAME + 3, STOP_MID_WORD);
+    expect_no_overruns("stop_in_spe");
+    for (int path = 0; path < PATHS; path++) begin
+      if (fill_spes[path] > 1 || hit_events[path] != 0)
+        fail($sformatf("stop_in_spe: path %0d had %0d SPEs with fill and %0d hits, expected at most one and none",
+                       path, fill_spes[path], hit_events[path]));
+      expect_path_status(path, 16'h001D, 16'h0019, "stop_in_spe, A stopped in mid-SPE");
+    end
+    expect_progress(0, PATHS - 1, words_before_mark, 2, "stop_in_spe");
+  endtask
+
+  // the status shows the line defect of the moment as well, so each watch starts after the defect has ended
+  task automatic test_short_line_defect();
+    int lengths [4] = '{1, 30, 300, 1000};
+    int missing;
+    int first_missing;
+    set_pointers(0, PATHS - 1, 60, 5, 40);
+    start_copies(21);
+
+    // two frames apart, so that each signal fail has cleared before the next defect
+    foreach (lengths[i]) begin
+      wait_frame(STEADY_FRAME + 1 + 2 * i, 3000);
+      line_defect[1] = 1'b1;
+      wait_cycles(lengths[i]);
+      line_defect[1] = 1'b0;
+      wait_cycles(2);
+      watch_reset(16'h3F00, 16'h0000);
+      watch_on = 1'b1;
+      wait_cycles(FRAME_CYCLES + 3000);
+      watch_on = 1'b0;
+      while (port_busy) @(negedge reg_clk);
+      missing = 0;
+      first_missing = -1;
+      for (int path = 0; path < PATHS; path++)
+        if (!watch_high_seen[path][SIGNAL_FAIL_B]) begin
+          missing++;
+          if (first_missing < 0)
+            first_missing = path;
+        end
+      if (missing != 0)
+        fail($sformatf("short_line_defect: B's line defect of %0d cycles showed no signal fail on B at the next judgment on %0d of %0d paths, the first path %0d",
+                       lengths[i], missing, PATHS, first_missing));
+    end
+    expect_no_hits("short_line_defect");
+  endtask
+
+  // only the paths of slot 9 carry SPEs, at one pointer, and B's port starts 21 cycles after A's, so A starts alone
+  // and stays active and selected once B joins; A's one-cycle line defect makes A leave path 36 in the pick cycle of
+  // its J1 of frame 11, and paths 37 to 39, picked in the cycles after, before theirs
+  // A sends those J1 bytes marked, so that egress shows which copy a J1 came from; with no switch pending the copy
+  // changes at a J1 only, so B must send that J1 and the whole SPE
+  task automatic test_leave_at_own_j1();
+    int paths [4] = '{36, 37, 38, 39};
+    int serial;
+    int defect_edge;
+    int waiting;
+    for (int path = 0; path < PATHS; path++) begin
+      ais_on[0][path] = !(path inside {[36:39]});
+      ais_on[1][path] = !(path inside {[36:39]});
+    end
+    set_pointers(36, 39, 200, 0, 0);
+    start_copies(21);
+    wait_frame(JOINED_FRAME);
+    foreach (paths[i])
+      expect_path_status(paths[i], 16'h001F, 16'h000C, "leave_at_own_j1, both waited for");
+    mark_words(words_before_mark);
+
+    // the J1 word is picked in the cycle after the edge that samples the defect and leaves egress 4 edges later
+    serial = sequence_base[0] + JOINED_FRAME + 1;
+    foreach (paths[i])
+      j1_mark_serial[0][paths[i]] = serial;
+    defect_pulse(1, paths[0], serial, 0, switch_edges - 1, defect_edge);
+    do begin
+      @(negedge clk);
+      waiting = 0;
+      foreach (paths[i])
+        waiting += start_serial[paths[i]] != serial;
+    end while (waiting > 0 && edge_count < defect_edge + 100);
+    foreach (paths[i])
+      if (start_serial[paths[i]] != serial)
+        fail($sformatf("leave_at_own_j1: SPE %0d of path %0d did not start within 100 edges of A's line defect",
+                       serial, paths[i]));
+    $display("leave_at_own_j1: A's line defect sampled at edge %0d, SPE %0d started at edges %0d %0d %0d %0d", defect_edge,
+             serial, start_edge[36], start_edge[37], start_edge[38], start_edge[39]);
+    if (start_edge[paths[0]] != defect_edge + 5)
+      fail($sformatf("leave_at_own_j1: SPE %0d of path %0d left egress %0d edges after the edge that sampled A's line defect, expected 5: A does not leave in the pick cycle of its J1",
+                     serial, paths[0], start_edge[paths[0]] - defect_edge));
+
+    wait_frame(JOINED_FRAME + 2, 7000);
+    foreach (paths[i])
+      expect_path_status(paths[i], 16'h000D, 16'h0009, "leave_at_own_j1, B active after A's defect");
+    expect_progress(36, 39, words_before_mark, 2, "leave_at_own_j1");
+    expect_no_hits("leave_at_own_j1");
+  endtask
+
+  // B later by 96.5 to 99.25 words, so that some J1 words pair at 96 or 97 words and others find no J1 of the other
+  // copy within half an SPE; PATH_DELAY shows the last pair formed, which is never at 98 words or more
+  task automatic test_delay_without_pair();
+    logic [15:0] data;
+    int reads;
+    for (int path = 0; path < PATHS; path++) begin
+      pointer[0][path] = 10 + 7 * path;
+      pointer[1][path] = pointer[0][path] + 386 + path % 12;
+    end
+    start_copies(21);
+    wait_frame(STEADY_FRAME);
+    reads = 0;
+    while (frame_now() < STEADY_FRAME + 2)
+      for (int path = 0; path < PATHS; path++) begin
+        reg_read(ADDRESS_PATH_DELAY + 10'(path), data);
+        reads++;
+        if (int'(data[7:0]) >= 98 || data[15])
+          fail($sformatf("delay_without_pair: PATH_DELAY %0d reads %04h, a delay of %0d words, but no pair is formed at 98 words or more",
+                         path, data, data[7:0]));
+      end
+    if (reads < 4 * PATHS)
+      fail($sformatf("delay_without_pair: PATH_DELAY read %0d times only", reads));
+    expect_no_hits("delay_without_pair");
+  endtask
+
+  // core resets in the middle of register accesses, with both ports idle
+  int access_reset_cycles = -1;
+
+  always @(posedge reg_ack)
+    if (access_reset_cycles >= 0 && !rst_n)
+      fail($sformatf("reset_in_access: reg_ack rose during a core reset asserted %0d cycles after reg_req rose",
+                     access_reset_cycles));
+
+  task automatic reset_after_request(int cycles);
+    @(posedge reg_req);
+    repeat (cycles) @(posedge clk);
+    core_reset_pulse(40 * period_ns);
+  endtask
+
+  // a write whose reg_ack is met by a core reset of the given cycles, and whose request falls the given reg_clk cycles
+  // after reg_ack is seen
+  task automatic write_then_reset(logic [9:0] address, logic [15:0] value, int hold, int cycles);
+    int waited;
+    while (port_busy) @(negedge reg_clk);
+    port_busy = 1'b1;
+    @(negedge reg_clk);
+    request_open = 1'b1;
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = address;
+    reg_wdata = value;
+    waited = 0;
+    while (!reg_ack && waited <= ack_timeout) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (!reg_ack)
+      fail($sformatf("reset_in_access: no reg_ack for the write of address %03h", address));
+    // the reset starts just after the edge at which reg_ack is seen, so that the port's own check of that edge sees
+    // the acknowledge come before it
+    fork
+      begin
+        #(1.0);
+        rst_n = 1'b0;
+        #(cycles * period_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (hold) @(negedge reg_clk);
+        reg_req = 1'b0;
+      end
+    join
+    waited = 0;
+    while (reg_ack && waited <= ack_timeout) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack)
+      fail("reset_in_access: reg_ack does not fall after the write");
+    request_open = 1'b0;
+    port_busy = 1'b0;
+  endtask
+
+  task automatic test_reset_in_access();
+    logic [15:0] data;
+    wait_init_done();
+
+    // a read of ID with the core reset asserted 0 to 47 cycles after the request, for 40 cycles
+    for (int cycles = 0; cycles < 48; cycles++) begin
+      access_reset_cycles = cycles;
+      ack_timeout = 200;
+      fork
+        reg_read(ADDRESS_ID, data);
+        reset_after_request(cycles);
+      join
+      ack_timeout = 80;
+      access_reset_cycles = -1;
+      if (data != 16'h5053)
+        fail($sformatf("reset_in_access: ID reads %04h with a core reset %0d cycles after the request, expected 5053",
+                       data, cycles));
+    end
+
+    // a core reset of 1 to 3 cycles from the acknowledge of a write, with the request held 0 to 4 cycles longer
+    for (int hold = 0; hold <= 4; hold++)
+      for (int cycles = 1; cycles <= 3; cycles++) begin
+        write_then_reset(ADDRESS_PATH_CONTROL, 16'h0002, hold, cycles);
+        wait_cycles(20);
+        reg_read(ADDRESS_PATH_CONTROL, data);
+        if (data != 16'h0000)
+          fail($sformatf("reset_in_access: PATH_CONTROL 0 reads %04h after a core reset of %0d cycles at the acknowledge of its write, with the request held %0d reg_clk cycles after it, expected 0000",
+                         data, cycles, hold));
+      end
+  endtask
