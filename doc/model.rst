@@ -127,7 +127,7 @@ Every expected value in ``tests/test_model.py`` is worked by hand from the frame
    * - Packer and B3
      - 196 words per SPE with byte counts of 4 and a last 3, B3 error counts for a payload error and an error in B3 itself
    * - Conditions
-     - Signal fail and signal degrade over windows, defects, selection priorities, wait-to-restore count
+     - Signal fail and signal degrade over windows, defects, a line defect of one tick between judgments, selection priorities, wait-to-restore count
    * - One copy
      - Copy A alone on all 48 paths while B's line is defective, with egress SPE format and content, a new pointer on A that cuts an SPE on a word boundary and A starting alone again at its next J1, start with one working copy flagged beyond reach, an NDF cut on the only copy ending in a short word, and both copies in AIS-P
    * - Pairing

@@ -157,6 +157,25 @@ module path_monitor
   assign sf_reached = sf_margin[16] || sf_count >= 24'(sf_margin[15:0]);
   assign sd_reached = sd_margin[16] || sd_count >= 24'(sd_margin[15:0]);
 
+  // line defects held until every path has been judged after them
+  logic [1:0]      defect_pending;
+  logic [1:0][5:0] defect_last_path;
+  logic [5:0]      judged_path;
+  logic [1:0]      defect_update;
+  logic            select_step;
+
+  // the path judged last, where a judgment in this cycle counts as done
+  assign select_step = visit_active && visit_step == 3'd5;
+  assign judged_path = !visit_active ? 6'(PATHS - 1)
+                     : visit_step >= 3'd5 ? visit_path
+                     : visit_path == 6'd0 ? 6'(PATHS - 1) : visit_path - 6'd1;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      defect_update[c] = line_defect[c] && !(defect_pending[c] && defect_last_path[c] == judged_path);
+    end
+  end
+
   // selection
   logic [1:0]  fail_now;
   logic [1:0]  degrade_now;
@@ -186,7 +205,8 @@ module path_monitor
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      fail_now[c] = line_defect[c] || visit_ais[visit_path][c] || visit_lop[visit_path][c] || visit_sf_ber[visit_path][c];
+      fail_now[c] = line_defect[c] || defect_pending[c] || visit_ais[visit_path][c] || visit_lop[visit_path][c]
+                    || visit_sf_ber[visit_path][c];
       degrade_now[c] = visit_sd_ber[visit_path][c];
     end
     current = visit_pending[visit_path];
@@ -213,7 +233,7 @@ module path_monitor
   end
 
   assign monitor_enable = traffic || init_active || visit_active || frame_end || seen_valid
-                          || select_write || pointer_change != '0;
+                          || select_write || pointer_change != '0 || defect_update != '0;
 
   clock_gate u_monitor_gate (
     .clk         (clk),
@@ -249,6 +269,8 @@ module path_monitor
       sf_ber <= '0;
       sd_ber <= '0;
       new_wtr <= '0;
+      defect_pending <= '0;
+      defect_last_path <= '0;
       wtr_limit <= '0;
       wtr_running <= '0;
       select_write <= 1'b0;
@@ -339,12 +361,22 @@ module path_monitor
         end
       end
 
+      // held line defects
+      for (int c = 0; c < 2; c++) begin
+        if (line_defect[c]) begin
+          defect_pending[c] <= 1'b1;
+          defect_last_path[c] <= judged_path;
+        end else if (select_step && visit_path == defect_last_path[c]) begin
+          defect_pending[c] <= 1'b0;
+        end
+      end
+
       // the wait is over when the count before this frame reaches the wait less one, so the sum stays out of the compare
       wtr_limit <= (wait_to_restore == 24'd0) ? 24'd0 : wait_to_restore - 24'd1;
 
       // selection of the visited path
       select_write <= 1'b0;
-      if (visit_active && visit_step == 3'd5) begin
+      if (select_step) begin
         new_wtr <= wtr_counting ? wtr_next : 24'd0;
         wtr_running[visit_path] <= wtr_counting;
         select_write <= wanted != current;

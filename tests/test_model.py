@@ -536,6 +536,27 @@ def test_both_copies_failed_send_nothing():
     assert max(word.tick for word in model.paths[6].egress) > 7 * FRAME
 
 
+# a defect of one tick between judgments fails the copy at the next judgment of every path
+@pytest.mark.parametrize("copy", [COPY_A, COPY_B])
+def test_short_defect_is_judged(copy):
+    defect = [(11 * FRAME + 4000, 11 * FRAME + 4001)]
+    _, _, a, b = streams(13, delay_b=960, **{("defect_b" if copy else "defect_a"): defect})
+    model = PathSelectorModel(watched=(0, 25, 47))
+    model.write_register(CONTROL, 0)
+    for path in (0, 25, 47):
+        model.write_register(PATH_CONTROL + path, 2 if copy else 0)
+    model.run(a[:10 * FRAME], b[:10 * FRAME])
+    for path in (0, 25, 47):
+        model.write_register(PATH_CONTROL + path, 0)
+    history = {path: [] for path in (0, 25, 47)}
+    for frame in range(10, 13):
+        model.run(a[frame * FRAME:(frame + 1) * FRAME], b[frame * FRAME:(frame + 1) * FRAME])
+        for path in history:
+            history[path].append((model.read_register(PATH_STATUS + path) >> 1) & 1)
+    for path in history:
+        assert history[path] == [copy, 1 - copy, 1 - copy]
+
+
 def test_revertive_wait_to_restore():
     defect = [(11 * FRAME + 100, 12 * FRAME + 5000)]
     generator_a, generator_b, a, b = streams(22, delay_b=960, defect_a=defect)
