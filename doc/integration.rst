@@ -95,7 +95,7 @@ No phase relation between the two clocks is needed. All crossings inside the blo
 Resets
 ------
 
-``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are active low, asserted asynchronously and released inside the block through a synchronizer, so the chip may assert and release them at any time. The clock of each domain must run when its reset is released. Either reset may be asserted alone, and the effect of each is specified in Interface, section Resets alone.
+``rst_n`` resets the core and the register handshake, and ``reg_rst_n`` the register port. Both are active low, asserted asynchronously and released inside the block through synchronizers, so the chip may assert and release them at any time. The clock of each domain must run when its reset is released. Either reset may be asserted alone, and the effect of each is specified in Interface, section Resets alone.
 
 After ``rst_n`` is released, the block initializes its contexts in about 150 cycles and then starts each path as after power-up. Register accesses may begin in the first ``reg_clk`` cycle after either release. Software should wait for ``STATUS`` bit 0 before it reads path status. ``test_mode`` must be held at 0 in functional mode, because it bypasses the reset synchronizers.
 

@@ -14,13 +14,13 @@ Clocks and resets
    * - ``clk``
      - Core clock, 106 MHz (9.433 ns). A 125 us frame is 13,250 cycles.
    * - ``rst_n``
-     - Core reset, active low. Asserted asynchronously, released through a two-stage synchronizer on ``clk``.
+     - Core reset, active low. Asserted asynchronously, released through a two-stage synchronizer on ``clk``, and on ``reg_clk`` for the register handshake.
    * - ``reg_clk``
      - Register port clock, 40 MHz, asynchronous to ``clk``.
    * - ``reg_rst_n``
      - Register port reset, active low. Asserted asynchronously, released through a two-stage synchronizer on ``reg_clk``.
 
-``test_mode`` bypasses both reset synchronizers, so that scan controls the resets from the pins. It must be 0 in functional operation.
+``test_mode`` bypasses the reset synchronizers, so that scan controls the resets from the pins. It must be 0 in functional operation.
 
 Ingress ports
 -------------
@@ -282,7 +282,7 @@ Accesses that meet
 Resets alone
 ------------
 
-A core reset (``rst_n``) returns every register, context and selection to its reset value, and the banks' contents become don't-care. While it is asserted, ingress words are dropped, ``egress_valid`` is 0, and register requests are not acknowledged. After its release the monitor initializes its 144 contexts (about 150 cycles). Register requests are served from the first cycle after the release, and ``STATUS`` bit 0 shows when the initialization is done. Paths then start as after power-up. The first copy to reach a J1 in the normal pointer state joins alone and becomes active, and the other copy joins when its pairing is confirmed, at the eighth matching pair. Copy A is the selected copy, so a path that started on B moves to A at the next SPE start that both hold, without a hit.
+A core reset (``rst_n``) returns every register, context and selection to its reset value, and the banks' contents become don't-care. While it is asserted, ingress words are dropped, ``egress_valid`` is 0, and ``reg_ack`` does not rise. An access whose ``reg_ack`` rose before the assertion was made before the reset, which undoes a write. An access still waiting for ``reg_ack`` is made after the release, whatever the core had done before, and its ``reg_ack`` rises then. Its read returns the value after the reset, and its write takes effect. After its release the monitor initializes its 144 contexts (about 150 cycles). Register requests are served from the first cycle after the release, and ``STATUS`` bit 0 shows when the initialization is done. Paths then start as after power-up. The first copy to reach a J1 in the normal pointer state joins alone and becomes active, and the other copy joins when its pairing is confirmed, at the eighth matching pair. Copy A is the selected copy, so a path that started on B moves to A at the next SPE start that both hold, without a hit.
 
 A register port reset (``reg_rst_n``) returns the handshake to idle: ``reg_ack`` falls and a request in progress is dropped. A write that the core had already taken completes, and one that it had not taken is not made, so no write is partial. The registers and the traffic are not disturbed. While it is asserted, requests are ignored. A request may start in the first ``reg_clk`` cycle after the release.
 

@@ -192,9 +192,9 @@ Clocks and resets
 
 A register access crosses as a four-phase handshake. The port side loads the address, write flag and write data into flops without reset and raises its request, which reaches ``clk`` through a two-flop synchronizer. The core side makes the access and raises its acknowledge, which returns through a two-flop synchronizer. The holding register is loaded with the read data when the synchronized acknowledge rises, and the core keeps that data stable until the request falls. Each crossing path is bounded by the crossing budget in the timing table.
 
-Each reset is asserted asynchronously and released through a ``reset_synchronizer`` clocked in its domain. The outcome of a reset of either domain alone is specified in Interface, section Resets alone. It is reached as follows.
+Each reset is asserted asynchronously and released through a ``reset_synchronizer`` clocked in its domain. The port side's request flop and the acknowledge synchronizer are cleared by either reset, through a third ``reset_synchronizer`` on ``reg_clk`` that takes both pins. The outcome of a reset of either domain alone is specified in Interface, section Resets alone. It is reached as follows.
 
-- While ``rst_n`` is asserted, the ingress ports drop their words, the egress register holds ``egress_valid`` low and the core side of the handshake cannot take a request. A request that the port side holds is taken as soon as the core leaves reset, while the monitor initializes its contexts.
+- While ``rst_n`` is asserted, the ingress ports drop their words, the egress register holds ``egress_valid`` low and the core side of the handshake cannot take a request. The port side's request and synchronized acknowledge are held low, so ``reg_ack`` cannot rise, and the core's read data is cleared only together with the request. A request that has not been acknowledged is raised again after the release and taken as soon as the core leaves reset, while the monitor initializes its contexts. An acknowledged request is not raised again, so its write is not made a second time.
 - A register port reset clears the request and acknowledge flops of the port side. The address and data flops have no reset. A write that the core side has already taken therefore completes with the value that was presented, and a request that it had not yet seen is not taken. A request that falls at any point of an access ends that access on the core side, once a write already taken is done, and the acknowledge is dropped or not raised.
 - After a register port reset the port side keeps its request low for at least three ``reg_clk`` cycles and until it sees the acknowledge low. This lets the core side see the request fall and keeps a new request from being answered with the acknowledge of an older one.
 

@@ -43,6 +43,7 @@ module path_selector
   // resets
   logic core_rst_n;
   logic port_rst_n;
+  logic handshake_rst_n;
 
   reset_synchronizer u_core_reset (
     .clk         (clk),
@@ -56,6 +57,14 @@ module path_selector
     .async_rst_n (reg_rst_n),
     .test_mode   (test_mode),
     .sync_rst_n  (port_rst_n)
+  );
+
+  // the register handshake, which a reset of either side clears
+  reset_synchronizer u_handshake_reset (
+    .clk         (reg_clk),
+    .async_rst_n (rst_n && reg_rst_n),
+    .test_mode   (test_mode),
+    .sync_rst_n  (handshake_rst_n)
   );
 
   // ingress ports, copy A and copy B
@@ -348,6 +357,7 @@ module path_selector
     .scan_en         (scan_en),
     .reg_clk         (reg_clk),
     .reg_rst_n       (port_rst_n),
+    .handshake_rst_n (handshake_rst_n),
     .reg_req         (reg_req),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),

@@ -7,6 +7,7 @@ module register_file
 
   input  logic                  reg_clk,
   input  logic                  reg_rst_n,
+  input  logic                  handshake_rst_n,
   input  logic                  reg_req,
   input  logic                  reg_write,
   input  logic [9:0]            reg_addr,
@@ -67,14 +68,12 @@ module register_file
     if (!reg_rst_n) begin
       request_sampled <= 1'b0;
       port_state <= PORT_IDLE;
-      port_request <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
       request_sampled <= reg_req;
       case (port_state)
         PORT_IDLE: begin
           if (port_accept) begin
-            port_request <= 1'b1;
             port_state <= PORT_WAIT;
           end
         end
@@ -86,7 +85,6 @@ module register_file
         end
         PORT_DONE: begin
           if (!request_sampled) begin
-            port_request <= 1'b0;
             port_state <= PORT_DROP;
           end
         end
@@ -97,6 +95,16 @@ module register_file
           end
         end
       endcase
+    end
+  end
+
+  // a core reset clears the request too, and a request still waiting for its acknowledge is raised again after it
+  always_ff @(posedge reg_clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      port_request <= 1'b0;
+    end else begin
+      port_request <= port_accept || port_state == PORT_WAIT
+                      || (port_state == PORT_DONE && port_request && request_sampled);
     end
   end
 
@@ -137,7 +145,7 @@ module register_file
 
   synchronizer u_ack_sync (
     .clk      (reg_clk),
-    .rst_n    (reg_rst_n),
+    .rst_n    (handshake_rst_n),
     .async_in (core_acknowledge),
     .sync_out (acknowledge_synced)
   );
