@@ -14,13 +14,13 @@ Clocks and resets
    * - ``clk``
      - Core clock, 106 MHz (9.433 ns). A 125 us frame is 13,250 cycles.
    * - ``rst_n``
-     - Core reset, active low. Asserted asynchronously, released through a two-stage synchronizer on ``clk``.
+     - Core reset, active low. Asserted asynchronously, released through a two-stage synchronizer on ``clk``, and on ``reg_clk`` for the register handshake.
    * - ``reg_clk``
      - Register port clock, 40 MHz, asynchronous to ``clk``.
    * - ``reg_rst_n``
      - Register port reset, active low. Asserted asynchronously, released through a two-stage synchronizer on ``reg_clk``.
 
-``test_mode`` bypasses both reset synchronizers, so that scan controls the resets from the pins. It must be 0 in functional operation.
+``test_mode`` bypasses the reset synchronizers, so that scan controls the resets from the pins. It must be 0 in functional operation.
 
 Ingress ports
 -------------
@@ -125,7 +125,7 @@ Conditions. Each copy of each path is judged once a frame:
      - a B3 error count of at least ``SD_THRESHOLD`` within one ``SD_WINDOW``
      - after a whole window below the threshold
 
-B3 errors are counted as the number of mismatched bits of the BIP-8, 0 to 8 a frame.
+B3 errors are counted as the number of mismatched bits of the BIP-8, 0 to 8 a frame. A line defect present in any cycle since the last judgment of a path counts at its next judgment, however short it was.
 
 Selection rules, in order of priority:
 
@@ -283,7 +283,7 @@ Accesses that meet
 Resets alone
 ------------
 
-A core reset (``rst_n``) returns every register, context and selection to its reset value, and the banks' contents become don't-care. While it is asserted, ingress words are dropped, ``egress_valid`` is 0, and register requests are not acknowledged. After its release the monitor initializes its 144 contexts (about 150 cycles). Register requests are served from the first cycle after the release, and ``STATUS`` bit 0 shows when the initialization is done. Paths then start as after power-up. The first copy to reach a J1 in the normal pointer state joins alone and becomes active, and the other copy joins when its pairing is confirmed, at the eighth matching pair. Copy A is the selected copy, so a path that started on B moves to A at the next SPE start that both hold, without a hit. When A is still in LOP-P at the path's first judgment, selection rule 2 selects B, and the wait-to-restore, or non-revertive mode, keeps B after A recovers. When B frames a frame before A, B's first J1 finds no J1 of A within half an SPE, so the path is beyond reach and A is taken at its first J1 with a hit.
+A core reset (``rst_n``) returns every register, context and selection to its reset value, and the banks' contents become don't-care. While it is asserted, ingress words are dropped, ``egress_valid`` is 0, and ``reg_ack`` does not rise. An access whose ``reg_ack`` rose before the assertion was made before the reset, which undoes a write. An access still waiting for ``reg_ack`` is made after the release, whatever the core had done before, and its ``reg_ack`` rises then. Its read returns the value after the reset, and its write takes effect. After its release the monitor initializes its 144 contexts (about 150 cycles). Register requests are served from the first cycle after the release, and ``STATUS`` bit 0 shows when the initialization is done. Paths then start as after power-up. The first copy to reach a J1 in the normal pointer state joins alone and becomes active, and the other copy joins when its pairing is confirmed, at the eighth matching pair. Copy A is the selected copy, so a path that started on B moves to A at the next SPE start that both hold, without a hit. When A is still in LOP-P at the path's first judgment, selection rule 2 selects B, and the wait-to-restore, or non-revertive mode, keeps B after A recovers. When B frames a frame before A, B's first J1 finds no J1 of A within half an SPE, so the path is beyond reach and A is taken at its first J1 with a hit.
 
 A register port reset (``reg_rst_n``) returns the handshake to idle: ``reg_ack`` falls and a request in progress is dropped. A write that the core had already taken completes, and one that it had not taken is not made, so no write is partial. The registers and the traffic are not disturbed, with one exception: a read of ``OVERRUN_COUNT`` that the core had taken clears the count, and the dropped value is lost. While it is asserted, requests are ignored. A request may start in the first ``reg_clk`` cycle after the release.
 

@@ -141,7 +141,7 @@ A path carries one SPE of 196 words in each 125 us frame of 13,250 cycles. A lan
 Path monitor
 ------------
 
-The monitor serves the 96 combinations of path and copy in turn, once a frame each, which leaves about 138 cycles for each judgment. A judgment is a read-modify-write of the context of that path and copy in the context RAM and takes a few cycles. It reads the frame summary of the path from the pointer interpreter, clears its sticky bits, and updates the B3 error counts, the signal fail and signal degrade windows and the AIS-P and LOP-P state. The declaration and clearing of the conditions, and the selection rules, are given in Interface, section Selection. The 48 selector contexts hold the selection state of each path, such as the wait-to-restore count. The selected copy itself is kept only in scheduler flops.
+The monitor serves the 96 combinations of path and copy in turn, once a frame each, which leaves about 138 cycles for each judgment. A judgment is a read-modify-write of the context of that path and copy in the context RAM and takes a few cycles. It reads the frame summary of the path from the pointer interpreter, clears its sticky bits, and updates the B3 error counts, the signal fail and signal degrade windows and the AIS-P and LOP-P state. The declaration and clearing of the conditions, and the selection rules, are given in Interface, section Selection. The 48 selector contexts hold the selection state of each path, such as the wait-to-restore count. The selected copy itself is kept only in scheduler flops. A line defect is held for each copy in a pending flag with the number of the path judged last when the defect was seen. Every judgment takes the flag as a line defect, and the next judgment of that path clears it, so every path judges a defect of one cycle.
 
 The differential delay is taken from the J1 words of the two copies by the scheduler's pair engines, which report it with the reach flag. The J1 of each SPE is paired with the nearest J1 of the other copy, and the pairing is confirmed by 8 pairs in a row whose B3 bytes agree, each at a delay within 10 words of the pair before. A pairing that fails, a delay beyond reach, a copy dropped ahead of an overrun, or an overrun flags the path as beyond reach, and a later confirmation within reach clears the flag.
 
@@ -200,9 +200,9 @@ Clocks and resets
 
 A register access crosses as a four-phase handshake. The port side loads the address, write flag and write data into flops without reset and raises its request, which reaches ``clk`` through a two-flop synchronizer. The core side makes the access and raises its acknowledge, which returns through a two-flop synchronizer. The holding register is loaded with the read data when the synchronized acknowledge rises, and the core keeps that data stable until the request falls. Each crossing path is bounded by the crossing budget in the timing table.
 
-Each reset is asserted asynchronously and released through a ``reset_synchronizer`` clocked in its domain. The outcome of a reset of either domain alone is specified in Interface, section Resets alone. It is reached as follows.
+Each reset is asserted asynchronously and released through a ``reset_synchronizer`` clocked in its domain. The port side's request flop and the acknowledge synchronizer are cleared by either reset, through a third ``reset_synchronizer`` on ``reg_clk`` that takes both pins. The outcome of a reset of either domain alone is specified in Interface, section Resets alone. It is reached as follows.
 
-- While ``rst_n`` is asserted, the ingress ports drop their words, the egress register holds ``egress_valid`` low and the core side of the handshake cannot take a request. A request that the port side holds is taken as soon as the core leaves reset, while the monitor initializes its contexts.
+- While ``rst_n`` is asserted, the ingress ports drop their words, the egress register holds ``egress_valid`` low and the core side of the handshake cannot take a request. The port side's request and synchronized acknowledge are held low, so ``reg_ack`` cannot rise, and the core's read data is cleared only together with the request. A request that has not been acknowledged is raised again after the release and taken as soon as the core leaves reset, while the monitor initializes its contexts. An acknowledged request is not raised again, so its write is not made a second time.
 - A register port reset clears the request and acknowledge flops of the port side. The address and data flops have no reset. A write that the core side has already taken therefore completes with the value that was presented, and a request that it had not yet seen is not taken. A request that falls at any point of an access ends that access on the core side, once a write already taken is done, and the acknowledge is dropped or not raised.
 - After a register port reset the port side keeps its request low for at least three ``reg_clk`` cycles and until it sees the acknowledge low. This lets the core side see the request fall and keeps a new request from being answered with the acknowledge of an older one.
 
