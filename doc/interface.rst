@@ -125,7 +125,7 @@ Conditions. Each copy of each path is judged once a frame:
      - a B3 error count of at least ``SD_THRESHOLD`` within one ``SD_WINDOW``
      - after a whole window below the threshold
 
-B3 errors are counted as the number of mismatched bits of the BIP-8, 0 to 8 a frame. A line defect present in any cycle since the last judgment of a path counts at its next judgment, however short it was.
+B3 errors are counted as the number of mismatched bits of the BIP-8, 0 to 8 a frame. A line defect present in any cycle since the last judgment of a path counts at its next judgment, however short it was. ``PATH_STATUS`` shows signal fail while a line defect lasts, and from a judgment that counts one until the next judgment of that path.
 
 Selection rules, in order of priority:
 

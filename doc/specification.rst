@@ -141,7 +141,7 @@ A path carries one SPE of 196 words in each 125 us frame of 13,250 cycles. A lan
 Path monitor
 ------------
 
-The monitor serves the 96 combinations of path and copy in turn, once a frame each, which leaves about 138 cycles for each judgment. A judgment is a read-modify-write of the context of that path and copy in the context RAM and takes a few cycles. It reads the frame summary of the path from the pointer interpreter, clears its sticky bits, and updates the B3 error counts, the signal fail and signal degrade windows and the AIS-P and LOP-P state. The declaration and clearing of the conditions, and the selection rules, are given in Interface, section Selection. The 48 selector contexts hold the selection state of each path, such as the wait-to-restore count. The selected copy itself is kept only in scheduler flops. A line defect is held for each copy in a pending flag with the number of the path judged last when the defect was seen. Every judgment takes the flag as a line defect, and the next judgment of that path clears it, so every path judges a defect of one cycle.
+The monitor serves the 96 combinations of path and copy in turn, once a frame each, which leaves about 138 cycles for each judgment. A judgment is a read-modify-write of the context of that path and copy in the context RAM and takes a few cycles. It reads the frame summary of the path from the pointer interpreter, clears its sticky bits, and updates the B3 error counts, the signal fail and signal degrade windows and the AIS-P and LOP-P state. The declaration and clearing of the conditions, and the selection rules, are given in Interface, section Selection. The 48 selector contexts hold the selection state of each path, such as the wait-to-restore count. The selected copy itself is kept only in scheduler flops. A line defect is held for each copy in a pending flag with the number of the path judged last when the defect was seen. Every judgment takes the flag as a line defect, and the next judgment of that path clears it, so every path judges a defect of one cycle. A flag for each path and copy keeps the line defect of its last judgment for the signal fail bit of ``PATH_STATUS``.
 
 The differential delay is taken from the J1 words of the two copies by the scheduler's pair engines, which report it with the reach flag. The J1 of each SPE is paired with the nearest J1 of the other copy, and the pairing is confirmed by 8 pairs in a row whose B3 bytes agree, each at a delay within 10 words of the pair before. A pairing that fails, a delay beyond reach, a copy dropped ahead of an overrun, or an overrun flags the path as beyond reach, and a later confirmation within reach clears the flag.
 

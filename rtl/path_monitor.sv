@@ -163,6 +163,7 @@ module path_monitor
   logic [5:0]      judged_path;
   logic [1:0]      defect_update;
   logic            select_step;
+  logic [PATHS-1:0][1:0] defect_judged;
 
   // the path judged last, where a judgment in this cycle counts as done
   assign select_step = visit_active && visit_step == 3'd5;
@@ -271,6 +272,7 @@ module path_monitor
       new_wtr <= '0;
       defect_pending <= '0;
       defect_last_path <= '0;
+      defect_judged <= '0;
       wtr_limit <= '0;
       wtr_running <= '0;
       select_write <= 1'b0;
@@ -369,6 +371,9 @@ module path_monitor
         end else if (select_step && visit_path == defect_last_path[c]) begin
           defect_pending[c] <= 1'b0;
         end
+        if (select_step) begin
+          defect_judged[visit_path][c] <= line_defect[c] || defect_pending[c];
+        end
       end
 
       // the wait is over when the count before this frame reaches the wait less one, so the sum stays out of the compare
@@ -428,7 +433,7 @@ module path_monitor
     for (int p = 0; p < PATHS; p++) begin
       for (int c = 0; c < 2; c++) begin
         pointer_fail[p][c] = ais[p][c] || lop[p][c];
-        signal_fail[p][c] = line_defect[c] || ais[p][c] || lop[p][c] || sf_ber[p][c];
+        signal_fail[p][c] = line_defect[c] || defect_judged[p][c] || ais[p][c] || lop[p][c] || sf_ber[p][c];
         signal_degrade[p][c] = sd_ber[p][c];
       end
     end
