@@ -27,7 +27,7 @@ reason = "the request's direction, address and data are held from before the req
 scheme = "qualified"
 from = ["u_register_file.core_read_data"]
 to = ["u_register_file.reg_rdata"]
-reason = "the read data holding register loads only behind the synchronized acknowledge, and the core holds its read data until the request falls"
+reason = "the read data holding register loads only behind the synchronized acknowledge, and the core holds its read data until the request falls or a core reset, which clears the port side's request and synchronized acknowledge through the port's own reset synchronizer, clears it"
 
 # resets
 [[crossing]]
