@@ -131,7 +131,7 @@ Reach is not a condition for sending. A path beyond reach waits for its active c
 
 A copy that starts alone at its J1, on a path that waits for no copy or as the pending copy of a path beyond reach, holds none of the words that were picked before. When the path was picked in the cycle of the start, the commit of that pick is dropped at the next edge, so the start takes precedence and the J1 is the next word of the path that is sent. The pick itself sent a word of the old copy or a fill word.
 
-When both copies are waited for and the held count of one reaches ``WORDS_PER_PATH`` - 1 while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The copy that holds the words is kept, because it is the other copy that stalls the path, and it takes two more writes of that copy to overrun, about 130 cycles, in which the path is picked. When the copy taken out was the active one, the path then paces fill words, which no write holds off and which are served first, so each such path is picked within one turn of at most 48 picks even when the guard acts on every path at once. Within reach the earlier copy holds at most 83 words while the later one lacks the next word, for every placement of idle cycles that the interface allows (section Reach), so the rule never acts within reach. A write of a waited-for copy to a path whose held count is already ``WORDS_PER_PATH`` is an overrun. It raises the overrun event of that bank, which the register file counts, and the copy stops being waited for. A pick of that path reading that copy that commits at the same edge as the write frees a word first, because the picked word leaves the bank one edge before the written word reaches it, so the count stays at ``WORDS_PER_PATH`` and no overrun is raised. When the copy that is read overruns, the path is flagged beyond reach and the other copy leaves with it, so the SPE ends short at the last word sent, and the path starts again at the next J1 of a copy that joins alone. Only ingress above the nominal rate overruns a bank. An earlier copy that is read at a delay near reach has only a few words of room, so after such a burst it can overrun again at each new start until the egress has read the backlog, about two frames in the bench's test ``overrun_active``. With the rule before it, an overrun is left only for a path that is not picked for 85 word times. Such a path exists when both copies send a whole frame as one burst at the same byte phase on every path, so that all eight banks write in the same cycles and egress can read in only about 75% of them. The held counts then grow while the later copy holds the next word, the guard does not act, and the copy with the longest lead overruns (B-step test ``bstep_overrun``).
+When both copies are waited for and the held count of one reaches ``WORDS_PER_PATH`` - 1 while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The copy that holds the words is kept, because it is the other copy that stalls the path, and it takes two more writes of that copy to overrun, about 130 cycles, in which the path is picked. When the copy taken out was the active one, the path then paces fill words, which no write holds off and which are served ahead of the round robin with the paths that writes held off. Within reach the earlier copy holds at most 83 words while the later one lacks the next word, for every placement of idle cycles that the interface allows (section Reach), so the rule never acts within reach. A write of a waited-for copy to a path whose held count is already ``WORDS_PER_PATH`` is an overrun. It raises the overrun event of that bank, which the register file counts, and the copy stops being waited for. A pick of that path reading that copy that commits at the same edge as the write frees a word first, because the picked word leaves the bank one edge before the written word reaches it, so the count stays at ``WORDS_PER_PATH`` and no overrun is raised. When the copy that is read overruns, the path is flagged beyond reach and the other copy leaves with it, so the SPE ends short at the last word sent, and the path starts again at the next J1 of a copy that joins alone. Only ingress above the nominal rate overruns a bank. An earlier copy that is read at a delay near reach has only a few words of room, so after such a burst it can overrun again at each new start until the egress has read the backlog, about two frames in the bench's test ``overrun_active``. With the rule before it, an overrun is left only for a path that is not picked for 85 word times. Such a path exists when both copies send a whole frame as one burst at the same byte phase on every path, so that all eight banks write in the same cycles and egress can read in only about 75% of them. The held counts then grow while the later copy holds the next word, the guard does not act, and the copy with the longest lead overruns (B-step test ``bstep_overrun``).
 
 Bank load
 ^^^^^^^^^
