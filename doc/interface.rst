@@ -56,11 +56,11 @@ Pointer interpretation
 Each path of each copy is interpreted as GR-253 and G.707 define for the STS-1 (AU-3) pointer:
 
 - H1 and H2 give the NDF bits (1001 is a new data flag, 0110 normal, and one bit of error is tolerated) and a 10-bit offset from 0 to 782, counted from the SPE byte after H3.
-- In the normal state, a new data flag with a valid offset sets the offset at once. The same valid offset with normal NDF in three frames running sets it too.
+- In the normal state, a new data flag with a valid offset sets the offset at once, even when it is the offset in use. The same valid offset with normal NDF in three frames running sets it too. Either is a new pointer.
 - With normal NDF and an offset that matches neither, three or more of the five I bits inverted and at most two D bits inverted is an increment: the byte after H3 in that frame is a stuff byte and the offset then grows by one. The D bits decide a decrement the same way: H3 carries an SPE byte and the offset falls by one. An increment or decrement is not accepted in the three frames after a change of offset.
 - Eight invalid pointers running, or eight new data flags running, is loss of pointer (LOP-P). H1 and H2 all ones in three frames running is path AIS (AIS-P). AIS-P ends with three equal valid pointers or a new data flag with a valid pointer. LOP-P ends with three equal valid pointers, and goes to AIS-P on three frames of all ones.
 
-A path in AIS-P or LOP-P writes no SPE bytes. The SPE of a path is 783 bytes, from J1 to the byte before the next J1 at a steady pointer. J1 is the first byte of the path overhead column and B3 is the next byte of that column, 87 SPE bytes after J1. B3 carries the BIP-8 of the previous SPE.
+A path in AIS-P or LOP-P writes no SPE bytes. The SPE of a path is 783 bytes, from J1 to the byte before the next J1 at a steady pointer. A new pointer is a fault of its copy from its first J1, where it cuts or stretches the SPE, and not from the H1 and H2 that announce it. A new data flag accepted with the offset in use is a new pointer too, and its first J1 ends an SPE of the normal length. J1 is the first byte of the path overhead column and B3 is the next byte of that column, 87 SPE bytes after J1. B3 carries the BIP-8 of the previous SPE.
 
 Egress port
 -----------
@@ -89,7 +89,7 @@ Egress port
 
 Every output is driven from a register and holds its value while ``egress_valid`` is 0. The order of words of one path is the order of its SPE bytes. Words of different paths interleave in any order.
 
-An SPE leaves as 196 words: the first with ``egress_spe_start``, then 194 words of 4 bytes, and a last word of 3 bytes. An SPE that a new pointer cuts short on the only waited-for copy ends with a word of 1 to 4 bytes, and the next word of that path starts an SPE. So does an SPE whose copy being read overruns its bank, which only ingress above the nominal rate can cause (section Selection). With both copies idle or failed, a path sends nothing.
+An SPE leaves as 196 words: the first with ``egress_spe_start``, then 194 words of 4 bytes, and a last word of 3 bytes. An SPE that a new pointer cuts short on the only waited-for copy ends with a word of 1 to 4 bytes, and the next word of that path starts an SPE. So does an SPE whose copy being read overruns its bank, which only ingress above the nominal rate can cause (section Selection). An SPE that a new pointer stretches on the only waited-for copy leaves as 196 words. With both copies idle or failed, a path sends nothing.
 
 In a full frame 9,408 words leave, one SPE of every path, at the ingress rate. With no contention, a word leaves at most 9 cycles after the edge that samples its last byte at the ingress port of the later of the copies that the path waits for. The design takes 8.
 
@@ -98,7 +98,7 @@ Selection
 
 For each path the selector has an active copy, whose words are sent, and a pending copy, which it will take. Both copies are written to delay banks of 85 words per path, and a word is sent only when every copy that the path waits for holds it. The copies therefore stay word-aligned, and a change of copy at an SPE start loses or repeats no byte. That is a hitless switch.
 
-A copy is waited for when it is in the normal pointer state, its line has no defect, and its J1 pairing with the other copy is confirmed within reach. It joins at the pair that confirms the pairing and leaves on AIS-P, LOP-P, a line defect, a new pointer that cuts or stretches its SPE, an overrun of its bank, or a pairing that fails. When a pairing fails, the copy that is not active leaves.
+A copy is waited for when it is in the normal pointer state, its line has no defect, and its J1 pairing with the other copy is confirmed within reach. It joins at the pair that confirms the pairing and leaves on AIS-P, LOP-P, a line defect, a new pointer while the other copy is waited for, an overrun of its bank, or a pairing that fails. The only waited-for copy goes on at the J1 of its new pointer. When a pairing fails, the copy that is not active leaves.
 
 When both copies are waited for and one of them holds 84 words of the path that have not been sent, two writes before an overrun of its 85 words, while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The full copy goes on without loss. This happens when the delay of the later copy drifts beyond reach or its words stop before its defect is flagged, and it keeps the good copy from an overrun.
 
@@ -106,7 +106,7 @@ A path with no waited-for copy takes the first copy that reaches a J1 in the nor
 
 J1 pairing. The J1 of each SPE is paired with the nearest J1 of the other copy, which is the other copy's J1 written less than 98 words (half an SPE) before it. The differential delay is the number of words that the later copy's J1 word is written after the earlier one's. A path is within reach when the delay is at most 81 words (about 52 us). A pair matches when the B3 bytes of the two copies are equal. The B3 bytes compared are those that each copy received in the SPE before the pair, or, where a copy had a fault since, those of the pair's own SPEs, which arrive 21 words after the J1.
 
-The pairing is confirmed by 8 matching pairs in a row at one delay within reach, and it stays confirmed while later pairs match at that delay. A matching pair at another delay, a pair that does not match and the first pair after a fault of either copy start the count again, and a waited-for copy stays waited for all the same. The pairing fails on 4 pairs in a row that do not match, and at once on a delay beyond reach or when no J1 of the other copy comes within half an SPE. A path whose other copy sends no J1, because it is in a fault, is therefore flagged beyond reach, and a switch to that copy before its pairing is confirmed again, 8 frames after its return, is taken at its J1 with a hit. A fault of a copy is a line defect, AIS-P, LOP-P or a new pointer. A single B3 error on either copy therefore neither fails a good pairing nor confirms a wrong one. Two unrelated SPEs match in one pair out of 256.
+The pairing is confirmed by 8 matching pairs in a row at one delay within reach, and it stays confirmed while later pairs match at that delay. A matching pair at another delay and a pair that does not match start the count again, and a waited-for copy stays waited for all the same. After a fault of either copy, the count starts again at the first pair with a J1 of that copy written after the fault, even when the other J1 of the pair was written during the fault, and a J1 that a copy writes during its own fault pairs with nothing. The pairing fails on 4 pairs in a row that do not match, and at once on a delay beyond reach or when no J1 of the other copy comes within half an SPE. A path whose other copy sends no J1, because it is in a fault, is therefore flagged beyond reach, and a switch to that copy before its pairing is confirmed again, 8 frames after its return, is taken at its J1 with a hit. A fault of a copy is a line defect, AIS-P, LOP-P or a new pointer. A single B3 error on either copy therefore neither fails a good pairing nor confirms a wrong one. Two unrelated SPEs match in one pair out of 256.
 
 A failed pairing, a delay beyond reach, a copy that leaves because the other copy is about to overrun, or an overrun flags the path beyond reach. A later confirmation within reach clears the flag.
 

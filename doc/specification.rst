@@ -98,11 +98,13 @@ Read scheduler
 Alignment
 ^^^^^^^^^
 
-Alignment is anchored on J1. For each path and copy the scheduler keeps a held-word count, a read pointer and the J1 records of the SPE starts held in the bank (the word address and the byte count of a flushed word). Eight pair engines, one for the words of each bank, pair each J1 with the nearest J1 of the other copy. The B3 bytes are taken from the bank writes. A pair compares the B3 bytes that each copy held at its J1, and when either of these was written before a fault of its copy, or is missing, the pair waits for the B3 bytes of its own two SPEs. Each path record keeps a run of matching pairs at one delay (4 bits) and a run of pairs that do not match (3 bits). The pairing is confirmed when the first run reaches 8 and fails when the second reaches 4.
+Alignment is anchored on J1. For each path and copy the scheduler keeps a held-word count, a read pointer and the J1 records of the SPE starts held in the bank (the word address and the byte count of a flushed word). Eight pair engines, one for the words of each bank, pair each J1 with the nearest J1 of the other copy. The B3 bytes are taken from the bank writes. A pair compares the B3 bytes that each copy held at its J1, and when either of these was written before a fault of its copy, or is missing, or the copy of the earlier J1 has had a fault since that J1, the pair waits for the B3 bytes of its own two SPEs. A J1 word that a copy writes during its fault opens and closes no pair. Each path record keeps a run of matching pairs at one delay (4 bits) and a run of pairs that do not match (3 bits). A fault of either copy clears the first run at the next word of the path, and a pair compared on the B3 bytes of its own SPEs starts it at 1. The pairing is confirmed when the first run reaches 8 and fails when the second reaches 4.
 
-A path with no waited-for copy takes the first copy that writes a J1 in the normal state with no line defect, and that copy joins alone with its read pointer on the J1. The other copy joins at the pair that confirms the pairing, which is always a pair whose B3 bytes are compared at the later J1, because a fault of either copy restarts the run. Its read pointer is set to its own J1 word plus the number of words that the waited copy has read past its J1, so that both stand on the same word of the pair, and its count is its words written since its J1 less that number. The count goes below zero when the joining copy is the later one, and the path then waits until that copy holds the word. When the pairing fails, the copy that is not active leaves. The read pointer and count are formed by a join engine that serves the 12 paths of a lane, one join at a time over five cycles, while the path is not picked. The engine refuses the join when the joining copy would then hold more than ``WORDS_PER_PATH`` words, because its oldest words are overwritten, and the copy joins at a later confirming pair.
+A path with no waited-for copy takes the first copy that writes a J1 in the normal state with no line defect, and that copy joins alone with its read pointer on the J1. The other copy joins at the pair that confirms the pairing, which is always a pair whose B3 bytes are compared at the later J1, because a fault of either copy restarts the run. Its read pointer is set to its own J1 word plus the number of words that the waited copy has read past its J1, so that both stand on the same word of the pair, and its count is its words written since its J1 less that number. The count goes below zero when the joining copy is the later one, and the path then waits until that copy holds the word. When the pairing fails, the copy that is not active leaves. The read pointer and count are formed by a join engine that serves the 12 paths of a lane, one join at a time over five cycles, while the path is not picked. The engine refuses the join when the joining copy would then hold more than ``WORDS_PER_PATH`` words, because its oldest words are overwritten, or when its read pointer is not on its J1, because it left after that J1, and the copy joins at a later confirming pair.
 
-A copy is waited for while it is in the normal pointer state, its line has no defect and its pairing is confirmed within reach. It leaves on AIS-P, LOP-P, a line defect, a new pointer that cuts or stretches its SPE, an overrun, a pairing that fails, or when the other copy is about to overrun. A copy that is not waited for continues to write its bank, and its count holds the words written since its last J1, up to ``WORDS_PER_PATH``. Its read pointer stands on that J1 until it joins. A count of ``WORDS_PER_PATH`` means that the J1 may have been overwritten, so it holds at that value, and the copy cannot join until its next J1 sets the pointer and the count again. A copy that overruns leaves with that count.
+A copy is waited for while it is in the normal pointer state, its line has no defect and its pairing is confirmed within reach. It leaves on AIS-P, LOP-P, a line defect, a new pointer while the other copy is waited for, an overrun, a pairing that fails, or when the other copy is about to overrun. A copy that is not waited for continues to write its bank, and its count holds the words written since its last J1, up to ``WORDS_PER_PATH``. Its read pointer stands on that J1 until it joins. A count of ``WORDS_PER_PATH`` means that the J1 may have been overwritten, so it holds at that value, and the copy cannot join until its next J1 sets the pointer and the count again. A copy that overruns leaves with that count.
+
+A new pointer is a fault from its first J1. The pointer interpreter flags it at the J1 byte at the new offset, and the monitor's watch passes the flag to the scheduler within 18 cycles that carry ingress words, while the packer writes that J1 word at least 36 ingress words later. At that word the B3 bytes and the pairs of the copy are handled as after any other fault. While both copies are waited for, the copy leaves at the flushed word of a cut SPE, or at the J1 word when the SPE was stretched or kept its length. The only waited-for copy goes on, so its SPE ends with the flushed word or after its 196 words, and the new J1 follows.
 
 Eligibility and the pick
 ^^^^^^^^^^^^^^^^^^^^^^^^

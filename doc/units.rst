@@ -63,7 +63,7 @@ Pointer interpreter to packer
 Pointer interpreter to monitor
 ------------------------------
 
-The monitor reads a frame summary of one path at a time. It drives ``summary_path``, and the outputs below are selected from the path contexts without a register, so the monitor registers them. ``summary_clear`` in the same cycle clears that path's sticky bits at the next edge, and the lane's root clock gate must be enabled in that cycle. A new offset and a B3 check show in the summary from edge E2 of their H2 or B3 byte.
+The monitor reads a frame summary of one path at a time. It drives ``summary_path``, and the outputs below are selected from the path contexts without a register, so the monitor registers them. ``summary_clear`` in the same cycle clears that path's sticky bits at the next edge, and the lane's root clock gate must be enabled in that cycle. A new pointer shows in the summary from edge E2 of its first J1 byte, and a B3 check from edge E2 of the B3 byte.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +76,7 @@ The monitor reads a frame summary of one path at a time. It drives ``summary_pat
      - ``POINTER_NORMAL``, ``POINTER_AIS`` or ``POINTER_LOP``
    * - ``summary_new_pointer``
      - 1
-     - Sticky: a new offset was taken (new data flag or three equal offsets)
+     - Sticky: the first J1 of a new pointer was marked (new data flag, also at the offset in use, or three equal offsets)
    * - ``summary_b3_fresh``
      - 1
      - Sticky: a B3 byte was received and checked

@@ -297,6 +297,8 @@ class PointerInterpreter:
         self.previous_bip = None
 
         self.new_pointer = False
+        self.renewed = False
+        self.new_j1 = False
         self.b3_fresh = False
         self.b3_errors = 0
         self.b3_byte = 0
@@ -410,17 +412,23 @@ class PointerInterpreter:
             self._enter(POINTER_NORMAL)
         self.offset = value
         self.changed = self.frame
-        self.new_pointer = True
+        self.renewed = True
 
     def _enter(self, state):
         self.state = state
         if state != POINTER_NORMAL:
+            self.renewed = False
             self.offset = None
             self.in_spe = False
             self.previous_bip = None
         self.events.append(("state", state))
 
     def _spe_byte(self, value, j1):
+        # a new pointer shows at its first J1, which cuts or stretches the SPE before it
+        if j1 and self.renewed:
+            self.renewed = False
+            self.new_pointer = True
+            self.new_j1 = True
         if j1:
             if self.in_spe:
                 self.previous_bip = self.bip
@@ -537,11 +545,12 @@ class Receiver:
             if result is None:
                 continue
 
-            words, event = self.packers[path].byte(*result)
+            words, _ = self.packers[path].byte(*result)
             for word in words:
                 events.append((path, "word", word))
-            if event:
-                events.append((path, event, None))
+            if interpreter.new_j1:
+                interpreter.new_j1 = False
+                events.append((path, "new", None))
         return events
 
 
@@ -633,6 +642,7 @@ class J1Record:
     index: int
     previous_b3: int = None
     b3: int = None
+    stale: bool = False
     valid: bool = True
     paired: bool = False
 
@@ -664,6 +674,7 @@ class PathState:
     joined: list = field(default_factory=lambda: [False, False])
     records: list = field(default_factory=lambda: [None, None])
     last_b3: list = field(default_factory=lambda: [None, None])
+    stale: list = field(default_factory=lambda: [True, True])
     pairs: list = field(default_factory=list)
     matches: int = 0
     mismatches: int = 0
@@ -799,7 +810,7 @@ class PathSelectorModel:
                     if value != POINTER_NORMAL:
                         self._fault(path, copy)
                 else:
-                    self._fault(path, copy)
+                    self._new_pointer(path, copy)
 
         # pairs and the overrun guard act after both copies have written in this tick
         for path, copy, record in j1_writes:
@@ -830,7 +841,9 @@ class PathSelectorModel:
         if not word.first or not self.healthy(path, copy):
             return None
 
-        record = J1Record(len(bank) - 1, path.last_b3[copy])
+        # the first J1 after a fault pairs on the B3 bytes of its own SPEs
+        record = J1Record(len(bank) - 1, path.last_b3[copy], stale=path.stale[copy])
+        path.stale[copy] = False
         if path.records[copy]:
             path.records[copy].valid = False
         path.records[copy] = record
@@ -869,12 +882,21 @@ class PathSelectorModel:
                     and words[-1].copy == copy and words[-2].copy != copy and not (words[-1].fill or words[-2].fill)):
                 path.active = 1 - copy
 
-    # line defect, AIS-P, LOP-P or a new pointer
+    # line defect, AIS-P or LOP-P
     def _fault(self, path, copy):
         self._leave(path, copy)
+        self._restart(path, copy)
+
+    # the only waited-for copy goes on at the J1 of its new pointer
+    def _new_pointer(self, path, copy):
+        if path.waited(1 - copy):
+            self._leave(path, copy)
+        self._restart(path, copy)
+
+    def _restart(self, path, copy):
+        path.stale[copy] = True
         if path.records[copy]:
-            path.records[copy].valid = False
-            path.records[copy] = None
+            path.records[copy].stale = True
         path.last_b3[copy] = None
         path.matches = 0
 
@@ -932,14 +954,15 @@ class PathSelectorModel:
             first, second = pair.records
             if not (first.valid and second.valid):
                 path.pairs.remove(pair)
-            elif first.previous_b3 is not None and second.previous_b3 is not None:
+            elif (first.previous_b3 is not None and second.previous_b3 is not None
+                  and not (first.stale or second.stale)):
                 path.pairs.remove(pair)
                 self._conclude(path, pair, first.previous_b3 == second.previous_b3)
             elif first.b3 is not None and second.b3 is not None:
                 path.pairs.remove(pair)
-                self._conclude(path, pair, first.b3 == second.b3)
+                self._conclude(path, pair, first.b3 == second.b3, own=True)
 
-    def _conclude(self, path, pair, match):
+    def _conclude(self, path, pair, match, own=False):
         path.delay = pair.delay
         path.later_b = pair.later == COPY_B
         if pair.delay > self.reach:
@@ -953,10 +976,10 @@ class PathSelectorModel:
                 self._fail(path)
             return
 
-        # a run at another delay starts again at 1, and the joined copies stay
+        # a run at another delay, or on the B3 bytes of its own SPEs, starts again at 1, and the joined copies stay
         path.mismatches = 0
         run = (pair.delay, path.later_b and pair.delay > 0)
-        path.matches = path.matches + 1 if run == path.run else 1
+        path.matches = path.matches + 1 if run == path.run and not own else 1
         path.run = run
         if path.matches < CONFIRM_PAIRS:
             return

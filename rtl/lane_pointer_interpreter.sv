@@ -426,6 +426,11 @@ module lane_pointer_interpreter
 
   assign pointer_write = stage_valid ? pointer_next : pointer_taken;
 
+  // the J1 after an accepted pointer, which a change age of 0 without a justification marks until the next H2
+  logic new_j1;
+
+  assign new_j1 = byte_j1 && pointer_taken.change_age == 2'd0 && pointer_taken.justify == JUSTIFY_NONE;
+
   // path contexts, one gate each
 
   logic [P-1:0] write_select;
@@ -461,7 +466,8 @@ module lane_pointer_interpreter
     assign pointer_context[p] = pointer_held;
     assign byte_context[p] = byte_held;
 
-    // a set in the cycle of a clear wins, so no event is lost
+    // a new pointer is flagged at its first J1, the one that cuts or stretches the SPE; a set in the cycle of a
+    // clear wins, so no event is lost
     logic new_pointer_held;
     logic b3_fresh_held;
 
@@ -470,7 +476,7 @@ module lane_pointer_interpreter
         new_pointer_held <= 1'b0;
         b3_fresh_held <= 1'b0;
       end else begin
-        new_pointer_held <= (write_select[p] && stage_valid && accept) || (new_pointer_held && !summary_select[p]);
+        new_pointer_held <= (write_select[p] && new_j1) || (new_pointer_held && !summary_select[p]);
         b3_fresh_held <= (write_select[p] && b3_checked) || (b3_fresh_held && !summary_select[p]);
       end
     end

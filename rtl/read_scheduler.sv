@@ -86,10 +86,12 @@ module read_scheduler
     input logic [1:0]                   first,
     input logic [1:0]                   b3_word,
     input logic [1:0][7:0]              low_byte,
-    input logic [1:0]                   stale
+    input logic [1:0]                   stale,
+    input logic [1:0]                   faulted
   );
     pair_result_t                 result;
     pair_record_t                 next;
+    logic [1:0]                   j1;
     logic                         both;
     logic                         closing;
     logic                         closer;
@@ -115,24 +117,28 @@ module read_scheduler
     // a B3 kept from before a fault belongs to no SPE next to the J1
     b3_valid = state.b3_seen & ~stale;
 
-    both = first[0] && first[1];
-    closing = both || (state.open && first[!state.copy]);
+    // a J1 written in a fault of its copy pairs with nothing
+    j1 = first & ~faulted;
+
+    both = j1[0] && j1[1];
+    closing = both || (state.open && j1[!state.copy]);
     closer = both ? 1'b1 : !state.copy;
     if (both) begin
       b3_usable = b3_valid == 2'b11;
       b3_match = state.b3[0] == state.b3[1];
       pair_delay = '0;
     end else begin
-      b3_usable = state.open_b3_valid && b3_valid[closer];
+      // a fault of the opening copy after its J1 makes the pair compare the B3 bytes of its own SPEs too
+      b3_usable = state.open_b3_valid && !stale[state.copy] && b3_valid[closer];
       b3_match = state.open_b3 == state.b3[closer];
       pair_delay = state.count + OFFSET_WIDTH'(hit[state.copy]);
     end
     pair_later = both ? 1'b0 : closer;
     same_delay = pair_delay == state.delay && pair_later == state.later;
     beyond_now = closing && pair_delay > REACH;
-    opening = (first[0] || first[1]) && !closing;
-    timeout = state.open && hit[state.copy] && !first[state.copy] && state.count == HALF_SPE && !closing;
-    out_of_reach = state.open && hit[state.copy] && !first[state.copy] && state.count == REACH && !closing;
+    opening = (j1[0] || j1[1]) && !closing;
+    timeout = state.open && hit[state.copy] && !j1[state.copy] && state.count == HALF_SPE && !closing;
+    out_of_reach = state.open && hit[state.copy] && !j1[state.copy] && state.count == REACH && !closing;
     matched = closing && b3_usable && b3_match;
 
     // B3 is the low byte of the 22nd word of an SPE
@@ -145,15 +151,15 @@ module read_scheduler
       end
     end
 
-    if (state.open && hit[state.copy] && !first[state.copy]) begin
+    if (state.open && hit[state.copy] && !j1[state.copy]) begin
       next.count = state.count + OFFSET_WIDTH'(1);
     end
     next.check = state.check && !opening;
     if (opening) begin
       next.open = 1'b1;
-      next.copy = first[1];
-      next.open_b3 = state.b3[first[1]];
-      next.open_b3_valid = b3_valid[first[1]];
+      next.copy = j1[1];
+      next.open_b3 = state.b3[j1[1]];
+      next.open_b3_valid = b3_valid[j1[1]];
       next.count = '0;
     end else if (closing) begin
       next.open = 1'b0;
@@ -188,7 +194,7 @@ module read_scheduler
     end else if (mismatch) begin
       run_next = '0;
       miss_next = (state.miss == FAIL_RUN) ? FAIL_RUN : state.miss + 3'd1;
-    end else if (closing || timeout || out_of_reach || (state.open && opening)) begin
+    end else if (closing || timeout || out_of_reach || (state.open && opening) || stale != 2'b00) begin
       run_next = '0;
     end
     next.run = run_next;
@@ -208,6 +214,7 @@ module read_scheduler
   pair_record_t [PATHS-1:0]                   pair_state;
   logic [PATHS-1:0][1:0][OFFSET_WIDTH-1:0]    path_first_offset;
   logic [PATHS-1:0][1:0]                      path_stale;
+  logic [PATHS-1:0][1:0]                      path_fault;
 
   // word events, edge E3
   logic [7:0]                   event_valid;
@@ -315,6 +322,7 @@ module read_scheduler
       logic [1:0][7:0]              low_byte;
       pair_record_t                 state;
       logic [1:0]                   stale;
+      logic [1:0]                   faulted;
 
       assign slot = event_slot[OWN];
 
@@ -328,15 +336,17 @@ module read_scheduler
         end
         state = '0;
         stale = '0;
+        faulted = '0;
         for (int s = 0; s < PATHS_PER_LANE; s++) begin
           if (slot == 4'(s)) begin
             state = pair_state[LANES * s + j];
             stale = path_stale[LANES * s + j];
+            faulted = path_fault[LANES * s + j];
           end
         end
       end
 
-      assign unit_result[j][u] = pair_step(state, hit, first, b3_word, low_byte, stale);
+      assign unit_result[j][u] = pair_step(state, hit, first, b3_word, low_byte, stale, faulted);
     end
   end
 
@@ -464,12 +474,13 @@ module read_scheduler
         last[c] = hit[c] && event_last[4 * c + LANE];
         offset[c] = event_offset[4 * c + LANE];
         bytes[c] = event_bytes[4 * c + LANE];
-        fault[c] = line_defect[c] || pointer_fail[p][c] || pointer_change[p][c] || !contexts_ready;
+        fault[c] = line_defect[c] || pointer_fail[p][c] || !contexts_ready;
         count_up[c] = count_q[c] + COUNT_WIDTH'(1);
         count_down[c] = count_q[c] - COUNT_WIDTH'(1);
         held_full[c] = $signed(count_q[c]) >= $signed(FULL_COUNT);
         overrun_now[c] = hit[c] && waited_q[c] && held_full[c] && !(committed && reading[c]);
-        stale_n[c] = fault[c] || (stale_q[c] && !first[c]);
+        // a new pointer is flagged before its first J1 word, which is then a fault of the pairing
+        stale_n[c] = fault[c] || pointer_change[p][c] || (stale_q[c] && !first[c]);
       end
     end
 
@@ -579,7 +590,7 @@ module read_scheduler
       for (int c = 0; c < 2; c++) begin
         leave[c] = n.waited[c] && (fault_q[c] || overrun_now[c] || starved[c]
                    || (waited_q[c] && ((first[c] && first_valid_q[c]) || (last[c] && last_valid_q[c])))
-                   || (waited_q == 2'b11 && hit[c] && event_cut[4 * c + LANE])
+                   || (waited_q == 2'b11 && ((hit[c] && event_cut[4 * c + LANE]) || (first[c] && stale_q[c])))
                    || (n.beyond && 1'(c) != (n.active ^ n.fill) && !starved[1 - c]));
       end
       n.waited = n.waited & ~leave;
@@ -669,7 +680,8 @@ module read_scheduler
     end
 
     assign path_enable = hit != 2'b00 || committed || started_q || select_hit || pair_confirmed_q || pair_failed_q
-                         || join_q || (waited_q & fault_q) != 2'b00 || fault != fault_q || starved != 2'b00;
+                         || join_q || (waited_q & fault_q) != 2'b00 || fault != fault_q || starved != 2'b00
+                         || pointer_change[p] != 2'b00;
 
     clock_gate u_path_gate (
       .clk         (clk),
@@ -749,6 +761,7 @@ module read_scheduler
     assign path_join_copy[p] = join_copy;
     assign path_first_offset[p] = first_offset_q;
     assign path_stale[p] = stale_q;
+    assign path_fault[p] = fault_q;
 
     // bank of the read copy, and of the pending copy when a switch may come
     assign path_switch_ready[p] = waited_q == 2'b11 && !fill_q && pending_q != active_q;
@@ -810,6 +823,7 @@ module read_scheduler
     logic [OFFSET_WIDTH-1:0]      first_offset_waited_q;
     logic                         first_valid_waited_q;
     logic                         last_valid_waited_q;
+    logic                         on_j1_q;
     logic [COUNT_WIDTH-1:0]       count_joined;
     logic [COUNT_WIDTH-1:0]       span;
     logic [COUNT_WIDTH-1:0]       read_sum;
@@ -888,6 +902,7 @@ module read_scheduler
         first_offset_waited_q <= '0;
         first_valid_waited_q <= 1'b0;
         last_valid_waited_q <= 1'b0;
+        on_j1_q <= 1'b0;
         read_q <= '0;
         count_q <= '0;
         ok_q <= 1'b0;
@@ -913,6 +928,7 @@ module read_scheduler
           first_offset_waited_q <= first_offset[!copy];
           first_valid_waited_q <= first_valid[!copy];
           last_valid_waited_q <= last_valid[!copy];
+          on_j1_q <= first_valid[copy] && read[copy] == first_offset[copy];
         end
         if (phase == 3'd3) begin
           read_past_j1_q <= read_past_j1;
@@ -922,7 +938,8 @@ module read_scheduler
           count_q <= count_joined;
           // the waited copy must hold every word until the joining one catches up, which the counts of step 3 tell,
           // and the joining copy must still hold the word under its new pointer, with one write to come before step 6
-          ok_q <= (span[COUNT_WIDTH-1] || span < FULL_COUNT) && $signed(count_joined) < $signed(FULL_COUNT);
+          // a copy that left after its J1 has its pointer and count elsewhere, so it joins at a later pair
+          ok_q <= (span[COUNT_WIDTH-1] || span < FULL_COUNT) && $signed(count_joined) < $signed(FULL_COUNT) && on_j1_q;
           first_valid_q <= first_valid_waited_q;
           last_valid_q <= last_valid_waited_q;
         end

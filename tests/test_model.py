@@ -465,6 +465,29 @@ def test_recovered_copy_joins_when_confirmed():
         assert assert_hitless(words, generator_a.sources[path].sent) == (2, 13)
 
 
+def test_defect_between_j1s_restarts_run():
+    # b is 34 words behind a, and a's line defect of 384 ticks falls between a's J1 of SPE 10 and b's
+    generator_a, generator_b, a, b = streams(24, delay_b=1632, defect_a=[(100524, 100524 + 384)])
+    model = PathSelectorModel(watched=(0,))
+    history = run_frames(model, a, b, 0, 24)
+
+    # the pair of SPE 10 is compared on its own B3 bytes, and a's first J1 after the defect starts the run
+    # again, so a stays out until the eighth pair from SPE 11 and then stands on b's word of that pair
+    assert [status & 0xC for status, _ in history[9:20]] == [WAITED_A | WAITED_B] + [WAITED_B] * 8 + [
+        WAITED_A | WAITED_B] * 2
+    assert [delay for _, delay in history[10:18]] == [0x100 | 33] * 8
+    assert history[18][1] == CONFIRMED | 0x100 | 33
+
+    # a's J1 of SPE 10, then fill to the end of that SPE, and b from SPE 11
+    words = model.paths[0].egress
+    spes = egress_spes(words)
+    assert all(counts == [4] * 195 + [3] for _, counts in spes[:-1])
+    fill = [index for index, word in enumerate(words) if word.fill]
+    assert len(fill) == 195 and words[fill[0] - 1].spe_start and words[fill[-1] + 1].spe_start
+    assert copy_changes(words) == [fill[0]]
+    assert_in_order(words[fill[-1] + 1:], generator_b.sources[0].sent)
+
+
 def test_beyond_reach_at_85_us():
     generator_a, _, a, b = streams(8, delay_b=6610)
     model = PathSelectorModel(watched=(0,))
@@ -592,6 +615,20 @@ def test_one_copy_new_pointer_and_rejoin():
     changes = copy_changes(words)
     assert len(changes) == 1 and words[changes[0]].spe_start
     assert assert_hitless(words, generator_a.sources[0].sent)[1] >= 17
+
+
+def test_same_offset_ndf_is_new_pointer():
+    events_b = {(11, 0): ("ndf", 300)}
+    generator_a, _, a, b = streams(21, delay_b=960, offsets_a=300, offsets_b=300, events_b=events_b)
+    model = PathSelectorModel(watched=(0,))
+    history = run_frames(model, a, b, 0, 21)
+
+    # a new data flag at the offset in use leaves the SPE whole, but b leaves at that J1 and
+    # rejoins at its eighth pair after it, in frame 18
+    assert history[10] == (0b01100, CONFIRMED | 0x100 | 19)
+    assert history[11:18] == [(0b00100, 0x100 | 19)] * 7
+    assert history[18:] == [(0b01100, CONFIRMED | 0x100 | 19)] * 3
+    assert assert_hitless(model.paths[0].egress, generator_a.sources[0].sent) == (2, 18)
 
 
 def test_failure_beyond_reach_takes_one_hit():
@@ -801,6 +838,25 @@ def test_cut_on_only_copy_ends_short():
     assert spes[3][1][-1] == 3 and len(sent[5]) == 583
     cut_end = 3 * 196 + 145
     assert words[cut_end].data & 0xFF == 0 and words[cut_end + 1].spe_start
+
+
+def test_new_pointers_on_only_copy_keep_every_word():
+    # a stretch of 40 bytes in frame 6 and a new data flag at the offset in use in frame 8
+    events_a = {(6, 0): ("ndf", 340), (8, 0): ("ndf", 340)}
+    generator_a, _, a, b = streams(10, offsets_a=300, events_a=events_a, defect_b=[(0, 10 * FRAME)])
+    model = PathSelectorModel(watched=(0,))
+    history = run_frames(model, a, b, 0, 10)
+
+    # a stays waited for, the stretched SPE 5 leaves as 196 words and SPE 6 follows at the new J1
+    assert [status & 0xC for status, _ in history[2:]] == [WAITED_A] * 8
+    words = model.paths[0].egress
+    sent = generator_a.sources[0].sent
+    assert not any(word.fill for word in words)
+    assert [bytes(data) for data, _ in egress_spes(words)[:7]] == [bytes(sent[number]) for number in range(2, 9)]
+    assert assert_hitless(words, sent) == (2, 7)
+    starts = [word.tick for word in words if word.spe_start]
+    assert [later - earlier for earlier, later in zip(starts, starts[1:])] == [FRAME] * 3 + [FRAME + 40 * 12] + [
+        FRAME] * 3
 
 
 # leave at a switch
