@@ -244,7 +244,7 @@ Register map
      - ``PATH_DELAY``
      - RO
      - 0x0000
-     - One for each path. Bits 7:0 the differential delay in words, bit 8 set when B is the later copy, bit 15 set while the last 8 pairs matched at the delay shown.
+     - One for each path. Bits 7:0 the differential delay in words of the last concluded pair, bit 8 set when B was the later copy of it, bit 15 set while the last 8 pairs matched at the delay shown. A J1 that finds no pair leaves bits 8:0 as they were.
 
 ``PATH_STATUS`` bits:
 

@@ -92,6 +92,7 @@ module read_scheduler
     pair_result_t                 result;
     pair_record_t                 next;
     logic [1:0]                   j1;
+    logic                         expiring;
     logic                         both;
     logic                         closing;
     logic                         closer;
@@ -120,8 +121,11 @@ module read_scheduler
     // a J1 written in a fault of its copy pairs with nothing
     j1 = first & ~faulted;
 
+    // the 98th word of the opening copy ends the pair before a J1 of the other copy in the same cycle can close it
+    expiring = state.open && hit[state.copy] && !j1[state.copy] && state.count == HALF_SPE;
+
     both = j1[0] && j1[1];
-    closing = both || (state.open && j1[!state.copy]);
+    closing = both || (state.open && j1[!state.copy] && !expiring);
     closer = both ? 1'b1 : !state.copy;
     if (both) begin
       b3_usable = b3_valid == 2'b11;
@@ -137,7 +141,7 @@ module read_scheduler
     same_delay = pair_delay == state.delay && pair_later == state.later;
     beyond_now = closing && pair_delay > REACH;
     opening = (j1[0] || j1[1]) && !closing;
-    timeout = state.open && hit[state.copy] && !j1[state.copy] && state.count == HALF_SPE && !closing;
+    timeout = expiring && !closing;
     out_of_reach = state.open && hit[state.copy] && !j1[state.copy] && state.count == REACH && !closing;
     matched = closing && b3_usable && b3_match;
 
@@ -168,8 +172,6 @@ module read_scheduler
       next.later = pair_later;
     end else if (timeout) begin
       next.open = 1'b0;
-      next.delay = state.count + OFFSET_WIDTH'(1);
-      next.later = !state.copy;
     end
 
     // without a B3 from the previous SPEs, the pair waits for the B3 bytes of its own SPEs and can only start a run

@@ -524,6 +524,19 @@ def test_reach_edge(delay_b, words, beyond):
         assert delays == [0x100 | words] * 7 + [CONFIRMED | 0x100 | words] * 3
 
 
+def test_no_pair_at_98_words():
+    _, _, a, b = streams(8, delay_b=4680)
+    model = PathSelectorModel(watched=(0,))
+    delays = set()
+    for tick in range(len(a)):
+        model.tick(a[tick], b[tick])
+        delays.add(model.read_register(PATH_DELAY + 0) & 0xFF)
+
+    # 97.5 words apart, every J1 pairs with the other copy's J1 of the neighbouring SPE or none
+    assert max(delays) < 98
+    assert model.read_register(PATH_STATUS + 0) & BEYOND_REACH
+
+
 def test_fill_after_mid_spe_failure():
     start = 10 * FRAME + 5000
     generator_a, generator_b, a, b = streams(14, delay_b=960, defect_a=[(start, 14 * FRAME)])
