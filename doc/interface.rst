@@ -106,7 +106,7 @@ A path with no waited-for copy takes the first copy that reaches a J1 in the nor
 
 J1 pairing. The J1 of each SPE is paired with the nearest J1 of the other copy, which is the other copy's J1 written less than 98 words (half an SPE) before it. The differential delay is the number of words that the later copy's J1 word is written after the earlier one's. A path is within reach when the delay is at most 81 words (about 52 us). A pair matches when the B3 bytes of the two copies are equal. The B3 bytes compared are those that each copy received in the SPE before the pair, or, where a copy had a fault since, those of the pair's own SPEs, which arrive 21 words after the J1.
 
-The pairing is confirmed by 8 matching pairs in a row at one delay within reach, and it stays confirmed while later pairs match at that delay. A matching pair at another delay and a pair that does not match start the count again, and a waited-for copy stays waited for all the same. After a fault of either copy, the count starts again at the first pair with a J1 of that copy written after the fault, even when the other J1 of the pair was written during the fault, and a J1 that a copy writes during its own fault pairs with nothing. The pairing fails on 4 pairs in a row that do not match, and at once on a delay beyond reach or when no J1 of the other copy comes within half an SPE. A path whose other copy sends no J1, because it is in a fault, is therefore flagged beyond reach, and a switch to that copy before its pairing is confirmed again, 8 frames after its return, is taken at its J1 with a hit. A fault of a copy is a line defect, AIS-P, LOP-P or a new pointer. A single B3 error on either copy therefore neither fails a good pairing nor confirms a wrong one. Two unrelated SPEs match in one pair out of 256.
+The pairing is confirmed by 8 matching pairs in a row at one delay within reach, and it stays confirmed while later pairs match at that delay. A matching pair at another delay and a pair that does not match start the count again, and a waited-for copy stays waited for all the same. After a fault of either copy, every pair with a J1 of that copy written before the fault ended, or with its first J1 after the fault, compares the B3 bytes of its own two SPEs and starts the count again at 1. The pairing fails on 4 pairs in a row that do not match, and at once on a delay beyond reach or when no J1 of the other copy comes within half an SPE. A path whose other copy sends no J1, as in AIS-P or LOP-P, is therefore flagged beyond reach, and a switch to that copy before its pairing is confirmed again, 8 frames after its return, is taken at its J1 with a hit. A fault of a copy is a line defect, AIS-P, LOP-P or a new pointer. A single B3 error on either copy therefore neither fails a good pairing nor confirms a wrong one. Two unrelated SPEs match in one pair out of 256.
 
 A failed pairing, a delay beyond reach, a copy that leaves because the other copy is about to overrun, or an overrun flags the path beyond reach. A later confirmation within reach clears the flag.
 

@@ -67,8 +67,8 @@ The interface page leaves the following points open. The model takes the reading
 - B3 is SPE byte 87, the POH byte in the row after J1. The first SPE after the normal state is entered is not checked.
 - Signal fail and signal degrade windows are consecutive fixed windows of frames, counted from the first judgment. The condition is declared in the frame in which the count reaches the threshold, and cleared at the end of a window whose count stayed below it. A line defect counts when it was present at any time since the last judgment.
 - The nearest J1 is the other copy's last J1 when fewer than 98 words (half an SPE) have been written since it and it is not paired yet. Otherwise the pair is formed at the other copy's next J1. The delay is the other copy's word count since its J1 word, taken after both copies have written in that tick.
-- A J1 that is still unpaired when its own copy has written 98 words since it fails the pairing, whatever the other copy did before. The 98 words are counted on the J1's own copy, and a J1 of the other copy written in the tick of the 98th word comes too late. A copy in a fault sends no J1, and neither does a copy still in loss of pointer after a reset, so the path is flagged beyond reach at the first unpaired J1 of the other copy.
-- A fault of a copy is a line defect, AIS-P, LOP-P or a new pointer. A new pointer, also a new data flag at the offset in use, is a fault from its first J1 byte, after the word that byte flushes. The B3 byte that a copy received in an SPE is kept for its next J1 unless a fault comes in between. A pair compares the two kept B3 bytes at the later J1. When either copy has none, or the copy of the earlier J1 had a fault after it, the pair waits for the B3 bytes of its own two SPEs and is concluded when the later of them arrives.
+- A J1 that is still unpaired when its own copy has written 98 words since it fails the pairing, whatever the other copy did before. The 98 words are counted on the J1's own copy, and a J1 of the other copy written in the tick of the 98th word comes too late. A copy in AIS-P or LOP-P sends no J1, and neither does a copy still in loss of pointer after a reset, so the path is flagged beyond reach at the first unpaired J1 of the other copy.
+- A fault of a copy is a line defect, AIS-P, LOP-P or a new pointer. A new pointer, also a new data flag at the offset in use, is a fault from its first J1 byte, after the word that byte flushes. The B3 byte that a copy received in an SPE is kept for its next J1 unless a fault comes in between. A pair compares the two kept B3 bytes at the later J1. When either copy has none, a J1 was written in a fault of its copy, or the copy of the earlier J1 had a fault after it, the pair waits for the B3 bytes of its own two SPEs and is concluded when the later of them arrives.
 - Pairs at the same delay with the same later copy form a run. A pair at delay 0 belongs to the run whichever copy was later. A matching pair at another delay, after a non-matching pair, or compared on the B3 bytes of its own SPEs starts the run at 1. A fault of either copy, a failed pairing, the overrun guard and an overrun reset the run to 0, so that a copy that left rejoins only at a new eighth matching pair.
 - A pair at a delay beyond reach fails the pairing whatever its B3 bytes and leaves the count of non-matching pairs as it was. Bits 8:0 of ``PATH_DELAY`` show the last concluded pair, matching or not, and bit 15 is set while the run is at 8 or more. Anything that restarts the run therefore clears bit 15 until the eighth new match, although a waited-for copy stays waited for until the pairing fails. At delay 0, bit 8 may change within a run while bit 15 stays set.
 - A path with no waited-for copy takes the first copy whose J1 word is written in the normal pointer state with no line defect. That copy becomes active and joins alone at that word. When both copies write such a word in the same tick, copy A is taken. Words that a copy left behind are sent before the join.
@@ -130,11 +130,11 @@ Every expected value in ``tests/test_model.py`` is worked by hand from the frame
    * - Conditions
      - Signal fail and signal degrade over windows, defects, selection priorities, wait-to-restore count
    * - One copy
-     - Copy A alone on all 48 paths while B's line is defective, with egress SPE format and content, a new pointer on A that cuts an SPE on a word boundary, start with one working copy flagged beyond reach, an NDF cut on the only copy ending in a short word, an NDF stretch and an NDF at the offset in use on the only copy with every word sent, and both copies in AIS-P
+     - Copy A alone on all 48 paths while B's line is defective, with egress SPE format and content, a new pointer on A that cuts an SPE on a word boundary, start with one working copy, an NDF cut on the only copy ending in a short word, an NDF stretch and an NDF at the offset in use on the only copy with every word sent, and both copies in AIS-P
    * - Pairing
      - B joining at the eighth matching pair with the copies 20 words apart, and after a line defect at 63 and 78 words on two paths, A kept out until the eighth pair after a line defect between its J1 and B's, no pair at 98 words, reach edge at 78, 81 and 82 words with no guard action at 81, a delay of 85 us flagged beyond reach (nearest J1 63 words off), a delay of 100 us flagged from the first unpaired J1 and never confirmed although 7 pairs in a row are forced to match, one corrupted B3 byte on either copy that clears ``PATH_DELAY`` bit 15 until 8 new matches and changes nothing else, and four in a row that fail the pairing with A or with B active
    * - Switching
-     - Hitless forced switches to B and back, all-ones fill after a mid-SPE line defect, revertive and non-revertive wait-to-restore with A taken back with a hit while the path is beyond reach after its defect, a one-copy NDF that clears bit 15 and rejoins at the new delay, the same for an NDF at the offset in use, failure beyond reach with one hit, and an NDF cut on the active copy filled to 196 words
+     - Hitless forced switches to B and back, all-ones fill after a mid-SPE line defect, revertive and non-revertive wait-to-restore with A taken back without a hit at its eighth pair after its defect, a one-copy NDF that clears bit 15 and rejoins at the new delay, the same for an NDF at the offset in use, failure beyond reach with one hit, and an NDF cut on the active copy filled to 196 words
    * - Overrun guard
      - B stalling or drifting out of reach leaves while A goes on whole with no overrun, and A stalling as the active copy ahead of its defect leaves with fill paced by B
    * - Events that meet

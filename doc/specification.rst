@@ -98,7 +98,7 @@ Read scheduler
 Alignment
 ^^^^^^^^^
 
-Alignment is anchored on J1. For each path and copy the scheduler keeps a held-word count, a read pointer and the J1 records of the SPE starts held in the bank (the word address and the byte count of a flushed word). Eight pair engines, one for the words of each bank, pair each J1 with the nearest J1 of the other copy. The B3 bytes are taken from the bank writes. A pair compares the B3 bytes that each copy held at its J1, and when either of these was written before a fault of its copy, or is missing, or the copy of the earlier J1 has had a fault since that J1, the pair waits for the B3 bytes of its own two SPEs. A J1 word that a copy writes during its fault opens and closes no pair. A pair is open until the 98th word of the opening copy after its J1, which fails the pairing and leaves the delay of the last concluded pair, and a J1 of the other copy written in the cycle of that word opens a new pair. Each path record keeps a run of matching pairs at one delay (4 bits) and a run of pairs that do not match (3 bits). A fault of either copy clears the first run at the next word of the path, and a pair compared on the B3 bytes of its own SPEs starts it at 1. The pairing is confirmed when the first run reaches 8 and fails when the second reaches 4.
+Alignment is anchored on J1. For each path and copy the scheduler keeps a held-word count, a read pointer and the J1 records of the SPE starts held in the bank (the word address and the byte count of a flushed word). Eight pair engines, one for the words of each bank, pair each J1 with the nearest J1 of the other copy. The B3 bytes are taken from the bank writes. A pair compares the B3 bytes that each copy held at its J1, and when either of these was written before a fault of its copy, or is missing, or the copy of the earlier J1 has had a fault since that J1, the pair waits for the B3 bytes of its own two SPEs. A J1 word that a copy writes during its fault is paired as the first J1 after the fault. A pair is open until the 98th word of the opening copy after its J1, which fails the pairing and leaves the delay of the last concluded pair, and a J1 of the other copy written in the cycle of that word opens a new pair. Each path record keeps a run of matching pairs at one delay (4 bits) and a run of pairs that do not match (3 bits). A fault of either copy clears the first run at the next word of the path, and a pair compared on the B3 bytes of its own SPEs starts it at 1. The pairing is confirmed when the first run reaches 8 and fails when the second reaches 4.
 
 A path with no waited-for copy takes the first copy that writes a J1 in the normal state with no line defect, and that copy joins alone with its read pointer on the J1. The other copy joins at the pair that confirms the pairing, which is always a pair whose B3 bytes are compared at the later J1, because a fault of either copy restarts the run. Its read pointer is set to its own J1 word plus the number of words that the waited copy has read past its J1, so that both stand on the same word of the pair, and its count is its words written since its J1 less that number. The count goes below zero when the joining copy is the later one, and the path then waits until that copy holds the word. When the pairing fails, the copy that is not active leaves. The read pointer and count are formed by a join engine that serves the 12 paths of a lane, one join at a time over five cycles, while the path is not picked. The engine refuses the join when the joining copy would then hold more than ``WORDS_PER_PATH`` words, because its oldest words are overwritten, or when its read pointer is not on its J1, because it left after that J1, and the copy joins at a later confirming pair.
 

@@ -838,15 +838,18 @@ class PathSelectorModel:
             self._overrun(path, copy)
         bank.append(word)
         self._expire(path, copy)
-        if not word.first or not self.healthy(path, copy):
+        if not word.first:
             return None
 
-        # the first J1 after a fault pairs on the B3 bytes of its own SPEs
-        record = J1Record(len(bank) - 1, path.last_b3[copy], stale=path.stale[copy])
-        path.stale[copy] = False
+        # a J1 written in a fault, or the first after one, pairs on the B3 bytes of its own SPEs
+        healthy = self.healthy(path, copy)
+        record = J1Record(len(bank) - 1, path.last_b3[copy], stale=path.stale[copy] or not healthy)
+        path.stale[copy] = not healthy
         if path.records[copy]:
             path.records[copy].valid = False
         path.records[copy] = record
+        if not healthy:
+            return record
 
         # no waited-for copy: join alone
         if not (path.joined[COPY_A] or path.joined[COPY_B]):

@@ -86,12 +86,10 @@ module read_scheduler
     input logic [1:0]                   first,
     input logic [1:0]                   b3_word,
     input logic [1:0][7:0]              low_byte,
-    input logic [1:0]                   stale,
-    input logic [1:0]                   faulted
+    input logic [1:0]                   stale
   );
     pair_result_t                 result;
     pair_record_t                 next;
-    logic [1:0]                   j1;
     logic                         expiring;
     logic                         both;
     logic                         closing;
@@ -118,14 +116,11 @@ module read_scheduler
     // a B3 kept from before a fault belongs to no SPE next to the J1
     b3_valid = state.b3_seen & ~stale;
 
-    // a J1 written in a fault of its copy pairs with nothing
-    j1 = first & ~faulted;
-
     // the 98th word of the opening copy ends the pair before a J1 of the other copy in the same cycle can close it
-    expiring = state.open && hit[state.copy] && !j1[state.copy] && state.count == HALF_SPE;
+    expiring = state.open && hit[state.copy] && !first[state.copy] && state.count == HALF_SPE;
 
-    both = j1[0] && j1[1];
-    closing = both || (state.open && j1[!state.copy] && !expiring);
+    both = first[0] && first[1];
+    closing = both || (state.open && first[!state.copy] && !expiring);
     closer = both ? 1'b1 : !state.copy;
     if (both) begin
       b3_usable = b3_valid == 2'b11;
@@ -140,9 +135,9 @@ module read_scheduler
     pair_later = both ? 1'b0 : closer;
     same_delay = pair_delay == state.delay && pair_later == state.later;
     beyond_now = closing && pair_delay > REACH;
-    opening = (j1[0] || j1[1]) && !closing;
+    opening = (first[0] || first[1]) && !closing;
     timeout = expiring && !closing;
-    out_of_reach = state.open && hit[state.copy] && !j1[state.copy] && state.count == REACH && !closing;
+    out_of_reach = state.open && hit[state.copy] && !first[state.copy] && state.count == REACH && !closing;
     matched = closing && b3_usable && b3_match;
 
     // B3 is the low byte of the 22nd word of an SPE
@@ -155,15 +150,15 @@ module read_scheduler
       end
     end
 
-    if (state.open && hit[state.copy] && !j1[state.copy]) begin
+    if (state.open && hit[state.copy] && !first[state.copy]) begin
       next.count = state.count + OFFSET_WIDTH'(1);
     end
     next.check = state.check && !opening;
     if (opening) begin
       next.open = 1'b1;
-      next.copy = j1[1];
-      next.open_b3 = state.b3[j1[1]];
-      next.open_b3_valid = b3_valid[j1[1]];
+      next.copy = first[1];
+      next.open_b3 = state.b3[first[1]];
+      next.open_b3_valid = b3_valid[first[1]];
       next.count = '0;
     end else if (closing) begin
       next.open = 1'b0;
@@ -216,7 +211,6 @@ module read_scheduler
   pair_record_t [PATHS-1:0]                   pair_state;
   logic [PATHS-1:0][1:0][OFFSET_WIDTH-1:0]    path_first_offset;
   logic [PATHS-1:0][1:0]                      path_stale;
-  logic [PATHS-1:0][1:0]                      path_fault;
 
   // word events, edge E3
   logic [7:0]                   event_valid;
@@ -324,7 +318,6 @@ module read_scheduler
       logic [1:0][7:0]              low_byte;
       pair_record_t                 state;
       logic [1:0]                   stale;
-      logic [1:0]                   faulted;
 
       assign slot = event_slot[OWN];
 
@@ -338,17 +331,15 @@ module read_scheduler
         end
         state = '0;
         stale = '0;
-        faulted = '0;
         for (int s = 0; s < PATHS_PER_LANE; s++) begin
           if (slot == 4'(s)) begin
             state = pair_state[LANES * s + j];
             stale = path_stale[LANES * s + j];
-            faulted = path_fault[LANES * s + j];
           end
         end
       end
 
-      assign unit_result[j][u] = pair_step(state, hit, first, b3_word, low_byte, stale, faulted);
+      assign unit_result[j][u] = pair_step(state, hit, first, b3_word, low_byte, stale);
     end
   end
 
@@ -763,7 +754,6 @@ module read_scheduler
     assign path_join_copy[p] = join_copy;
     assign path_first_offset[p] = first_offset_q;
     assign path_stale[p] = stale_q;
-    assign path_fault[p] = fault_q;
 
     // bank of the read copy, and of the pending copy when a switch may come
     assign path_switch_ready[p] = waited_q == 2'b11 && !fill_q && pending_q != active_q;

@@ -405,7 +405,7 @@ def test_only_copy_a_on_all_paths():
         sent = generator_a.sources[path.path].sent
         assert [bytes(data) for data, _ in spes[:5]] == [bytes(sent[number]) for number in range(2, 7)]
         assert len(spes) == 6
-        assert model.read_register(PATH_STATUS + path.path) & 0x1F == 0b10100
+        assert model.read_register(PATH_STATUS + path.path) & 0x1F == 0b00100
         if path.path != 29:
             assert all(counts == [4] * 195 + [3] for _, counts in spes[:5])
 
@@ -592,19 +592,18 @@ def test_revertive_wait_to_restore():
         assert pending == [0] * 11 + [1] * 4 + [0] * 7
         assert running == [0] * 13 + [1] * 2 + [0] * 7
 
-        # b's J1 in frame 11 meets no J1 of a, so the path is beyond reach until a's eighth
-        # matching pair, in frame 20. Selected again, a is taken at its own J1 in frame 16 with
-        # a hit. b, 80 column groups behind, then holds 710 bytes of its SPE 15 and sends 177 words.
-        assert [status & 0x1D for status, _ in history[11:22]] == [0b11001] * 5 + [0b10100] * 4 + [0b01100] * 2
+        # a's J1s in the defect pair on their own B3 bytes, and its first J1 after the defect starts
+        # the run again, so a rejoins at its eighth matching pair, in frame 20, and as the selected
+        # copy it is taken back at the SPE start of that pair without a hit
+        assert [status & 0x1D for status, _ in history[11:22]] == [0b01001] * 9 + [0b01100] * 2
         assert [delay for _, delay in history[11:22]] == [0x100 | 20] * 9 + [CONFIRMED | 0x100 | 20] * 2
+        spes = egress_spes(model.paths[0].egress)
+        assert all(counts == [4] * 195 + [3] for _, counts in spes[:-1])
         words = [word for word in model.paths[0].egress if not word.fill]
         changes = copy_changes(words)
         assert len(changes) == 2
         assert all(words[index].spe_start for index in changes)
         assert words[-1].copy == COPY_A
-        cut = egress_spes(words[changes[0]:changes[1]])[-1][0]
-        assert bytes(cut) == bytes(generator_b.sources[0].sent[15][:708])
-        assert assert_in_order(words[changes[1]:], generator_a.sources[0].sent)[0] == 16
 
 
 def test_one_copy_new_pointer_and_rejoin():
@@ -830,9 +829,9 @@ def test_one_working_copy_starts_alone():
     assert all(word.copy == COPY_B and not word.fill for word in words)
     assert assert_in_order(words, generator_b.sources[0].sent) == (2, 3)
 
-    # b active and waited alone, selected since a is in signal fail, and beyond reach
-    # since a sends no J1
-    assert model.read_register(PATH_STATUS + 0) & 0x1F == 0b11011
+    # b active and waited alone and selected, since a is in signal fail; a's J1s pair on their own B3 bytes,
+    # so the path is within reach
+    assert model.read_register(PATH_STATUS + 0) & 0x1F == 0b01011
 
 
 def test_cut_on_only_copy_ends_short():
@@ -957,7 +956,7 @@ def test_lone_start_after_fill_word():
     assert start.tick == 11 * FRAME + 3312
     assert egress_spes(words[:last + 1])[-1][1] == [4] * 177
     assert assert_in_order(words[last + 1:], generator_a.sources[0].sent) == (11, 1)
-    assert model.read_register(PATH_STATUS + 0) & 0x1F == 0b10100
+    assert model.read_register(PATH_STATUS + 0) & 0x1F == 0b00100
 
 
 # rejoin after an overwritten J1
