@@ -1827,11 +1827,12 @@ module path_selector_tb;
     ais_on[1][7] = 1'b1;
     ais_on[0][9] = 1'b1;
     permit(9, 9, 1'b1, 1'b1, 1'b1, 1'b1);
+    // on path 10 the copy whose new J1 comes first leaves, and A, the earlier, is active, so fill ends that SPE
     pending_action[0][10] = POINTER_NEW;
     pending_pointer[0][10] = pointer[0][10] - 60;
     pending_action[1][10] = POINTER_NEW;
     pending_pointer[1][10] = pointer[1][10] - 60;
-    permit(10, 10, 1'b1, 1'b1, 1'b0, 1'b0);
+    permit(10, 10, 1'b1, 1'b1, 1'b1, 1'b0);
     pending_action[0][31] = POINTER_INCREMENT;
 
     // seven invalid pointers are no loss of pointer, the eighth is
@@ -1931,8 +1932,8 @@ module path_selector_tb;
         fail($sformatf("pointers: path %0d had %0d hits", path, hit_events[path]));
   endtask
 
-  // B's line is cut when the core reset ends, so every path starts on A alone, and a new pointer on A that cuts its
-  // SPE on two paths a lane leaves those paths without a waited-for copy until A's J1 at the new offset
+  // B's line is cut when the core reset ends, so every path starts on A alone, and a new pointer on A cuts its SPE
+  // on two paths a lane, where A goes on at its J1 at the new offset
   task automatic test_lone_copy();
     int cut [8] = '{0, 5, 10, 15, 24, 29, 34, 39};
     int short_expected [PATHS] = '{default: 0};
