@@ -298,6 +298,8 @@ class PointerInterpreter:
         self.previous_bip = None
 
         self.new_pointer = False
+        self.renewed = False
+        self.new_j1 = False
         self.b3_fresh = False
         self.b3_errors = 0
         self.b3_byte = 0
@@ -411,17 +413,23 @@ class PointerInterpreter:
             self._enter(POINTER_NORMAL)
         self.offset = value
         self.changed = self.frame
-        self.new_pointer = True
+        self.renewed = True
 
     def _enter(self, state):
         self.state = state
         if state != POINTER_NORMAL:
+            self.renewed = False
             self.offset = None
             self.in_spe = False
             self.previous_bip = None
         self.events.append(("state", state))
 
     def _spe_byte(self, value, j1):
+        # a new pointer shows at its first J1, which cuts or stretches the SPE before it
+        if j1 and self.renewed:
+            self.renewed = False
+            self.new_pointer = True
+            self.new_j1 = True
         if j1:
             if self.in_spe:
                 self.previous_bip = self.bip
@@ -538,11 +546,12 @@ class Receiver:
             if result is None:
                 continue
 
-            words, event = self.packers[path].byte(*result)
+            words, _ = self.packers[path].byte(*result)
             for word in words:
                 events.append((path, "word", word))
-            if event:
-                events.append((path, event, None))
+            if interpreter.new_j1:
+                interpreter.new_j1 = False
+                events.append((path, "new", None))
         return events
 
 
@@ -634,6 +643,7 @@ class J1Record:
     index: int
     previous_b3: int = None
     b3: int = None
+    stale: bool = False
     valid: bool = True
     paired: bool = False
 
@@ -665,6 +675,7 @@ class PathState:
     joined: list = field(default_factory=lambda: [False, False])
     records: list = field(default_factory=lambda: [None, None])
     last_b3: list = field(default_factory=lambda: [None, None])
+    stale: list = field(default_factory=lambda: [True, True])
     pairs: list = field(default_factory=list)
     matches: int = 0
     mismatches: int = 0
@@ -802,7 +813,7 @@ class PathSelectorModel:
                     if value != POINTER_NORMAL:
                         self._fault(path, copy)
                 else:
-                    self._fault(path, copy)
+                    self._new_pointer(path, copy)
 
         # pairs and the overrun guard act after both copies have written in this tick
         for path, copy, record in j1_writes:
@@ -830,13 +841,18 @@ class PathSelectorModel:
             self._overrun(path, copy)
         bank.append(word)
         self._expire(path, copy)
-        if not word.first or not self.healthy(path, copy):
+        if not word.first:
             return None
 
-        record = J1Record(len(bank) - 1, path.last_b3[copy])
+        # a J1 written in a fault, or the first after one, pairs on the B3 bytes of its own SPEs
+        healthy = self.healthy(path, copy)
+        record = J1Record(len(bank) - 1, path.last_b3[copy], stale=path.stale[copy] or not healthy)
+        path.stale[copy] = not healthy
         if path.records[copy]:
             path.records[copy].valid = False
         path.records[copy] = record
+        if not healthy:
+            return record
 
         # no waited-for copy: join alone
         if not (path.joined[COPY_A] or path.joined[COPY_B]):
@@ -872,12 +888,21 @@ class PathSelectorModel:
                     and words[-1].copy == copy and words[-2].copy != copy and not (words[-1].fill or words[-2].fill)):
                 path.active = 1 - copy
 
-    # line defect, AIS-P, LOP-P or a new pointer
+    # line defect, AIS-P or LOP-P
     def _fault(self, path, copy):
         self._leave(path, copy)
+        self._restart(path, copy)
+
+    # the only waited-for copy goes on at the J1 of its new pointer
+    def _new_pointer(self, path, copy):
+        if path.waited(1 - copy):
+            self._leave(path, copy)
+        self._restart(path, copy)
+
+    def _restart(self, path, copy):
+        path.stale[copy] = True
         if path.records[copy]:
-            path.records[copy].valid = False
-            path.records[copy] = None
+            path.records[copy].stale = True
         path.last_b3[copy] = None
         path.matches = 0
 
@@ -955,14 +980,15 @@ class PathSelectorModel:
             first, second = pair.records
             if not (first.valid and second.valid):
                 path.pairs.remove(pair)
-            elif first.previous_b3 is not None and second.previous_b3 is not None:
+            elif (first.previous_b3 is not None and second.previous_b3 is not None
+                  and not (first.stale or second.stale)):
                 path.pairs.remove(pair)
                 self._conclude(path, pair, first.previous_b3 == second.previous_b3)
             elif first.b3 is not None and second.b3 is not None:
                 path.pairs.remove(pair)
-                self._conclude(path, pair, first.b3 == second.b3)
+                self._conclude(path, pair, first.b3 == second.b3, own=True)
 
-    def _conclude(self, path, pair, match):
+    def _conclude(self, path, pair, match, own=False):
         path.delay = pair.delay
         path.later_b = pair.later == COPY_B
         if pair.delay > self.reach:
@@ -976,11 +1002,11 @@ class PathSelectorModel:
                 self._fail(path)
             return
 
-        # delays with a sign, b later positive; a run whose delay moves by more than the tolerance starts again at 1,
-        # and the joined copies stay
+        # delays with a sign, b later positive; a run whose delay moves by more than the tolerance, or a pair on the
+        # B3 bytes of its own SPEs, starts again at 1, and the joined copies stay
         path.mismatches = 0
         delay = pair.delay if path.later_b else -pair.delay
-        close = path.run is not None and abs(delay - path.run) <= DELAY_TOLERANCE
+        close = path.run is not None and abs(delay - path.run) <= DELAY_TOLERANCE and not own
         path.matches = path.matches + 1 if close else 1
         path.run = delay
         if path.matches < CONFIRM_PAIRS:

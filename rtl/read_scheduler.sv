@@ -92,6 +92,7 @@ module read_scheduler
   );
     pair_result_t                 result;
     pair_record_t                 next;
+    logic                         expiring;
     logic                         both;
     logic                         closing;
     logic                         closer;
@@ -118,15 +119,19 @@ module read_scheduler
     // a B3 kept from before a fault belongs to no SPE next to the J1
     b3_valid = state.b3_seen & ~stale;
 
+    // the 98th word of the opening copy ends the pair before a J1 of the other copy in the same cycle can close it
+    expiring = state.open && hit[state.copy] && !first[state.copy] && state.count == HALF_SPE;
+
     both = first[0] && first[1];
-    closing = both || (state.open && first[!state.copy]);
+    closing = both || (state.open && first[!state.copy] && !expiring);
     closer = both ? 1'b1 : !state.copy;
     if (both) begin
       b3_usable = b3_valid == 2'b11;
       b3_match = state.b3[0] == state.b3[1];
       pair_delay = '0;
     end else begin
-      b3_usable = state.open_b3_valid && b3_valid[closer];
+      // a fault of the opening copy after its J1 makes the pair compare the B3 bytes of its own SPEs too
+      b3_usable = state.open_b3_valid && !stale[state.copy] && b3_valid[closer];
       b3_match = state.open_b3 == state.b3[closer];
       pair_delay = state.count + OFFSET_WIDTH'(hit[state.copy]);
     end
@@ -137,7 +142,7 @@ module read_scheduler
     delay_close = $signed(delay_step) >= -DELAY_TOLERANCE && $signed(delay_step) <= DELAY_TOLERANCE;
     beyond_now = closing && pair_delay > REACH;
     opening = (first[0] || first[1]) && !closing;
-    timeout = state.open && hit[state.copy] && !first[state.copy] && state.count == HALF_SPE && !closing;
+    timeout = expiring && !closing;
     out_of_reach = state.open && hit[state.copy] && !first[state.copy] && state.count == REACH && !closing;
     matched = closing && b3_usable && b3_match;
 
@@ -168,8 +173,6 @@ module read_scheduler
       next.later = pair_later;
     end else if (timeout) begin
       next.open = 1'b0;
-      next.delay = state.count + OFFSET_WIDTH'(1);
-      next.later = !state.copy;
     end
 
     // without a B3 from the previous SPEs, the pair waits for the B3 bytes of its own SPEs and can only start a run
@@ -194,7 +197,7 @@ module read_scheduler
     end else if (mismatch) begin
       run_next = '0;
       miss_next = (state.miss == FAIL_RUN) ? FAIL_RUN : state.miss + 3'd1;
-    end else if (closing || timeout || out_of_reach || (state.open && opening)) begin
+    end else if (closing || timeout || out_of_reach || (state.open && opening) || stale != 2'b00) begin
       run_next = '0;
     end
     next.run = run_next;
@@ -472,12 +475,13 @@ module read_scheduler
         last[c] = hit[c] && event_last[4 * c + LANE];
         offset[c] = event_offset[4 * c + LANE];
         bytes[c] = event_bytes[4 * c + LANE];
-        fault[c] = line_defect[c] || pointer_fail[p][c] || pointer_change[p][c] || !contexts_ready;
+        fault[c] = line_defect[c] || pointer_fail[p][c] || !contexts_ready;
         count_up[c] = count_q[c] + COUNT_WIDTH'(1);
         count_down[c] = count_q[c] - COUNT_WIDTH'(1);
         held_full[c] = $signed(count_q[c]) >= $signed(FULL_COUNT);
         overrun_now[c] = hit[c] && waited_q[c] && held_full[c] && !(committed && reading[c]);
-        stale_n[c] = fault[c] || (stale_q[c] && !first[c]);
+        // a new pointer is flagged before its first J1 word, which is then a fault of the pairing
+        stale_n[c] = fault[c] || pointer_change[p][c] || (stale_q[c] && !first[c]);
       end
     end
 
@@ -589,7 +593,7 @@ module read_scheduler
       for (int c = 0; c < 2; c++) begin
         leave[c] = n.waited[c] && (fault_q[c] || overrun_now[c] || starved[c]
                    || (waited_q[c] && ((first[c] && first_valid_q[c]) || (last[c] && last_valid_q[c])))
-                   || (waited_q == 2'b11 && hit[c] && event_cut[4 * c + LANE])
+                   || (waited_q == 2'b11 && ((hit[c] && event_cut[4 * c + LANE]) || (first[c] && stale_q[c])))
                    || (n.beyond && 1'(c) != (n.active ^ n.fill) && holds_word[1 - c]));
       end
       n.waited = n.waited & ~leave;
@@ -682,7 +686,8 @@ module read_scheduler
     end
 
     assign path_enable = hit != 2'b00 || committed || started_q || select_hit || pair_confirmed_q || pair_failed_q
-                         || join_q || (waited_q & fault_q) != 2'b00 || fault != fault_q || starved != 2'b00;
+                         || join_q || (waited_q & fault_q) != 2'b00 || fault != fault_q || starved != 2'b00
+                         || pointer_change[p] != 2'b00;
 
     clock_gate u_path_gate (
       .clk         (clk),
@@ -824,6 +829,7 @@ module read_scheduler
     logic [OFFSET_WIDTH-1:0]      first_offset_waited_q;
     logic                         first_valid_waited_q;
     logic                         last_valid_waited_q;
+    logic                         on_j1_q;
     logic [COUNT_WIDTH-1:0]       count_joined;
     logic [COUNT_WIDTH-1:0]       span;
     logic [COUNT_WIDTH-1:0]       read_sum;
@@ -902,6 +908,7 @@ module read_scheduler
         first_offset_waited_q <= '0;
         first_valid_waited_q <= 1'b0;
         last_valid_waited_q <= 1'b0;
+        on_j1_q <= 1'b0;
         read_q <= '0;
         count_q <= '0;
         ok_q <= 1'b0;
@@ -927,6 +934,7 @@ module read_scheduler
           first_offset_waited_q <= first_offset[!copy];
           first_valid_waited_q <= first_valid[!copy];
           last_valid_waited_q <= last_valid[!copy];
+          on_j1_q <= first_valid[copy] && read[copy] == first_offset[copy];
         end
         if (phase == 3'd3) begin
           read_past_j1_q <= read_past_j1;
@@ -936,7 +944,8 @@ module read_scheduler
           count_q <= count_joined;
           // the waited copy must hold every word until the joining one catches up, which the counts of step 3 tell,
           // and the joining copy must still hold the word under its new pointer, with one write to come before step 6
-          ok_q <= (span[COUNT_WIDTH-1] || span < FULL_COUNT) && $signed(count_joined) < $signed(FULL_COUNT);
+          // a copy that left after its J1 has its pointer and count elsewhere, so it joins at a later pair
+          ok_q <= (span[COUNT_WIDTH-1] || span < FULL_COUNT) && $signed(count_joined) < $signed(FULL_COUNT) && on_j1_q;
           first_valid_q <= first_valid_waited_q;
           last_valid_q <= last_valid_waited_q;
         end

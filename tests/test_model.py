@@ -420,7 +420,7 @@ def test_only_copy_a_on_all_paths():
         sent = generator_a.sources[path.path].sent
         assert [bytes(data) for data, _ in spes[:5]] == [bytes(sent[number]) for number in range(2, 7)]
         assert len(spes) == 6
-        assert model.read_register(PATH_STATUS + path.path) & 0x1F == 0b10100
+        assert model.read_register(PATH_STATUS + path.path) & 0x1F == 0b00100
         if path.path != 29:
             assert all(counts == [4] * 195 + [3] for _, counts in spes[:5])
 
@@ -515,6 +515,29 @@ def test_run_tolerance(idle, delay, kept):
         assert [value for _, value in history[12:]] == [0x100 | delay] * 7 + [CONFIRMED | 0x100 | delay] * 2
 
 
+def test_defect_between_j1s_restarts_run():
+    # b is 34 words behind a, and a's line defect of 384 ticks falls between a's J1 of SPE 10 and b's
+    generator_a, generator_b, a, b = streams(24, delay_b=1632, defect_a=[(100524, 100524 + 384)])
+    model = PathSelectorModel(watched=(0,))
+    history = run_frames(model, a, b, 0, 24)
+
+    # the pair of SPE 10 is compared on its own B3 bytes, and a's first J1 after the defect starts the run
+    # again, so a stays out until the eighth pair from SPE 11 and then stands on b's word of that pair
+    assert [status & 0xC for status, _ in history[9:20]] == [WAITED_A | WAITED_B] + [WAITED_B] * 8 + [
+        WAITED_A | WAITED_B] * 2
+    assert [delay for _, delay in history[10:18]] == [0x100 | 33] * 8
+    assert history[18][1] == CONFIRMED | 0x100 | 33
+
+    # a's J1 of SPE 10, then fill to the end of that SPE, and b from SPE 11
+    words = model.paths[0].egress
+    spes = egress_spes(words)
+    assert all(counts == [4] * 195 + [3] for _, counts in spes[:-1])
+    fill = [index for index, word in enumerate(words) if word.fill]
+    assert len(fill) == 195 and words[fill[0] - 1].spe_start and words[fill[-1] + 1].spe_start
+    assert copy_changes(words) == [fill[0]]
+    assert_in_order(words[fill[-1] + 1:], generator_b.sources[0].sent)
+
+
 def test_beyond_reach_at_85_us():
     generator_a, _, a, b = streams(8, delay_b=6610)
     model = PathSelectorModel(watched=(0,))
@@ -576,6 +599,19 @@ def test_reach_at_placement_limits():
     assert history[-1][1] == CONFIRMED | 0x100 | 71
     assert 0 < held <= 83
     assert_hitless(path.egress, generator_a.sources[0].sent)
+
+
+def test_no_pair_at_98_words():
+    _, _, a, b = streams(8, delay_b=4680)
+    model = PathSelectorModel(watched=(0,))
+    delays = set()
+    for tick in range(len(a)):
+        model.tick(a[tick], b[tick])
+        delays.add(model.read_register(PATH_DELAY + 0) & 0xFF)
+
+    # 97.5 words apart, every J1 pairs with the other copy's J1 of the neighbouring SPE or none
+    assert max(delays) < 98
+    assert model.read_register(PATH_STATUS + 0) & BEYOND_REACH
 
 
 def test_fill_after_mid_spe_failure():
@@ -654,19 +690,18 @@ def test_revertive_wait_to_restore():
         assert pending == [0] * 11 + [1] * 4 + [0] * 7
         assert running == [0] * 13 + [1] * 2 + [0] * 7
 
-        # b's J1 in frame 11 meets no J1 of a, so the path is beyond reach until a's eighth
-        # matching pair, in frame 20. Selected again, a is taken at its own J1 in frame 16 with
-        # a hit. b, 80 column groups behind, then holds 710 bytes of its SPE 15 and sends 177 words.
-        assert [status & 0x1D for status, _ in history[11:22]] == [0b11001] * 5 + [0b10100] * 4 + [0b01100] * 2
+        # a's J1s in the defect pair on their own B3 bytes, and its first J1 after the defect starts
+        # the run again, so a rejoins at its eighth matching pair, in frame 20, and as the selected
+        # copy it is taken back at the SPE start of that pair without a hit
+        assert [status & 0x1D for status, _ in history[11:22]] == [0b01001] * 9 + [0b01100] * 2
         assert [delay for _, delay in history[11:22]] == [0x100 | 20] * 9 + [CONFIRMED | 0x100 | 20] * 2
+        spes = egress_spes(model.paths[0].egress)
+        assert all(counts == [4] * 195 + [3] for _, counts in spes[:-1])
         words = [word for word in model.paths[0].egress if not word.fill]
         changes = copy_changes(words)
         assert len(changes) == 2
         assert all(words[index].spe_start for index in changes)
         assert words[-1].copy == COPY_A
-        cut = egress_spes(words[changes[0]:changes[1]])[-1][0]
-        assert bytes(cut) == bytes(generator_b.sources[0].sent[15][:708])
-        assert assert_in_order(words[changes[1]:], generator_a.sources[0].sent)[0] == 16
 
 
 def test_one_copy_new_pointer_and_rejoin():
@@ -690,6 +725,20 @@ def test_one_copy_new_pointer_and_rejoin():
     changes = copy_changes(words)
     assert len(changes) == 1 and words[changes[0]].spe_start
     assert assert_hitless(words, generator_a.sources[0].sent)[1] >= 17
+
+
+def test_same_offset_ndf_is_new_pointer():
+    events_b = {(11, 0): ("ndf", 300)}
+    generator_a, _, a, b = streams(21, delay_b=960, offsets_a=300, offsets_b=300, events_b=events_b)
+    model = PathSelectorModel(watched=(0,))
+    history = run_frames(model, a, b, 0, 21)
+
+    # a new data flag at the offset in use leaves the SPE whole, but b leaves at that J1 and
+    # rejoins at its eighth pair after it, in frame 18
+    assert history[10] == (0b01100, CONFIRMED | 0x100 | 19)
+    assert history[11:18] == [(0b00100, 0x100 | 19)] * 7
+    assert history[18:] == [(0b01100, CONFIRMED | 0x100 | 19)] * 3
+    assert assert_hitless(model.paths[0].egress, generator_a.sources[0].sent) == (2, 18)
 
 
 def test_failure_beyond_reach_takes_one_hit():
@@ -923,9 +972,9 @@ def test_one_working_copy_starts_alone():
     assert all(word.copy == COPY_B and not word.fill for word in words)
     assert assert_in_order(words, generator_b.sources[0].sent) == (2, 3)
 
-    # b active and waited alone, selected since a is in signal fail, and beyond reach
-    # since a sends no J1
-    assert model.read_register(PATH_STATUS + 0) & 0x1F == 0b11011
+    # b active and waited alone and selected, since a is in signal fail; a's J1s pair on their own B3 bytes,
+    # so the path is within reach
+    assert model.read_register(PATH_STATUS + 0) & 0x1F == 0b01011
 
 
 def test_cut_on_only_copy_ends_short():
@@ -944,6 +993,25 @@ def test_cut_on_only_copy_ends_short():
     assert spes[3][1][-1] == 3 and len(sent[5]) == 583
     cut_end = 3 * 196 + 145
     assert words[cut_end].data & 0xFF == 0 and words[cut_end + 1].spe_start
+
+
+def test_new_pointers_on_only_copy_keep_every_word():
+    # a stretch of 40 bytes in frame 6 and a new data flag at the offset in use in frame 8
+    events_a = {(6, 0): ("ndf", 340), (8, 0): ("ndf", 340)}
+    generator_a, _, a, b = streams(10, offsets_a=300, events_a=events_a, defect_b=[(0, 10 * FRAME)])
+    model = PathSelectorModel(watched=(0,))
+    history = run_frames(model, a, b, 0, 10)
+
+    # a stays waited for, the stretched SPE 5 leaves as 196 words and SPE 6 follows at the new J1
+    assert [status & 0xC for status, _ in history[2:]] == [WAITED_A] * 8
+    words = model.paths[0].egress
+    sent = generator_a.sources[0].sent
+    assert not any(word.fill for word in words)
+    assert [bytes(data) for data, _ in egress_spes(words)[:7]] == [bytes(sent[number]) for number in range(2, 9)]
+    assert assert_hitless(words, sent) == (2, 7)
+    starts = [word.tick for word in words if word.spe_start]
+    assert [later - earlier for earlier, later in zip(starts, starts[1:])] == [FRAME] * 3 + [FRAME + 40 * 12] + [
+        FRAME] * 3
 
 
 # leave at a switch
@@ -1031,7 +1099,7 @@ def test_lone_start_after_fill_word():
     assert start.tick == 11 * FRAME + 3312
     assert egress_spes(words[:last + 1])[-1][1] == [4] * 177
     assert assert_in_order(words[last + 1:], generator_a.sources[0].sent) == (11, 1)
-    assert model.read_register(PATH_STATUS + 0) & 0x1F == 0b10100
+    assert model.read_register(PATH_STATUS + 0) & 0x1F == 0b00100
 
 
 # rejoin after an overwritten J1
