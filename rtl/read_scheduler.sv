@@ -480,8 +480,6 @@ module read_scheduler
         count_down[c] = count_q[c] - COUNT_WIDTH'(1);
         held_full[c] = $signed(count_q[c]) >= $signed(FULL_COUNT);
         overrun_now[c] = hit[c] && waited_q[c] && held_full[c] && !(committed && reading[c]);
-        // a new pointer is flagged before its first J1 word, which is then a fault of the pairing
-        stale_n[c] = fault[c] || pointer_change[p][c] || (stale_q[c] && !first[c]);
       end
     end
 
@@ -597,6 +595,12 @@ module read_scheduler
                    || (n.beyond && 1'(c) != (n.active ^ n.fill) && holds_word[1 - c]));
       end
       n.waited = n.waited & ~leave;
+
+      // a new pointer is flagged before its first J1 word, which is then a fault of the pairing, and a copy taken out
+      // by the guard or an overrun pairs again only on the B3 bytes of its own SPEs, as after a fault
+      for (int c = 0; c < 2; c++) begin
+        stale_n[c] = fault[c] || pointer_change[p][c] || overrun_now[c] || starved[c] || (stale_q[c] && !first[c]);
+      end
 
       // a committed switch read the copy in the pick register, which takes over before the old copy's leave can set
       // fill; a selection written in the pick cycle must not move it

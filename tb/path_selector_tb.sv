@@ -745,7 +745,7 @@ module path_selector_tb;
     end
     expected_count = index == SPE_WORDS - 1 ? 3 : 4;
     if (count != expected_count) begin
-      if (count >= 1 && count <= 4 && index < SPE_WORDS - 1 && (allow_cut[path] || allow_hit[path])) begin
+      if (count >= 1 && count <= 4 && (index < SPE_WORDS - 1 || count < 3) && (allow_cut[path] || allow_hit[path])) begin
         egress_open[path] = 1'b0;
         egress_cut[path] = 1'b1;
       end else begin
