@@ -31,17 +31,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=join_leave+join_keep,overrun_commit",
-      "+test=idle,start_copy,reach_fail,far_delay,switch_reselect",
-      "+test=offset+midspe_fail",
+      "+test=workload,reset_in_access,delay_without_pair,short_line_defect",
+      "+test=join_leave+join_keep,overrun_commit,stop_between_spes",
+      "+test=idle,start_copy,reach_fail,far_delay,switch_reselect,stop_in_spe",
+      "+test=offset+midspe_fail,lone_new_pointer,frame_wander",
       "+test=registers+revertive,overrun_commit_b",
       "+test=late_join+latency,overrun_join",
       "+test=both_failed,switch_leave,switch_race,switch_repick",
       "+test=resets,overrun_rejoin,restart_pick",
-      "+test=pointers,invalid_run",
+      "+test=pointers,invalid_run,scattered_idle",
       "+test=switch_busy+overrun_guard,overrun_active",
-      "+test=b3_errors,lone_copy,switch_pending_leave"
+      "+test=b3_errors,lone_copy,switch_pending_leave",
+      "+test=defect_between_pairs,pointer_between_pairs,leave_at_own_j1"
     ]
   },
   "spec": "doc/specification.rst",
