@@ -124,9 +124,12 @@
   // reach and the later copy leaves with it, so that SPE ends short with no fill, and the path starts again at the
   // next J1 of a copy
   // with a lead of up to 70 words the earlier copy has 15 words of room, so it overruns again, with another short SPE,
-  // until the egress has read the burst's backlog of every path, about two frames; after that both copies must stay
-  // and every word must be right
+  // until the egress has read the burst's backlog of every path, about two frames
+  // the overrun restarts the pairing, so once the backlog is read a path that ended an SPE short still waits for one
+  // copy only and is beyond reach, and both copies are back at the eighth new matching pair; after that both copies
+  // must stay and every word must be right
   task automatic test_overrun_active();
+    logic [15:0] data;
     int short_paths;
     overrun_layout("overrun_active", 0, OVERRUN_STAGES);
 
@@ -150,12 +153,19 @@
     wait_frame(frame_now() + 1);
     permit(0, PATHS - 1, 1'b0, 1'b0, 1'b0, 1'b0);
     expect_no_overruns("overrun_active, burst drained");
+    for (int path = 0; path < PATHS; path++)
+      if (short_spes[path] != 0) begin
+        reg_read(ADDRESS_PATH_STATUS + 10'(path), data);
+        if (data[WAITED_A] == data[WAITED_B] || !data[BEYOND_REACH])
+          fail($sformatf("overrun_active: PATH_STATUS %0d reads %04h after the burst, expected one copy waited for and beyond reach until the eighth new matching pair",
+                         path, data));
+      end
     clear_counts();
     mark_words(words_before_mark);
 
-    wait_frame(frame_now() + 2);
+    wait_frame(frame_now() + CONFIRM_PAIRS);
     expect_no_overruns("overrun_active after the burst");
-    expect_progress(0, PATHS - 1, words_before_mark, 2, "overrun_active after the burst");
+    expect_progress(0, PATHS - 1, words_before_mark, CONFIRM_PAIRS, "overrun_active after the burst");
     for (int path = 0; path < PATHS; path++)
       expect_path_status(path, 16'h000F, overrun_read_copy[path] == 1 ? 16'h000F : 16'h000C,
                          "overrun_active, both copies back");

@@ -2642,7 +2642,7 @@ module path_selector_tb;
       "overrun_rejoin": return 19;
       "restart_pick": return 9;
       "overrun_join": return 20;
-      "overrun_active": return 24;
+      "overrun_active": return 30;
       "switch_reselect": return 14;
       "switch_pending_leave": return 26;
       "invalid_run": return 13;
