@@ -61,7 +61,8 @@
   // one frame as a burst on both copies, with the register accesses of bstep_overrun
   // two reads of STATUS stand in for the B-step's clearing write and read after each bank, so that the rest of the
   // frame is paced from the same cycle as there
-  task automatic overrun_burst();
+  // with a last word, the burst ends there instead, and the register accesses are left out
+  task automatic overrun_burst(int last_word = 0);
     int burst_edge;
     int rest_cycles;
     logic [15:0] data;
@@ -72,7 +73,9 @@
     burst_idle[0] -= 3000;
     burst_idle[1] -= 3000;
 
-    foreach (overrun_order[stage]) begin
+    if (last_word > 0)
+      while (word_index[0] < last_word) @(negedge clk);
+    else foreach (overrun_order[stage]) begin
       do
         reg_read(ADDRESS_OVERRUN_COUNT + 10'(overrun_order[stage]), data);
       while (data == 0 && burst_active[0]);
@@ -94,20 +97,76 @@
     stretch[1] = 0;
   endtask
 
-  // pointers 44 words earlier than in bstep_overrun, and the earlier copy read on stage 7, so that overrun
-  // copies rejoin at the first pair after their next J1 while the waited copy still holds the burst's backlog
-  // the join must not give a held count above 85, which would overrun that copy again at its next write
+  // a staged path whose pairing reads confirmed while its earlier copy stays out for 2,000 edges had its join refused,
+  // as the join engine takes a confirmed copy within a few tens of cycles
+  localparam int JOIN_BURST_WORDS = 8000;
+
+  bit join_watch_on = 1'b0;
+  int join_deferred_edge [PATHS];
+  int join_deferred [PATHS];
+
+  task automatic join_watch();
+    logic [15:0] status;
+    logic [15:0] delay;
+    while (join_watch_on) begin
+      for (int path = 0; path < PATHS && join_watch_on; path++) begin
+        if (overrun_stage[path] < 0)
+          continue;
+        reg_read(ADDRESS_PATH_STATUS + 10'(path), status);
+        reg_read(ADDRESS_PATH_DELAY + 10'(path), delay);
+        if (!delay[15] || status[WAITED_A + overrun_lead_copy[path]]) begin
+          join_deferred_edge[path] = -1;
+        end else if (join_deferred_edge[path] < 0) begin
+          join_deferred_edge[path] = edge_count;
+        end else if (edge_count - join_deferred_edge[path] >= 2000 && join_deferred[path] == 0) begin
+          join_deferred[path] = 1;
+        end
+      end
+    end
+  endtask
+
+  // pointers 44 words earlier than in bstep_overrun, and the earlier copy read on stage 7, so that the earlier copies
+  // of the other stages overrun in the first burst while the later copy goes on
+  // an overrun restarts the pairing, so these copies rejoin at the eighth new matching pair, and a second burst puts
+  // those pairs where the waited copy holds a backlog; the join must not give a held count above 85, which would
+  // overrun that copy again at its next write, so it is refused and the copy joins at a later pair
   task automatic test_overrun_join();
+    int burst_frame;
+    int deferred;
     overrun_layout("overrun_join", -44, 7);
 
-    // either copy may leave in the burst
+    // either copy may leave in the bursts
     permit(0, PATHS - 1, 1'b1, 1'b0, 1'b1, 1'b0);
+    burst_frame = frame_now() + 1;
     overrun_burst();
-    wait_frame(frame_now(), 2000);
-    expect_no_overruns("overrun_join, rejoins after the burst");
 
+    // a second burst in the frame of the eighth new pair of the copies that overran before their J1, to the end of row
+    // 7, past those pairs
+    wait_frame(burst_frame + CONFIRM_PAIRS - 2, 8000);
+    for (int path = 0; path < PATHS; path++) begin
+      join_deferred_edge[path] = -1;
+      join_deferred[path] = 0;
+    end
+    join_watch_on = 1'b1;
+    fork
+      join_watch();
+    join_none
+    overrun_burst(JOIN_BURST_WORDS);
+
+    // the backlog read, and every copy that overran back at its eighth new pair
     wait_frame(frame_now() + 2);
-    expect_no_overruns("overrun_join, two frames after the burst");
+    join_watch_on = 1'b0;
+    deferred = 0;
+    for (int path = 0; path < PATHS; path++)
+      deferred += join_deferred[path];
+    $display("overrun_join: joins refused on %0d of %0d staged paths", deferred, 3 * OVERRUN_STAGES);
+    if (deferred == 0)
+      fail("overrun_join: no join was refused in the second burst, so the case was not reached");
+    meet_read_overruns();
+    wait_frame(frame_now() + 1);
+    expect_no_overruns("overrun_join, backlog read");
+    wait_frame(frame_now() + CONFIRM_PAIRS);
+    expect_no_overruns("overrun_join, copies back");
     for (int path = 0; path < PATHS; path++)
       expect_path_status(path, 16'h000C, 16'h000C, "overrun_join, both copies back");
     permit(0, PATHS - 1, 1'b0, 1'b0, 1'b0, 1'b0);

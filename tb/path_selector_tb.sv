@@ -2641,7 +2641,7 @@ module path_selector_tb;
     case (name)
       "overrun_rejoin": return 19;
       "restart_pick": return 9;
-      "overrun_join": return 20;
+      "overrun_join": return 36;
       "overrun_active": return 30;
       "switch_reselect": return 14;
       "switch_pending_leave": return 26;
