@@ -2639,7 +2639,7 @@ module path_selector_tb;
 
   function automatic int watchdog_frames(string name, bit going_on);
     case (name)
-      "overrun_rejoin": return 19;
+      "overrun_rejoin": return 27;
       "restart_pick": return 9;
       "overrun_join": return 36;
       "overrun_active": return 30;

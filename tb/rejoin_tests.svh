@@ -6,6 +6,10 @@
   int rejoin_out_edge [PATHS];
   int rejoin_leaves [PATHS];
   int rejoin_windows [PATHS];
+  int rejoin_a_out_edge [PATHS];
+  int rejoin_b_in_edge [PATHS];
+  bit rejoin_b_out [PATHS];
+  int rejoin_b_returns = 0;
   int rejoin_rounds = 0;
 
   // edge that sampled the latest J1 word of a copy, or -1
@@ -21,6 +25,10 @@
 
   // a read that finds A waited for again must follow a J1 of A sampled no earlier than 4 edges before the start of
   // the read that first found A out; the 4 edges cover a start at that J1 just before the read samples the register
+  // B left with A, and the pairing starts again once a copy is back, so a read that finds B waited for again beside A
+  // must come at least six frames after the last read that found A out or B still in; its eighth pair comes seven
+  // frames after the first, and the one frame less covers A's start at a J1 just after that read; B found back
+  // without A started alone, which needs no pair
   task automatic rejoin_watch();
     logic [15:0] data;
     int start_edge;
@@ -30,6 +38,22 @@
         reg_read(ADDRESS_PATH_STATUS + 10'(path), data);
         if (!rejoin_watch_on)
           break;
+        if (!data[WAITED_A])
+          rejoin_a_out_edge[path] = start_edge;
+        if (!data[WAITED_B]) begin
+          rejoin_b_out[path] = 1'b1;
+        end else begin
+          if (rejoin_b_out[path] && data[WAITED_A]) begin
+            rejoin_b_returns++;
+            if (edge_count - rejoin_b_in_edge[path] < (CONFIRM_PAIRS - 2) * FRAME_CYCLES
+                || edge_count - rejoin_a_out_edge[path] < (CONFIRM_PAIRS - 2) * FRAME_CYCLES)
+              fail($sformatf("overrun_rejoin: copy B of path %0d is waited for again at edge %0d, %0d edges after the last read that found it in and %0d after the last that found A out, before a new eighth matching pair",
+                             path, edge_count, edge_count - rejoin_b_in_edge[path],
+                             edge_count - rejoin_a_out_edge[path]));
+          end
+          rejoin_b_out[path] = 1'b0;
+          rejoin_b_in_edge[path] = start_edge;
+        end
         if (!data[WAITED_A] && rejoin_out_edge[path] < 0) begin
           rejoin_out_edge[path] = start_edge;
           rejoin_leaves[path]++;
@@ -47,8 +71,8 @@
   endtask
 
   // A leads by 71 words on every path, and both copies send whole frames as bursts of 3000 words at the same byte
-  // phase, so egress falls behind and A overruns on many paths; B's J1 confirms the pair of an overrun that came
-  // after A's J1, and A must still wait for its own next J1 before it joins again
+  // phase, so egress falls behind and A overruns on many paths; B's J1 closes the pair of an overrun that came after
+  // A's J1, and A must still wait for its own next J1 before it joins again, and B for a new eighth matching pair
   // the J1s are spread over 110 words in an order unrelated to the path number, so that some overruns fall between
   // A's J1 and B's J1 whatever the order of the picks; where B's J1 falls in rows 0 to 2 the pairing is confirmed a
   // frame later
@@ -65,7 +89,11 @@
       rejoin_out_edge[path] = -1;
       rejoin_leaves[path] = 0;
       rejoin_windows[path] = 0;
+      rejoin_a_out_edge[path] = -FRAME_CYCLES * CONFIRM_PAIRS;
+      rejoin_b_in_edge[path] = -FRAME_CYCLES * CONFIRM_PAIRS;
+      rejoin_b_out[path] = 1'b0;
     end
+    rejoin_b_returns = 0;
     start_copies(0);
 
     // both copies joined
@@ -92,8 +120,8 @@
     while (!burst_running[0] || !burst_running[1]) @(negedge clk);
     while (burst_running[0] || burst_running[1]) @(negedge clk);
 
-    // A starts alone at its next J1 and B joins at the pair after it
-    wait_frame(frame_now() + REJOIN_SETTLE_FRAMES);
+    // A starts alone at its next J1 once the backlog is read, and B joins at the eighth new matching pair
+    wait_frame(frame_now() + REJOIN_SETTLE_FRAMES + CONFIRM_PAIRS);
     settled = frame_now();
     rejoin_watch_on = 1'b0;
     permit(0, PATHS - 1, 1'b0, 1'b0, 1'b0, 1'b0);
@@ -119,11 +147,11 @@
         fail($sformatf("overrun_rejoin: copy A of path %0d, out from the read at edge %0d, never came back", path,
                        rejoin_out_edge[path]));
     end
-    $display("overrun_rejoin: %0d overruns, copy A seen out and back on %0d paths, %0d times between its J1 and B's J1, in %0d rounds of PATH_STATUS reads",
-             overruns, paths_out, windows, rejoin_rounds);
-    if (overruns == 0 || windows == 0)
-      fail($sformatf("overrun_rejoin: %0d overruns, and A seen out between its J1 and B's J1 %0d times, so no rejoin at a pair after an overrun was tested",
-                     overruns, windows));
+    $display("overrun_rejoin: %0d overruns, copy A seen out and back on %0d paths, %0d times between its J1 and B's J1, B seen back %0d times, in %0d rounds of PATH_STATUS reads",
+             overruns, paths_out, windows, rejoin_b_returns, rejoin_rounds);
+    if (overruns == 0 || windows == 0 || rejoin_b_returns == 0)
+      fail($sformatf("overrun_rejoin: %0d overruns, A seen out between its J1 and B's J1 %0d times and B seen back %0d times, so no rejoin after an overrun was tested",
+                     overruns, windows, rejoin_b_returns));
     for (int path = 0; path < PATHS; path++) begin
       expect_path_status(path, 16'h001F, 16'h000C, "overrun_rejoin, both copies back");
       expect_delay(path, REJOIN_DELAY, 1'b1, 1'b1);
