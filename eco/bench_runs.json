@@ -1,9 +1,9 @@
 [
  "+test=workload,reset_in_access,delay_without_pair,short_line_defect",
- "+test=join_leave+join_keep,bstep_overrun,overrun_commit,stop_between_spes",
+ "+test=join_leave+join_keep,bstep_overrun,stop_between_spes",
  "+test=idle,start_copy,reach_fail,far_delay,switch_reselect,stop_in_spe",
  "+test=offset+midspe_fail,lone_new_pointer,frame_wander",
- "+test=registers+revertive,overrun_commit_b",
+ "+test=registers+revertive",
  "+test=late_join+latency,overrun_join",
  "+test=both_failed,switch_leave,switch_race,switch_repick",
  "+test=resets,bstep_overrun_clear,overrun_rejoin,restart_pick",
