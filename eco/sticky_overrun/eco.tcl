@@ -15,28 +15,63 @@ set status_read [find_net u_register_file.status_read]
 # Write data comes from a register port flop and the bit's flop is on clk, which shift mode times
 # together at one phase. The bit therefore takes write data behind the hold delays that the base's
 # own clk loads of that flop have, or the new path misses hold in shift mode by about 1 ns.
-set data_flop [find_inst "u_register_file.port_write_data\\\[15\\\]*"]
-set write_data [pin_net $data_flop Q]
-set delays 0
-while {1} {
-  set next ""
-  foreach iterm [$write_data getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-      set next [[output_iterm $inst] getNet]
-      incr delays [string match sg13g2_dlygate* [[$inst getMaster] getName]]
+proc behind_hold_delays {net} {
+  set delays 0
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        set next [[output_iterm $inst] getNet]
+        incr delays [string match sg13g2_dlygate* [[$inst getMaster] getName]]
+      }
     }
+    if {$next eq ""} {
+      break
+    }
+    set net $next
   }
-  if {$next eq ""} {
-    break
-  }
-  set write_data $next
+  list $net $delays
 }
+set data_flop [find_inst "u_register_file.port_write_data\\\[15\\\]*"]
+lassign [behind_hold_delays [pin_net $data_flop Q]] write_data delays
 eco_log "write data bit 15 taken behind $delays delay cells"
 set read_next [pin_net $read_flop D]
 set core_reset [nearest_copy [root_net [pin_net $read_flop RESET_B]] $target_x $target_y]
 eco_log "STATUS write strobe [$status_write getName], read select [$status_read getName], write data bit 15 [$write_data getName]"
 eco_log "read data bit 15 [$read_flop getName], next state [$read_next getName], core reset [$core_reset getName]"
+
+# The base reads the write strobe nowhere, so its logic took the port's write flag without the hold
+# delays that the flag has on the way to the base's own registers. In the strobe's cone, within two
+# gates, a pin on the flag itself moves behind those delays: the same signal, later.
+set write_flop [find_inst "u_register_file.port_write\$*"]
+set write_flag [pin_net $write_flop Q]
+lassign [behind_hold_delays $write_flag] write_flag_late delays
+if {$delays == 0} {
+  eco_fail "the write flag [$write_flag getName] has no hold delays to take"
+}
+set moved 0
+set cone [list [driver_inst $status_write]]
+foreach gate [list [driver_inst $status_write]] {
+  foreach iterm [input_iterms $gate] {
+    set driver [driver_inst [$iterm getNet]]
+    if {$driver ne "" && $driver ne $write_flop} {
+      lappend cone $driver
+    }
+  }
+}
+foreach gate $cone {
+  foreach iterm [input_iterms $gate] {
+    if {[$iterm getNet] eq $write_flag} {
+      rewire $gate [[$iterm getMTerm] getName] $write_flag_late
+      incr moved
+    }
+  }
+}
+if {$moved == 0} {
+  eco_fail "no pin of the write strobe's cone takes the write flag [$write_flag getName]"
+}
+eco_log "write strobe: $moved pin(s) moved from the write flag to its copy behind $delays delay cells, [$write_flag_late getName]"
 
 # The bit must be clocked in every cycle of an overrun event or a register access, so its flop hangs
 # on the free clock or behind the register file's core gate, and on no other gate.
@@ -133,8 +168,15 @@ rewire $gate Y $sticky_next
 rewire $flop D $sticky_next
 rewire $flop RESET_B $core_reset
 
-# read data bit 15 of STATUS
-set gate [take_spare sg13g2_nand2_2 $target_x $target_y]
+# read data bit 15 of STATUS; the read select's driver is weak and its loads lie far from the read
+# data flop, so the new load sits beside that driver, where it adds no long wire to the select
+set read_driver [driver_inst $status_read]
+if {$read_driver eq ""} {
+  eco_fail "read select [$status_read getName] has no driver"
+}
+lassign [center $read_driver] select_x select_y
+eco_log [format "read select driven by %s at %.1f %.1f" [$read_driver getName] $select_x $select_y]
+set gate [take_spare sg13g2_nand2_2 $select_x $select_y]
 rewire $gate A $sticky
 rewire $gate B $status_read
 set sticky_read [new_net eco_sticky_read]
