@@ -3,7 +3,7 @@ Design review
 
 The design review of the plan worked concrete cases through it and recomputed its budgets before design work began. Each finding below was shown with a failing case. The fix is part of the `Specification`_, and no requirement was eased. The last column says whether the test or run that covers the finding exists and passes. Testbench tests are named as in their plusargs (``test=NAME``), and several tests share one run of the sign-off bench.
 
-A second reading of the plan against the requirements gave DR12 to DR17, which were found by reasoning and then run on the design as built. Where the design already behaved as required, the row says so and names the run that shows it. DR18 came from the work on B7, and DR19 to DR21 from the errata of release 1.1, cured in base revision 2.
+A second reading of the plan against the requirements gave DR12 to DR17, which were found by reasoning and then run on the design as built. Where the design already behaved as required, the row says so and names the run that shows it. DR18 came from the work on B7, DR19 to DR21 from the errata of release 1.1, cured in base revision 2, and DR22 to DR31 from the errata of release 2.0, cured in base revision 3.
 
 .. _Specification: specification.rst
 
@@ -82,7 +82,7 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
      - minor
      - At most 22 levels including buffers, checked at the first synthesis and at placement.
      - ``make pick-loop`` on the routed netlist with the sign-off run's slow parasitics
-     - closed on slack: in base revision 2 the loop's worst path has 27 levels, 5 of them buffers or inverters, and +2.042 ns of setup slack, and the others of the five worst have up to 29 levels (run r25). The bound of 22 levels is exceeded, and the loop is not the design's worst path (+0.919 ns)
+     - closed on slack: in base revision 3 the loop's worst path has 28 levels, 6 of them buffers or inverters, and +2.277 ns of setup slack, and the others of the five worst have 25 to 28 levels (run r30). The bound of 22 levels is exceeded, and the loop is not the design's worst path (+0.476 ns)
    * - DR12
      - A copy joined only at a confirmed pair. With B cut from reset, or B cut and a new pointer on A, no pair could form and a healthy A sent nothing.
      - serious
@@ -143,6 +143,66 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
      - A start sets a flag for one cycle that drops the commit of that cycle's pick, so the start takes precedence and the J1 is the next word sent. The flag clocks the path again in the next cycle, so it never goes stale.
      - ``test=restart_pick``, and the bursts on the active copy alone of run r23
      - passes (runs r23 and r25; the bursts in run r23 only)
+   * - DR22
+     - Erratum E5 of release 2.0: a copy that left on a fault between its J1 and the other copy's J1 was taken back at that pair, because the open pair kept the opener's B3 from before the fault and continued the old run, and the join set its read pointer where reading had stopped, not on its J1. In the B-step the switch back sent a word that neither copy wrote there.
+     - serious
+     - A pair whose earlier copy had a fault after its J1, or with a J1 written during a fault, compares the B3 bytes of its own SPEs and starts the run at 1, any word of a stale copy clears the run, and the join engine refuses a copy whose read pointer is not on its J1.
+     - ``test=defect_between_pairs``, ``test=pointer_between_pairs``
+     - fails on release 2.0, as the commit that added the test records, and passes in the sign-off benches of base revision 3, the B-step with both changes and the B-step with the sticky bit alone (run r30)
+   * - DR23
+     - Erratum E6: on the only waited-for copy a new data flag was a fault at its announcement, so the copy left and the words between the flag and the new J1 were never read, and the cut or stretched SPE ended at the word being sent.
+     - serious
+     - A new pointer is a fault from its first J1, where it cuts or stretches the SPE. The only waited-for copy goes on, so a cut SPE ends with its flushed word and a stretched one keeps 196 words.
+     - ``test=lone_new_pointer``
+     - fails on release 2.0, as the commit that added the test records, and passes in the sign-off benches of base revision 3, the B-step with both changes and the B-step with the sticky bit alone (run r30)
+   * - DR24
+     - Erratum E7: a copy whose words stopped at an SPE boundary made the pairing fail out of reach before the guard acted, and the failure took out the other copy, which held the words.
+     - serious
+     - After a failed pairing the copy that is not read leaves only once the read copy holds the next word, so a stopped copy is left to the guard.
+     - ``test=stop_between_spes``
+     - fails on release 2.0, as the commit that added the test records, and passes in the sign-off benches of base revision 3, the B-step with both changes and the B-step with the sticky bit alone (run r30)
+   * - DR25
+     - Erratum E8: after the guard took out a whole stopped copy, fill picks were held off by writes to the pacing copy's bank and waited for the round robin, and a pacing copy could overrun.
+     - serious
+     - A fill word is requested whatever its bank does, and a path that paces fill words is served with the paths that writes held off.
+     - ``test=stop_in_spe`` (passes on release 2.0 too, so it does not show the fault)
+     - open: the test passes on release 2.0, as the commit that added it records, and in the sign-off benches of base revision 3 and both B-steps (run r30), so the fault is not shown by a test
+   * - DR26
+     - Erratum E9: a delay that wandered by a fraction of a word from frame to frame never gave 8 pairs at exactly one delay, so the second copy never joined.
+     - serious
+     - A matching pair continues the run when its delay lies within 10 words of the pair before, taken with a sign.
+     - ``test=frame_wander``
+     - fails on release 2.0, as the commit that added the test records, and passes in the sign-off benches of base revision 3, the B-step with both changes and the B-step with the sticky bit alone (run r30)
+   * - DR27
+     - Erratum E10: the reach of 81 words assumed evenly spread idle cycles, and with other placements the guard acted within reach at 79 to 81 words.
+     - serious
+     - The interface bounds every ingress word to 160 cycles from its regular position, and the reach derived for that bound is 71 words (45.3 us).
+     - ``test=scattered_idle``, at the new reach
+     - fails at 81 words on release 2.0, as the commit that added the test records, and passes at 71 words in the sign-off benches of base revision 3 and both B-steps (run r30)
+   * - DR28
+     - Erratum E11: a line defect shorter than a frame counted only on the paths judged while it lasted.
+     - serious
+     - A held flag for each copy makes every path judge the defect once, and ``PATH_STATUS`` keeps it until the next judgment of the path.
+     - ``test=short_line_defect``
+     - fails on release 2.0, as the commit that added the test records, and passes in the sign-off benches of base revision 3, the B-step with both changes and the B-step with the sticky bit alone (run r30)
+   * - DR29
+     - Erratum E12: in the base, the active copy leaving in the pick cycle of its own J1 sent that J1 from the old copy and the rest of the SPE from the other.
+     - moderate
+     - A pick in that cycle is dropped, so no word is read and the J1 is picked again from the new copy.
+     - ``test=leave_at_own_j1``
+     - fails on release 2.0, as the commit that added the test records, and passes in the sign-off benches of base revision 3 and the B-step with the sticky bit alone (run r30)
+   * - DR30
+     - Erratum E13: ``PATH_DELAY`` showed 98 words after a J1 that found no pair within half an SPE.
+     - minor
+     - The 98th word of the opening copy ends the pair before a J1 of the other copy in that cycle can close it, and a time-out leaves the delay of the last concluded pair.
+     - ``test=delay_without_pair``
+     - fails on release 2.0, as the commit that added the test records, and passes in the sign-off benches of base revision 3, the B-step with both changes and the B-step with the sticky bit alone (run r30)
+   * - DR31
+     - Erratum E14: a core reset in the middle of a register access raised ``reg_ack`` during the reset with zeroed data, or applied an acknowledged write again after it.
+     - moderate
+     - A reset synchronizer on ``reg_clk`` clears the port side's request and acknowledge on a core reset, and a request still waiting is raised again after the release.
+     - ``test=reset_in_access``
+     - fails on release 2.0, as the commit that added the test records, and passes in the sign-off benches of base revision 3, the B-step with both changes and the B-step with the sticky bit alone (run r30)
 
 B-step cases
 ------------

@@ -90,7 +90,7 @@ Clocks
      - 25 MHz (40 ns)
      - asynchronous to ``clk``
 
-No phase relation between the two clocks is needed. All crossings inside the block are synchronized and bounded to 9.4 ns. The constraints count every port budget from the mean arrival of its clock at the block's registers, over all registers of that clock, and the delivered SDC does the same. In the released layout that arrival is 2.376 ns after the ``clk`` pin and 0.628 ns after the ``reg_clk`` pin at the slow corner, and 1.055 ns and 0.267 ns at the fast corner (``make clock-latency``, run r29). The chip clock tree must therefore balance the block's registers, at that latency behind the ``clk`` pin, with the registers of the framers and the mapper, or the difference must be taken from the external delays.
+No phase relation between the two clocks is needed. All crossings inside the block are synchronized and bounded to 9.4 ns. The constraints count every port budget from the mean arrival of its clock at the block's registers, over all registers of that clock, and the delivered SDC does the same. In the layout of base revision 3 that arrival is 2.378 ns after the ``clk`` pin and 0.690 ns after the ``reg_clk`` pin at the slow corner, and 1.023 ns and 0.296 ns at the fast corner (``make clock-latency`` with the flow's parasitics, run r30). In release 2.0 it was 2.376, 0.628, 1.055 and 0.267 ns (``make clock-latency``, run r29). The chip clock tree must therefore balance the block's registers, at that latency behind the ``clk`` pin, with the registers of the framers and the mapper, or the difference must be taken from the external delays.
 
 Resets
 ------
@@ -112,12 +112,12 @@ The block is full scan, with 16 chains stitched by location inside the block. In
      - Length
    * - 0 to 14
      - ``clk``
-     - 1,454 to 1,472 flops each, with the spare flops (run r11)
+     - 1,464 to 1,484 flops each, with the spare flops (run r30)
    * - 15
      - ``reg_clk``
-     - 52 flops of the register port side (run r11)
+     - 54 flops of the register port side (run r30)
 
-The chains are stitched by location after the first global placement, balanced to within one flop, and the spare flops join the nearest chain afterwards, so the lengths differ by up to 18 flops. The shift simulation (``make scan-shift``) traces every chain in the routed netlist and checks the length it finds against the delay of a stream shifted through it. The scan outputs are tied low in the RTL and are driven by the chains only in the netlist after stitching, so the chip must simulate scan with the netlist.
+The chains are stitched by location after the first global placement, balanced to within one flop, and the spare flops join the nearest chain afterwards, so the lengths differ by up to 20 flops. The shift simulation (``make scan-shift``) traces every chain in the routed netlist and checks the length it finds against the delay of a stream shifted through it. The scan outputs are tied low in the RTL and are driven by the chains only in the netlist after stitching, so the chip must simulate scan with the netlist.
 
 Hand-off views
 --------------
@@ -168,7 +168,49 @@ Base revision 2 orders the commit of a switch before the leaves of its cycle in 
 Errata
 ------
 
-Base revision 2 cures errata E1, E2 and E4 of release 1.1 in the RTL (`Design review`_, DR18 to DR21), in both revisions, and the bench tests ``switch_repick``, ``overrun_rejoin``, ``overrun_join``, ``overrun_active`` and ``restart_pick`` cover them. An overrun no longer sends a wrong or stale word. One item stays listed:
+Base revision 2 cures errata E1, E2 and E4 of release 1.1 in the RTL (`Design review`_, DR18 to DR21), in both revisions, and the bench tests ``switch_repick``, ``overrun_rejoin``, ``overrun_join``, ``overrun_active`` and ``restart_pick`` cover them. An overrun no longer sends a wrong or stale word.
+
+Base revision 3 cures errata E5 to E14 of release 2.0 (`Design review`_, DR22 to DR31), each with a bench test that fails on release 2.0 and passes on base revision 3, except E8, whose test passes on both:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 22
+
+   * - Erratum
+     - Trigger and effect in release 2.0
+     - Test
+   * - E5
+     - A fault of a copy between its J1 and the other copy's J1 of a pair: the copy was taken back at that pair, on the wrong word.
+     - ``defect_between_pairs``, ``pointer_between_pairs``
+   * - E6
+     - A new data flag on the only waited-for copy: the rest of the cut or stretched SPE was dropped.
+     - ``lone_new_pointer``
+   * - E7
+     - The active copy's words stop at an SPE boundary: the pairing took out the other copy, and words were lost.
+     - ``stop_between_spes``
+   * - E8
+     - A whole copy stops in mid-SPE: the copy that paces the fill could overrun on one path.
+     - ``stop_in_spe``
+   * - E9
+     - Idle cycles that move by a few cycles from frame to frame: the second copy never joined.
+     - ``frame_wander``
+   * - E10
+     - Unevenly spread idle cycles at delays of 79 to 81 words: the guard acted within reach, with hits.
+     - ``scattered_idle``
+   * - E11
+     - A line defect shorter than a frame: no signal fail on most paths.
+     - ``short_line_defect``
+   * - E12
+     - In the base, the active copy leaving in the pick cycle of its own J1: that J1 came from the old copy.
+     - ``leave_at_own_j1``
+   * - E13
+     - Copies about 97.5 words apart: ``PATH_DELAY`` showed 98 words.
+     - ``delay_without_pair``
+   * - E14
+     - A core reset in a register access: ``reg_ack`` during the reset with zeroed data, or an acknowledged write applied again.
+     - ``reset_in_access``
+
+Base revision 3 also lowers the reach from 81 to 71 words, because the interface now bounds the placement of ingress words (Interface, section Ingress ports), and a copy taken out by the guard or an overrun now rejoins only at a new eighth matching pair. One item stays listed:
 
 .. list-table::
    :header-rows: 1
