@@ -58,6 +58,11 @@ B-step with the sticky bit alone
 
 and ``make mask-compare BSTEP_GDS=build/bstep_sticky/flow/6_final.gds MASK_DIR=build/mask_sticky`` passed with differences on Metal2 to Metal5 and Via1 to Via4 only. Its whole sign-off and own checks did not run.
 
+Hand-off views
+--------------
+
+``make views``, ``make views VIEWS_FLOW=build/bstep/flow VIEWS_DIR=build/views/bstep`` and ``make views VIEWS_FLOW=build/bstep_sticky/flow VIEWS_DIR=build/views/bstep_sticky`` built the views of the three layouts above, the base's in 52 s, and each view check printed its pass line: lef, netlist, spef, liberty for slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and sdc for func and shift.
+
 CI
 --
 
