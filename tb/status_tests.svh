@@ -79,6 +79,65 @@
     expect_progress(0, PATHS - 1, words_before_mark, 2, "stop_in_spe");
   endtask
 
+  // random pointers with A a fixed number of words later than B on every path, so that B reaches the guard's count
+  // on all paths within one word time and every path then paces fill words from B with 84 words held
+  // A stops in row 5 for good, and every path must send fill words to word 195 and then B's next SPE
+  // the pick reaches a path about once in 48 cycles and passes it when its bank is written in that cycle, so a path
+  // with 85 words held overruns when it is passed three times running
+  // whether that happens depends on the draw of pointers, and these draws were chosen for it
+  // stop_all_in_spe overruns paths 19 and 25 in their fill when fill picks wait for writes
+  localparam int STOP_ALL_WORD = 5 * ROW_WORDS + 15 * 12 + 1;
+
+  bit fill_gap_on = 1'b0;
+  int fill_gap_max;
+  int fill_gap_path;
+  int fill_last_edge [PATHS];
+
+  // egress words of a path that paces fill leave at the spacing of its picks
+  always @(negedge clk)
+    if (fill_gap_on && egress_valid && int'(egress_path) < PATHS && egress_filling[egress_path]) begin
+      if (fill_last_edge[egress_path] >= 0 && edge_count - fill_last_edge[egress_path] > fill_gap_max) begin
+        fill_gap_max = edge_count - fill_last_edge[egress_path];
+        fill_gap_path = int'(egress_path);
+      end
+      fill_last_edge[egress_path] = edge_count;
+    end
+
+  task automatic test_stop_all(string name, int lead, int unsigned seed);
+    int unsigned state;
+    state = seed;
+    for (int path = 0; path < PATHS; path++) begin
+      pointer[1][path] = int'(placement_random(state) % (783 - 4 * lead));
+      pointer[0][path] = pointer[1][path] + 4 * lead;
+      fill_last_edge[path] = -1;
+    end
+    fill_gap_max = 0;
+    fill_gap_path = -1;
+    start_copies(21);
+
+    // paths that started on B take A at their next SPE start, within frame 11
+    wait_frame(JOINED_FRAME + 2);
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001F, 16'h000C, $sformatf("%s, A active and both waited for", name));
+
+    permit(0, PATHS - 1, 1'b0, 1'b0, 1'b1, 1'b0);
+    fill_gap_on = 1'b1;
+    stop_copy(0, JOINED_FRAME + 2, STOP_ALL_WORD);
+    mark_words(words_before_mark);
+
+    wait_frame(JOINED_FRAME + 4, STOP_ALL_WORD);
+    fill_gap_on = 1'b0;
+    $display("%s: widest gap between fill words of a path %0d cycles, on path %0d", name, fill_gap_max, fill_gap_path);
+    expect_no_overruns(name);
+    for (int path = 0; path < PATHS; path++) begin
+      if (fill_spes[path] != 1 || hit_events[path] != 0)
+        fail($sformatf("%s: path %0d had %0d SPEs with fill and %0d hits, expected one and none", name, path,
+                       fill_spes[path], hit_events[path]));
+      expect_path_status(path, 16'h001D, 16'h0019, $sformatf("%s, A stopped in mid-SPE", name));
+    end
+    expect_progress(0, PATHS - 1, words_before_mark, 2, name);
+  endtask
+
   // the status shows the line defect of the moment as well, so each watch starts after the defect has ended
   task automatic test_short_line_defect();
     int lengths [4] = '{1, 30, 300, 1000};
