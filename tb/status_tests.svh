@@ -86,6 +86,8 @@
   // with 85 words held overruns when it is passed three times running
   // whether that happens depends on the draw of pointers, and these draws were chosen for it
   // stop_all_in_spe overruns paths 19 and 25 in their fill when fill picks wait for writes
+  // in stop_all_short_fill, A of path 25 stops on word 195, so the path reads B with 84 words held after one fill
+  // word while the other paths still pace fill words, which no write holds off
   localparam int STOP_ALL_WORD = 5 * ROW_WORDS + 15 * 12 + 1;
 
   bit fill_gap_on = 1'b0;
