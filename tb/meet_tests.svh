@@ -231,6 +231,80 @@
     expect_no_hits("overrun_active after the burst");
   endtask
 
+  // the layout of overrun_active with a burst of exactly one frame, in which the staged paths overrun and restart
+  // while the paths without a lead hold a backlog until the burst ends; those paths are in every round of the pick, so
+  // none may wait for more than two rounds of other paths' words, one for the paths that writes held off and one of its
+  // own
+  localparam int TURN_WORDS = 2 * PATHS;
+
+  bit turn_watch = 1'b0;
+  int turn_serial = 0;
+  int turn_last [PATHS];
+  int turn_wait [PATHS];
+  int turn_edge [PATHS];
+
+  always @(posedge clk)
+    if (turn_watch && rst_n && egress_valid && int'(egress_path) < PATHS) begin
+      int path;
+      path = int'(egress_path);
+      if (turn_last[path] >= 0 && turn_serial - turn_last[path] - 1 > turn_wait[path]) begin
+        turn_wait[path] = turn_serial - turn_last[path] - 1;
+        turn_edge[path] = edge_count;
+      end
+      turn_last[path] = turn_serial;
+      turn_serial++;
+    end
+
+  task automatic test_pick_turns();
+    int longest;
+    int overruns;
+    overrun_layout("pick_turns", 0, OVERRUN_STAGES);
+    permit(0, PATHS - 1, 1'b1, 1'b0, 1'b0, 1'b0);
+    for (int path = 0; path < PATHS; path++) begin
+      turn_last[path] = -1;
+      turn_wait[path] = 0;
+      turn_edge[path] = 0;
+    end
+    turn_serial = 0;
+
+    // the watch ends with the burst, because in the idle cycles after it a path that has read its backlog waits
+    // for words and not for its turn
+    fork
+      begin
+        while (!burst_active[0]) @(negedge clk);
+        turn_watch = 1'b1;
+        while (burst_active[0]) @(negedge clk);
+        turn_watch = 1'b0;
+      end
+    join_none
+    overrun_burst(FRAME_WORDS - 1);
+
+    // staged copies that overrun show that the burst outran the egress
+    meet_read_overruns();
+    overruns = 0;
+    foreach (meet_overruns[bank])
+      overruns += meet_overruns[bank];
+    if (overruns == 0)
+      fail("pick_turns: no overrun in the burst, so the egress was never short of read cycles");
+
+    longest = -1;
+    for (int path = 0; path < PATHS; path++) begin
+      if (overrun_stage[path] >= 0)
+        continue;
+      if (longest < 0 || turn_wait[path] > turn_wait[longest])
+        longest = path;
+      if (short_spes[path] != 0 || hit_events[path] != 0 || fill_spes[path] != 0)
+        fail($sformatf("pick_turns: path %0d, with no lead, had %0d short SPEs, %0d hits and %0d SPEs with fill", path,
+                       short_spes[path], hit_events[path], fill_spes[path]));
+    end
+    $display("pick_turns: longest wait of a path with no lead %0d words, path %0d at cycle %0d", turn_wait[longest],
+             longest, turn_edge[longest]);
+    for (int path = 0; path < PATHS; path++)
+      if (overrun_stage[path] < 0 && turn_wait[path] > TURN_WORDS)
+        fail($sformatf("pick_turns: path %0d, with no lead, waited for %0d words of other paths in the burst at cycle %0d",
+                       path, turn_wait[path], turn_edge[path]));
+  endtask
+
   // only path 9 carries SPEs, B is forced and 3 words later than A, and B's port starts 36 cycles after A's,
   // which puts the pick of B's J1 in the cycle of path 9's selection write (visit step 5 of the monitor); the switch
   // word then leaves egress 239 edges after A's J1 word
