@@ -2659,6 +2659,7 @@ module path_selector_tb;
       "leave_at_own_j1": return 14;
       "delay_without_pair": return 7;
       "reset_in_access": return 3;
+      "same_offset_ndf": return 15;
     endcase
     if (going_on)
       case (name)
@@ -2828,6 +2829,7 @@ module path_selector_tb;
         "leave_at_own_j1": test_leave_at_own_j1();
         "delay_without_pair": test_delay_without_pair();
         "reset_in_access": test_reset_in_access();
+        "same_offset_ndf": test_same_offset_ndf();
         "offset": test_offset();
         "midspe_fail": test_midspe_fail();
         "both_failed": test_both_failed();

@@ -324,3 +324,47 @@
     expect_progress(0, PATHS - 1, words_before_mark, 2, "scattered_idle");
     expect_no_hits("scattered_idle");
   endtask
+
+  // both copies waited for on every path, B 4 words later; in frame 11 the copy that is not active takes a new data
+  // flag with the offset in use, B on paths 0 to 23 and A, with B forced, on paths 24 to 47
+  // the SPE keeps its length and no word is flushed, so only the fault kept from the flag to the new J1 word makes
+  // that copy leave there, and it must stay out, with the active copy going on without a hit, until a new eighth pair
+  localparam int SAME_OFFSET_SPLIT = 24;
+
+  function automatic int same_offset_copy(int path);
+    return path < SAME_OFFSET_SPLIT ? 1 : 0;
+  endfunction
+
+  task automatic test_same_offset_ndf();
+    int copy;
+    set_pointers(0, PATHS - 1, 40, 9, 16);
+    force_paths(SAME_OFFSET_SPLIT, PATHS - 1, 16'h0002);
+    start_copies(21);
+    wait_frame(JOINED_FRAME + 1);
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001F, path < SAME_OFFSET_SPLIT ? 16'h000C : 16'h000F,
+                         "same_offset_ndf, both waited for");
+
+    for (int path = 0; path < PATHS; path++) begin
+      copy = same_offset_copy(path);
+      pending_pointer[copy][path] = pointer[copy][path];
+      pending_action[copy][path] = POINTER_NEW;
+      watch_paths_set(path, path, 16'h0010, copy ? 16'h0004 : 16'h0008);
+    end
+    mark_words(words_before_mark);
+    watch_on = 1'b1;
+
+    // the new J1 comes in rows 3 to 8 of frame 11, and the pairs from it cannot confirm before frame 18
+    wait_frame(JOINED_FRAME + 3);
+    watch_on = 1'b0;
+    while (port_busy) @(negedge reg_clk);
+    if (watch_rounds < 10)
+      fail($sformatf("same_offset_ndf: PATH_STATUS watched in %0d rounds only", watch_rounds));
+    for (int path = 0; path < PATHS; path++) begin
+      copy = same_offset_copy(path);
+      expect_left(path, copy, "same_offset_ndf, new data flag at the offset in use");
+      expect_path_status(path, 16'h001F, copy ? 16'h0004 : 16'h000B, "same_offset_ndf, copy out after its new J1");
+    end
+    expect_progress(0, PATHS - 1, words_before_mark, 2, "same_offset_ndf");
+    expect_no_hits("same_offset_ndf");
+  endtask
