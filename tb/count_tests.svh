@@ -217,3 +217,94 @@
       expect_path_status(path, copy ? 16'h001E : 16'h001F, 16'h000C, "overrun_commit after the bursts");
     expect_no_hits("overrun_commit");
   endtask
+
+  // edges after the one now being driven at which the given count of further ingress words of a copy is sampled, at
+  // the even pace of drive_copy
+  function automatic int send_edges(int copy, int words);
+    int credit;
+    int edges;
+    credit = pace[copy];
+    edges = 0;
+    while (words > 0) begin
+      edges++;
+      credit += FRAME_WORDS;
+      if (credit >= FRAME_CYCLES + stretch[copy]) begin
+        credit -= FRAME_CYCLES + stretch[copy];
+        words--;
+      end
+    end
+    return edges;
+  endfunction
+
+  // ingress words of a copy up to and including the next one that carries an SPE byte of a path
+  function automatic int words_to_path_byte(int copy, int path);
+    int index;
+    index = word_index[copy];
+    while (index % 12 != path / 4 || (index % ROW_WORDS) / 12 < 3)
+      index = (index + 1) % FRAME_WORDS;
+    return (index - word_index[copy] + FRAME_WORDS) % FRAME_WORDS + 1;
+  endfunction
+
+  // only path 32 carries SPEs, B 6 bytes behind A, so that when A completes a word its previous word waits for B
+  // alone; B's line defect is sampled at the edge that samples the last byte of A's word 100, and the path, now waiting
+  // for A alone, reads the word before in the cycle in which A's word 100 reaches the count
+  // A then holds word 100 and must send it within the latency bound, not at the next write of the path
+  localparam int ALONE_PATH = 32;
+  localparam int ALONE_WORD = 100;
+
+  task automatic test_alone_commit_write();
+    int serial;
+    int last_edge;
+    int sent_edge;
+    for (int path = 0; path < PATHS; path++) begin
+      ais_on[0][path] = path != ALONE_PATH;
+      ais_on[1][path] = path != ALONE_PATH;
+    end
+    pointer[0][ALONE_PATH] = 200;
+    pointer[1][ALONE_PATH] = 206;
+    start_copies(0);
+    wait_frame(JOINED_FRAME);
+    expect_path_status(ALONE_PATH, 16'h001F, 16'h000C, "alone_commit_write, both waited for");
+    expect_delay(ALONE_PATH, 1, 1'b1, 1'b1);
+
+    // the defect edge taken from the pace, once the byte before the last of A's word is sent
+    serial = sequence_base[0] + JOINED_FRAME + 1;
+    mark_words(words_before_mark);
+    while (spe_sequence[0][ALONE_PATH] != serial || spe_index[0][ALONE_PATH] < 4 * ALONE_WORD + 3) begin
+      @(negedge clk);
+      #1;
+    end
+    last_edge = edge_count + 1 + send_edges(0, words_to_path_byte(0, ALONE_PATH));
+    while (edge_count < last_edge - 1)
+      @(negedge clk);
+    line_defect[1] = 1'b1;
+    @(negedge clk);
+    line_defect[1] = 1'b0;
+    if (arrival[0][ALONE_PATH][serial % 4][ALONE_WORD] != last_edge)
+      fail($sformatf("alone_commit_write: A's word %0d of SPE %0d sampled at edge %0d, B's line defect at edge %0d",
+                     ALONE_WORD, serial, arrival[0][ALONE_PATH][serial % 4][ALONE_WORD], last_edge));
+
+    // the word at egress
+    sent_edge = -1;
+    while (sent_edge < 0 && edge_count < last_edge + 200) begin
+      @(negedge clk);
+      #1;
+      if (egress_valid && int'(egress_path) == ALONE_PATH && egress_sequence[ALONE_PATH] == serial
+          && egress_word[ALONE_PATH] == ALONE_WORD)
+        sent_edge = edge_count;
+    end
+    if (sent_edge < 0)
+      fail($sformatf("alone_commit_write: word %0d of SPE %0d not sent within 200 edges of its last byte", ALONE_WORD,
+                     serial));
+    else if (sent_edge - last_edge > LATENCY_BOUND)
+      fail($sformatf("alone_commit_write: word %0d of SPE %0d left %0d edges after its last byte at A, the only copy waited for, expected at most %0d",
+                     ALONE_WORD, serial, sent_edge - last_edge, LATENCY_BOUND));
+    else
+      $display("alone_commit_write: word %0d of SPE %0d left %0d edges after its last byte at A", ALONE_WORD, serial,
+               sent_edge - last_edge);
+
+    wait_frame(JOINED_FRAME + 2);
+    expect_path_status(ALONE_PATH, 16'h001F, 16'h0004, "alone_commit_write, B out after its line defect");
+    expect_progress(ALONE_PATH, ALONE_PATH, words_before_mark, 1, "alone_commit_write");
+    expect_no_hits("alone_commit_write");
+  endtask

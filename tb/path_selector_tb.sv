@@ -2660,6 +2660,7 @@ module path_selector_tb;
       "delay_without_pair": return 7;
       "reset_in_access": return 3;
       "same_offset_ndf": return 15;
+      "alone_commit_write": return 13;
     endcase
     if (going_on)
       case (name)
@@ -2830,6 +2831,7 @@ module path_selector_tb;
         "delay_without_pair": test_delay_without_pair();
         "reset_in_access": test_reset_in_access();
         "same_offset_ndf": test_same_offset_ndf();
+        "alone_commit_write": test_alone_commit_write();
         "offset": test_offset();
         "midspe_fail": test_midspe_fail();
         "both_failed": test_both_failed();
