@@ -308,3 +308,118 @@
     expect_progress(ALONE_PATH, ALONE_PATH, words_before_mark, 1, "alone_commit_write");
     expect_no_hits("alone_commit_write");
   endtask
+
+  // path 32 has A 71 words ahead of B, with B forced and active, and the pacer paths have B 70 words ahead of A, with
+  // A active; every other path is in AIS-P on both copies
+  // B's port pauses with three bytes of B's word 14 of path 32 in, so that A's held count climbs to 83 while B lacks
+  // the next word; the pacers' A then takes a new data flag that cuts its SPE, and the pacers send fill paced by B's
+  // backlog, which egress serves ahead of path 32; B sends one more word of path 32, which path 32 does not get to
+  // read, and A writes two more, to 85 held words
+  // B's line defect then ends the pacers' fill and B of path 32 in the cycle that samples the last byte of A's next
+  // word, so that path 32, now alone in the pick, reads a fill word that commits in the cycle in which A writes at 85
+  // held words; the read frees a word first, so there is no overrun, A stays, and path 32 finishes its SPE with fill
+  // the case rests on the pick order, so it is counted from the port timings and the test fails when it is not reached
+  localparam int FULL_FRAME = JOINED_FRAME + 2;
+  localparam int FULL_LEAD = 71;
+  localparam int FULL_PAUSE_WORD = 14;
+  localparam int FULL_PACERS [9] = '{33, 34, 35, 37, 38, 39, 41, 42, 43};
+
+  int full_stage = 0;
+  int full_serial;
+
+  // B's port paused and let go at the words above; drive_copy reads copy_running at the next negedge
+  always @(posedge clk)
+    case (full_stage)
+      1: if (spe_sequence[1][COMMIT_PATH] == full_serial && spe_index[1][COMMIT_PATH] >= 4 * FULL_PAUSE_WORD + 3) begin
+        copy_running[1] = 1'b0;
+        full_stage = 2;
+      end
+      2: if (spe_sequence[0][COMMIT_PATH] == full_serial
+             && spe_index[0][COMMIT_PATH] >= 4 * (FULL_PAUSE_WORD + FULL_LEAD + 12)) begin
+        copy_running[1] = 1'b1;
+        full_stage = 3;
+      end
+      3: if (spe_index[1][COMMIT_PATH] >= 4 * FULL_PAUSE_WORD + 4) begin
+        copy_running[1] = 1'b0;
+        full_stage = 4;
+      end
+      default: ;
+    endcase
+
+  task automatic test_commit_at_full();
+    int critical;
+    int last_edge;
+    for (int path = 0; path < PATHS; path++) begin
+      ais_on[0][path] = 1'b1;
+      ais_on[1][path] = 1'b1;
+    end
+    ais_on[0][COMMIT_PATH] = 1'b0;
+    ais_on[1][COMMIT_PATH] = 1'b0;
+    pointer[0][COMMIT_PATH] = 0;
+    pointer[1][COMMIT_PATH] = 4 * FULL_LEAD;
+    foreach (FULL_PACERS[i]) begin
+      ais_on[0][FULL_PACERS[i]] = 1'b0;
+      ais_on[1][FULL_PACERS[i]] = 1'b0;
+      pointer[0][FULL_PACERS[i]] = 680;
+      pointer[1][FULL_PACERS[i]] = 400;
+    end
+    force_paths(COMMIT_PATH, COMMIT_PATH, 16'h0002);
+    full_stage = 0;
+    start_copies(0);
+
+    wait_frame(FULL_FRAME);
+    expect_path_status(COMMIT_PATH, 16'h001F, 16'h000F, "commit_at_full, B active");
+    expect_delay(COMMIT_PATH, FULL_LEAD, 1'b1, 1'b1);
+    // the cut SPE keeps 482 bytes, so that its flushed word has 2 bytes; a flushed word of 3 bytes looks like the end of
+    // a whole SPE, and B would leave at its read, before the new pointer's flag
+    foreach (FULL_PACERS[i]) begin
+      expect_path_status(FULL_PACERS[i], 16'h001F, 16'h000C, "commit_at_full, pacer with A active");
+      pending_pointer[0][FULL_PACERS[i]] = 379;
+      pending_action[0][FULL_PACERS[i]] = POINTER_NEW;
+      permit(FULL_PACERS[i], FULL_PACERS[i], 1'b1, 1'b1, 1'b1, 1'b0);
+    end
+    expect_no_overruns("commit_at_full before the pause");
+
+    // B's pause, the pacers' fill and the climb of A's count, watched from the ports
+    full_serial = sequence_base[0] + FULL_FRAME;
+    commit_copy = 0;
+    commit_restart();
+    commit_watch = 1'b1;
+    full_stage = 1;
+    permit(COMMIT_PATH, COMMIT_PATH, 1'b0, 1'b0, 1'b1, 1'b0);
+    critical = FULL_PAUSE_WORD + FULL_LEAD + 14;
+    while (full_stage != 4 || spe_sequence[0][COMMIT_PATH] != full_serial
+           || spe_index[0][COMMIT_PATH] < 4 * critical + 3) begin
+      @(negedge clk);
+      #1;
+    end
+    last_edge = edge_count + 1 + send_edges(0, words_to_path_byte(0, COMMIT_PATH));
+    while (edge_count < last_edge - 1)
+      @(negedge clk);
+    line_defect[1] = 1'b1;
+    @(negedge clk);
+    line_defect[1] = 1'b0;
+    if (arrival[0][COMMIT_PATH][full_serial % 4][critical] != last_edge)
+      fail($sformatf("commit_at_full: A's word %0d of SPE %0d sampled at edge %0d, B's line defect at edge %0d",
+                     critical, full_serial, arrival[0][COMMIT_PATH][full_serial % 4][critical], last_edge));
+
+    // no overrun counted and A still waited for, then the case as the port timings show it
+    wait_cycles(400);
+    expect_no_overruns("commit_at_full, write at a full count in a commit cycle");
+    expect_path_status(COMMIT_PATH, 16'h000C, 16'h0004, "commit_at_full, A after its write at a full count");
+    commit_watch = 1'b0;
+    full_stage = 0;
+    $display("commit_at_full: A of path %0d held up to %0d words, %0d writes at %0d held in the commit cycle of a read, %0d with no read",
+             COMMIT_PATH, commit_held_max, commit_at_full, BANK_WORDS, commit_overruns);
+    if (commit_at_full == 0 || commit_overruns != 0)
+      fail($sformatf("commit_at_full: %0d writes of A at %0d held words in the commit cycle of a read and %0d with no read, expected at least one and none: the case is not reached",
+                     commit_at_full, BANK_WORDS, commit_overruns));
+
+    // A finishes the SPE with fill and is active from its next J1
+    wait_frame(FULL_FRAME + 2);
+    expect_no_overruns("commit_at_full, after the SPE");
+    expect_path_status(COMMIT_PATH, 16'h000D, 16'h0004, "commit_at_full, A alone");
+    if (fill_spes[COMMIT_PATH] != 1 || hit_events[COMMIT_PATH] != 0 || short_spes[COMMIT_PATH] != 0)
+      fail($sformatf("commit_at_full: path %0d had %0d SPEs with fill, %0d hits and %0d short SPEs, expected 1, 0 and 0",
+                     COMMIT_PATH, fill_spes[COMMIT_PATH], hit_events[COMMIT_PATH], short_spes[COMMIT_PATH]));
+  endtask

@@ -2661,6 +2661,7 @@ module path_selector_tb;
       "reset_in_access": return 3;
       "same_offset_ndf": return 15;
       "alone_commit_write": return 13;
+      "commit_at_full": return 16;
     endcase
     if (going_on)
       case (name)
@@ -2832,6 +2833,7 @@ module path_selector_tb;
         "reset_in_access": test_reset_in_access();
         "same_offset_ndf": test_same_offset_ndf();
         "alone_commit_write": test_alone_commit_write();
+        "commit_at_full": test_commit_at_full();
         "offset": test_offset();
         "midspe_fail": test_midspe_fail();
         "both_failed": test_both_failed();
