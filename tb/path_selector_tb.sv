@@ -2659,6 +2659,7 @@ module path_selector_tb;
       "leave_at_own_j1": return 14;
       "delay_without_pair": return 7;
       "reset_in_access": return 3;
+      "pair_fail_leave": return 17;
     endcase
     if (going_on)
       case (name)
@@ -2756,6 +2757,7 @@ module path_selector_tb;
   `include "count_tests.svh"
   `include "selection_tests.svh"
   `include "status_tests.svh"
+  `include "leave_tests.svh"
 
   initial begin
     int start;
@@ -2828,6 +2830,7 @@ module path_selector_tb;
         "leave_at_own_j1": test_leave_at_own_j1();
         "delay_without_pair": test_delay_without_pair();
         "reset_in_access": test_reset_in_access();
+        "pair_fail_leave": test_pair_fail_leave();
         "offset": test_offset();
         "midspe_fail": test_midspe_fail();
         "both_failed": test_both_failed();
