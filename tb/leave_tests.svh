@@ -1,14 +1,15 @@
   localparam int PAIR_LEAVE_PATH = 8;
   localparam int PAIR_EARLY_PATH = 13;
 
-  // only paths 8 and 13 carry SPEs, at offset 40 on A with B 3 words ahead, and B's B3 is wrong in frames 10 to 13,
-  // so the fourth mismatch fails both pairings at A's J1 word of frame 14; B is forced from the judgment of that
-  // frame, so a switch to B is pending at that J1
+  // only paths 8 and 13 carry SPEs, at offset 40 on A with B 3 words ahead, and B's B3 is wrong in frames 10 to 13, so
+  // the fourth mismatch comes at A's J1 word of frame 14; B is forced from the judgment of that frame, so a switch to
+  // B is pending at that J1
   // A's J1 word of path 13 is sampled one edge after that of path 8, and A's one-cycle line defect reaches the
-  // scheduler in the cycle of the failure on path 8 and one cycle before it on path 13
-  // on path 13 A leaves alone at its SPE start, and B, still waited for, sends the whole SPE; on path 8 B leaves on
-  // the failure as A leaves on its defect, so the path waits for no copy and sends nothing until B writes its next
-  // J1, where B starts alone
+  // scheduler in the cycle in which the pairing of path 8 fails, and one cycle before that of path 13 would fail, so
+  // that the pair of path 13 takes the B3 bytes of its own SPEs
+  // on path 13 A leaves at its SPE start and B, still waited for, sends the whole SPE; on path 8 B leaves on the
+  // failure as A leaves on its defect, so the path waits for no copy and sends nothing until B writes its next J1,
+  // where B starts alone
   task automatic test_pair_fail_leave();
     int paths [2] = '{PAIR_LEAVE_PATH, PAIR_EARLY_PATH};
     int serial;
@@ -52,7 +53,7 @@
     // both before B's next J1
     wait_frame(JOINED_FRAME + 4, 6000);
     if (hit_events[PAIR_EARLY_PATH] != 0 || short_spes[PAIR_EARLY_PATH] != 0 || fill_spes[PAIR_EARLY_PATH] != 0)
-      fail($sformatf("pair_fail_leave: path %0d had %0d hits, %0d short SPEs and %0d SPEs with fill, so A's line defect did not come before the failed pairing there",
+      fail($sformatf("pair_fail_leave: path %0d had %0d hits, %0d short SPEs and %0d SPEs with fill, so A's line defect did not reach the scheduler before A's J1 word there",
                      PAIR_EARLY_PATH, hit_events[PAIR_EARLY_PATH], short_spes[PAIR_EARLY_PATH],
                      fill_spes[PAIR_EARLY_PATH]));
     expect_path_status(PAIR_EARLY_PATH, 16'h000F, 16'h000B, "pair_fail_leave, B alone after A's defect");
