@@ -2664,6 +2664,7 @@ module path_selector_tb;
       "same_offset_ndf": return 15;
       "alone_commit_write": return 13;
       "commit_at_full": return 16;
+      "pair_fail_leave": return 17;
     endcase
     if (going_on)
       case (name)
@@ -2761,6 +2762,7 @@ module path_selector_tb;
   `include "count_tests.svh"
   `include "selection_tests.svh"
   `include "status_tests.svh"
+  `include "leave_tests.svh"
 
   initial begin
     int start;
@@ -2839,6 +2841,7 @@ module path_selector_tb;
         "same_offset_ndf": test_same_offset_ndf();
         "alone_commit_write": test_alone_commit_write();
         "commit_at_full": test_commit_at_full();
+        "pair_fail_leave": test_pair_fail_leave();
         "offset": test_offset();
         "midspe_fail": test_midspe_fail();
         "both_failed": test_both_failed();
