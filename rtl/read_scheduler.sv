@@ -1009,6 +1009,17 @@ module read_scheduler
   assign grant_lower = lowest_one(request);
   assign any_grant = request != '0;
 
+  // the pointer moves only with the path whose turn it was, among the held-off paths while any of them is requested,
+  // so a path that a write held off when its turn came keeps that turn
+  logic [PATHS-1:0] waiting;
+  logic [PATHS-1:0] turn;
+  logic             grant_in_turn;
+  logic             pick_in_turn;
+
+  assign waiting = hungry_request != '0 ? eligible & hungry & ~picked_last : eligible & ~picked_last;
+  assign turn = (waiting & upper_mask) != '0 ? lowest_one(waiting & upper_mask) : lowest_one(waiting);
+  assign grant_in_turn = (grant & turn) != '0;
+
   always_comb begin
     if (hungry_request != '0) begin
       grant = grant_hungry;
@@ -1127,6 +1138,7 @@ module read_scheduler
   always_ff @(posedge common_clk or negedge rst_n) begin
     if (!rst_n) begin
       upper_mask <= '0;
+      pick_in_turn <= 1'b0;
       hungry <= '0;
       picked_last <= '0;
       switch_taken <= 1'b0;
@@ -1145,7 +1157,8 @@ module read_scheduler
       switch_taken <= switch_now;
       hungry <= (hungry | (eligible & (blocked | path_fill))) & eligible & ~grant;
       overrun <= overrun_next;
-      if (pick_valid) begin
+      pick_in_turn <= grant_in_turn;
+      if (pick_valid && pick_in_turn) begin
         upper_mask <= upper_mask_next;
       end
       if (any_grant) begin
