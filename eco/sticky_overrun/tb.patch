@@ -29,7 +29,7 @@
          "start_copy": test_start_copy();
 --- /dev/null
 +++ b/tb/bstep_sticky_tests.svh
-@@ -0,0 +1,231 @@
+@@ -0,0 +1,239 @@
 +  // sticky overrun bit of STATUS
 +  localparam logic [15:0] STATUS_OVERRUN = 16'h8000;
 +
@@ -128,6 +128,14 @@
 +      burst_active[copy] = 1'b0;
 +      stretch[copy] = FRAME_WORDS * rest_cycles / (FRAME_WORDS - word_index[copy]) - FRAME_CYCLES;
 +    end
++
++    // words of the burst still on their way can overrun the last bank once more, and they count with the burst
++    repeat (40) @(negedge clk);
++    overrun_sum = '{default: 0};
++    read_overruns();
++    for (int bank = 0; bank < 8; bank++)
++      if (bank != order[7] && overrun_sum[bank] > 0)
++        fail($sformatf("bstep_overrun at the end of the burst: OVERRUN_COUNT %0d summed to %0d", bank, overrun_sum[bank]));
 +
 +    // held over reads and writes of 0
 +    expect_sticky(1'b1, "bstep_overrun, read again");
