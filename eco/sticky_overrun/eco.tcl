@@ -41,9 +41,10 @@ set core_reset [nearest_copy [root_net [pin_net $read_flop RESET_B]] $target_x $
 eco_log "STATUS write strobe [$status_write getName], read select [$status_read getName], write data bit 15 [$write_data getName]"
 eco_log "read data bit 15 [$read_flop getName], next state [$read_next getName], core reset [$core_reset getName]"
 
-# The base reads the write strobe nowhere, so its logic took the port's write flag without the hold
+# The base reads the write strobe nowhere, so its logic may take the port's write flag without the hold
 # delays that the flag has on the way to the base's own registers. In the strobe's cone, within two
-# gates, a pin on the flag itself moves behind those delays: the same signal, later.
+# gates, a pin on the flag itself moves behind those delays: the same signal, later. A layout whose
+# cone already takes the delayed copy needs no move.
 set write_flop [find_inst "u_register_file.port_write\$*"]
 set write_flag [pin_net $write_flop Q]
 lassign [behind_hold_delays $write_flag] write_flag_late delays
@@ -60,18 +61,21 @@ foreach gate [list [driver_inst $status_write]] {
     }
   }
 }
+set late 0
 foreach gate $cone {
   foreach iterm [input_iterms $gate] {
     if {[$iterm getNet] eq $write_flag} {
       rewire $gate [[$iterm getMTerm] getName] $write_flag_late
       incr moved
+    } elseif {[$iterm getNet] eq $write_flag_late} {
+      incr late
     }
   }
 }
-if {$moved == 0} {
+if {$moved == 0 && $late == 0} {
   eco_fail "no pin of the write strobe's cone takes the write flag [$write_flag getName]"
 }
-eco_log "write strobe: $moved pin(s) moved from the write flag to its copy behind $delays delay cells, [$write_flag_late getName]"
+eco_log "write strobe: $moved pin(s) moved from the write flag and $late already on its copy behind $delays delay cells, [$write_flag_late getName]"
 
 # The bit must be clocked in every cycle of an overrun event or a register access, so its flop hangs
 # on the free clock or behind the register file's core gate, and on no other gate.
