@@ -3,7 +3,7 @@ Design review
 
 The design review of the plan worked concrete cases through it and recomputed its budgets before design work began. Each finding below was shown with a failing case. The fix is part of the `Specification`_, and no requirement was eased. The last column says whether the test or run that covers the finding exists and passes. Testbench tests are named as in their plusargs (``test=NAME``), and several tests share one run of the sign-off bench.
 
-A second reading of the plan against the requirements gave DR12 to DR17, which were found by reasoning and then run on the design as built. Where the design already behaved as required, the row says so and names the run that shows it. DR18 came from the work on B7, DR19 to DR21 from the errata of release 1.1, cured in base revision 2, and DR22 to DR31 from the errata of release 2.0, cured in base revision 3.
+A second reading of the plan against the requirements gave DR12 to DR17, which were found by reasoning and then run on the design as built. Where the design already behaved as required, the row says so and names the run that shows it. DR18 came from the work on B7, DR19 to DR21 from the errata of release 1.1, cured in base revision 2, and DR22 to DR31 from the errata of release 2.0, cured in base revision 3. DR32 came from probes of base revision 3 and is cured in it.
 
 .. _Specification: specification.rst
 
@@ -164,9 +164,9 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
    * - DR25
      - Erratum E8: after the guard took out a whole stopped copy, fill picks were held off by writes to the pacing copy's bank and waited for the round robin, and a pacing copy could overrun.
      - serious
-     - A fill word is requested whatever its bank does, and a path that paces fill words is served with the paths that writes held off.
-     - ``test=stop_in_spe`` (passes on release 2.0 too, so it does not show the fault)
-     - open: the test passes on release 2.0, as the commit that added it records, and in the sign-off benches of base revision 3 and both B-steps (run r30), so the fault is not shown by a test
+     - A fill word is requested whatever its bank does, and a path that paces fill words is served with the paths that writes held off. The round-robin turn of DR32 bounds the wait of every path.
+     - ``test=stop_all_in_spe``, ``test=stop_in_spe``
+     - ``stop_all_in_spe`` fails on release 2.0 (two paths overrun) and passes on base revision 3, as the commit that added it records; ``stop_in_spe`` passes on both; both pass in the sign-off benches of run r31
    * - DR26
      - Erratum E9: a delay that wandered by a fraction of a word from frame to frame never gave 8 pairs at exactly one delay, so the second copy never joined.
      - serious
@@ -203,6 +203,12 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
      - A reset synchronizer on ``reg_clk`` clears the port side's request and acknowledge on a core reset, and a request still waiting is raised again after the release.
      - ``test=reset_in_access``
      - fails on release 2.0, as the commit that added the test records, and passes in the sign-off benches of base revision 3, the B-step with both changes and the B-step with the sticky bit alone (run r30)
+   * - DR32
+     - Base revision 3 before the turn rule, and erratum E3: the round-robin mask followed every pick one cycle late, so two rotations interleaved and picks outside a path's turn moved the mask past a path that a bank write held off. After copy A stopped on every path, a path that had finished a short fill and read B at 84 held words was passed three times and overran at the nominal rate, and after a whole-frame burst paths 35 to 47 waited for up to 953 picks of other paths.
+     - serious
+     - The mask moves only when the pick went to the path whose turn it was, so a held-off path keeps its turn (section Eligibility and the pick of the specification).
+     - ``test=stop_all_short_fill``, ``test=pick_turns``
+     - both fail on base revision 3 before the rule and pass after it, as the commit of the rule records; they pass in the sign-off benches of run r31
 
 B-step cases
 ------------

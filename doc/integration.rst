@@ -170,7 +170,7 @@ Errata
 
 Base revision 2 cures errata E1, E2 and E4 of release 1.1 in the RTL (`Design review`_, DR18 to DR21), in both revisions, and the bench tests ``switch_repick``, ``overrun_rejoin``, ``overrun_join``, ``overrun_active`` and ``restart_pick`` cover them. An overrun no longer sends a wrong or stale word.
 
-Base revision 3 cures errata E5 to E14 of release 2.0 (`Design review`_, DR22 to DR31), each with a bench test that fails on release 2.0 and passes on base revision 3, except E8, whose test passes on both:
+Base revision 3 cures errata E5 to E14 of release 2.0 (`Design review`_, DR22 to DR31), each with a bench test that fails on release 2.0 and passes on base revision 3:
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +190,7 @@ Base revision 3 cures errata E5 to E14 of release 2.0 (`Design review`_, DR22 to
      - ``stop_between_spes``
    * - E8
      - A whole copy stops in mid-SPE: the copy that paces the fill could overrun on one path.
-     - ``stop_in_spe``
+     - ``stop_all_in_spe``
    * - E9
      - Idle cycles that move by a few cycles from frame to frame: the second copy never joined.
      - ``frame_wander``
@@ -210,7 +210,7 @@ Base revision 3 cures errata E5 to E14 of release 2.0 (`Design review`_, DR22 to
      - A core reset in a register access: ``reg_ack`` during the reset with zeroed data, or an acknowledged write applied again.
      - ``reset_in_access``
 
-Base revision 3 also lowers the reach from 81 to 71 words, because the interface now bounds the placement of ingress words (Interface, section Ingress ports), and a copy taken out by the guard or an overrun now rejoins only at a new eighth matching pair. One item stays listed:
+Base revision 3 also lowers the reach from 81 to 71 words, because the interface now bounds the placement of ingress words (Interface, section Ingress ports), and a copy taken out by the guard or an overrun now rejoins only at a new eighth matching pair. It also cures erratum E3 of releases 1.0 to 2.0:
 
 .. list-table::
    :header-rows: 1
@@ -223,16 +223,16 @@ Base revision 3 also lowers the reach from 81 to 71 words, because the interface
      - Found by
    * - E3
      - Overruns as below, with the copies at different byte phases.
-     - Release 1.0's probes saw the pick favour high path numbers, by up to 60 words of backlog. In run r23, at byte phases of 0 to 3, the largest counts of all 48 paths stayed within 3 words of each other and no wrong word was sent, so it was not seen again, but its cause was not isolated.
+     - The pick passed paths that bank writes held off at their turn, so some paths waited for hundreds of picks of other paths while others drained, and the waiting paths overran first. The round-robin mask now moves only with a pick in turn (DR32).
      - Bursts within the bounds below.
-     - Pending item ``pick_fairness``
+     - ``pick_turns``, which fails on base revision 3 before the turn rule
 
 Ingress above the nominal rate
 ------------------------------
 
 The interface allows idle cycles anywhere between ingress words as long as every word arrives within 160 cycles of its regular position. Bursts go beyond that placement, and bursts beyond the banks' depth cost hits as the `Interface`_ states, with no wrong word (run r23):
 
-- Bursts on both copies of more than about 210 x (83 - D) words, where D is the delay between the copies in words, overrun a bank (from about 2,500 words at a delay of 71 words, the largest within reach, and with a whole-frame burst at a delay of 48). The copy that overruns leaves and the path is beyond reach. When it is the copy being read, its SPE ends short, and an earlier copy read at a delay near reach overruns again at each restart until the egress has read the burst's backlog, about two frames.
+- Bursts on both copies of more than about 210 x (83 - D) words, where D is the delay between the copies in words, overrun a bank (from about 2,500 words at a delay of 71 words, the largest within reach, and with a whole-frame burst at a delay of 48). The copy that overruns leaves and the path is beyond reach. When it is the copy being read, its SPE ends short, and an earlier copy read at a delay near reach can overrun again at each restart while the burst lasts.
 - A burst of 15,450 words or more on the active copy alone at a delay of 0 makes the overrun guard take that copy out. The path fills the rest of the SPE, a hit as the guard intends, and goes on from the other copy's next J1. Release 1.1 misframed 3 or 4 paths here (E4).
 - Bursts on one copy of at most 145 words while the other runs at the nominal pace kept both copies in at every delay tried, and bursts on both copies of at most 210 x (83 - D) words gave no overrun.
 

@@ -111,7 +111,7 @@ Eligibility and the pick
 
 A path is eligible when its active copy is waited for and holds the next word, every other waited-for copy holds that word too, and the bank that the word is read from is not busy with a write. A fill word reads no bank, so a path that paces fill words is never held off by writes. A path without a waited-for copy is not eligible, and it sends nothing.
 
-The 48-way round-robin pick is the only loop that closes in a single cycle, and it holds one arbiter. The round-robin mask follows the pick register. A pick takes effect at the next edge, where the read pointers of the picked path step, its count falls and its eligibility is formed again, and the path is not requested in the cycle between. A path is therefore read at most every second cycle, far above its word rate of about one word in 65 cycles. At most one word is read in a cycle. Paths that a write held off since their last pick, and paths that pace fill words, are served ahead of the others and take turns in the same round robin.
+The 48-way round-robin pick is the only loop that closes in a single cycle, and it holds one arbiter. The round-robin mask follows the pick register, and it moves only when the pick went to the path whose turn it was. The turn is the lowest waiting path above the mask, or the lowest waiting path when none lies above it, where the waiting paths are the held-off paths while one of them requests and all eligible paths otherwise. A path that a write held off when its turn came therefore keeps the turn, and the paths picked meanwhile leave the mask where it is. A pick takes effect at the next edge, where the read pointers of the picked path step, its count falls and its eligibility is formed again, and the path is not requested in the cycle between. A path is therefore read at most every second cycle, far above its word rate of about one word in 65 cycles. At most one word is read in a cycle. Paths that a write held off since their last pick, and paths that pace fill words, are served ahead of the others and take turns in the same round robin.
 
 The pick register holds the word offset of the picked copy and of its pending copy, and the bank address, path in lane x ``WORDS_PER_PATH`` + offset, and the bank read enable are formed behind it. The read address has a full cycle to the bank pins, so the sum costs no pipeline stage, and no path keeps a bank address of its own.
 
@@ -133,7 +133,7 @@ Reach is not a condition for sending. A path beyond reach waits for its active c
 
 A copy that starts alone at its J1, on a path that waits for no copy or as the pending copy of a path beyond reach, holds none of the words that were picked before. When the path was picked in the cycle of the start, the commit of that pick is dropped at the next edge, so the start takes precedence and the J1 is the next word of the path that is sent. The pick itself sent a word of the old copy or a fill word.
 
-When both copies are waited for and the held count of one reaches ``WORDS_PER_PATH`` - 1 while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The copy that holds the words is kept, because it is the other copy that stalls the path, and it takes two more writes of that copy to overrun, about 130 cycles, in which the path is picked. When the copy taken out was the active one, the path then paces fill words, which no write holds off and which are served ahead of the round robin with the paths that writes held off. Within reach the earlier copy holds at most 83 words while the later one lacks the next word, for every placement of idle cycles that the interface allows (section Reach), so the rule never acts within reach. A write of a waited-for copy to a path whose held count is already ``WORDS_PER_PATH`` is an overrun. It raises the overrun event of that bank, which the register file counts, and the copy stops being waited for. A pick of that path reading that copy that commits at the same edge as the write frees a word first, because the picked word leaves the bank one edge before the written word reaches it, so the count stays at ``WORDS_PER_PATH`` and no overrun is raised. When the copy that is read overruns, the path is flagged beyond reach and the other copy leaves with it, so the SPE ends short at the last word sent, and the path starts again at the next J1 of a copy that joins alone. Only ingress above the nominal rate overruns a bank. An earlier copy that is read at a delay near reach has only a few words of room, so after such a burst it can overrun again at each new start until the egress has read the backlog, about two frames in the bench's test ``overrun_active``. With the rule before it, an overrun is left only for a path that is not picked for 85 word times. Such a path exists when both copies send a whole frame as one burst at the same byte phase on every path, so that all eight banks write in the same cycles and egress can read in only about 75% of them. The held counts then grow while the later copy holds the next word, the guard does not act, and the copy with the longest lead overruns (B-step test ``bstep_overrun``).
+When both copies are waited for and the held count of one reaches ``WORDS_PER_PATH`` - 1 while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The copy that holds the words is kept, because it is the other copy that stalls the path, and it takes two more writes of that copy to overrun, about 130 cycles, in which the path is picked. When the copy taken out was the active one, the path then paces fill words, which no write holds off and which are served ahead of the round robin with the paths that writes held off. Within reach the earlier copy holds at most 83 words while the later one lacks the next word, for every placement of idle cycles that the interface allows (section Reach), so the rule never acts within reach. A write of a waited-for copy to a path whose held count is already ``WORDS_PER_PATH`` is an overrun. It raises the overrun event of that bank, which the register file counts, and the copy stops being waited for. A pick of that path reading that copy that commits at the same edge as the write frees a word first, because the picked word leaves the bank one edge before the written word reaches it, so the count stays at ``WORDS_PER_PATH`` and no overrun is raised. When the copy that is read overruns, the path is flagged beyond reach and the other copy leaves with it, so the SPE ends short at the last word sent, and the path starts again at the next J1 of a copy that joins alone. Only ingress above the nominal rate overruns a bank. An earlier copy that is read at a delay near reach has only a few words of room, so while such a burst lasts it can overrun again at each new start. With the rule before it, an overrun is left only for a path that is not picked for 85 word times. Such a path exists when both copies send a whole frame as one burst at the same byte phase on every path, so that all eight banks write in the same cycles and egress can read in only about 75% of them. The held counts then grow while the later copy holds the next word, the guard does not act, and the copy with the longest lead overruns (B-step test ``bstep_overrun``).
 
 Bank load
 ^^^^^^^^^
@@ -496,6 +496,20 @@ The testbench (``tb/path_selector_tb.sv``) drives both ingress ports and the reg
      - As ``overrun_commit`` with B the earlier copy, and two bursts in place of four, since a third overruns B at a full count with no read
    * - ``invalid_run``
      - Invalid pointers on one path of each copy and lane: seven in a row give no LOP-P and the copy stays waited for, and the eighth gives LOP-P and the copy leaves without a hit
+   * - ``stop_all_in_spe``
+     - Copy A, 16 words later than B on every path with random pointers, stops for good in mid-SPE with no line defect: no overrun, every path ends the SPE with fill and goes on from B at its next SPE start; the widest gap between fill words of a path is printed
+   * - ``stop_all_short_fill``
+     - As ``stop_all_in_spe`` with A 20 words later and other pointers, so that some paths finish a short fill and then read B at 84 held words while the other paths still pace fill words: no overrun and no short SPE
+   * - ``pick_turns``
+     - The layout of ``overrun_active`` with a burst of exactly one frame: while the burst lasts, no path without a lead waits for more than 96 words of other paths, and the burst overruns some bank
+   * - ``same_offset_ndf``
+     - A new data flag at the offset in use on the copy that is not active: that copy leaves at its new J1 although the SPE keeps its length, and the active copy goes on without a hit
+   * - ``alone_commit_write``
+     - Path 32 alone, B 6 bytes behind A; B's line defect leaves A alone, and the read of A's word 99 commits in the cycle in which word 100 is written: word 100 leaves within 9 cycles of its last byte
+   * - ``commit_at_full``
+     - B pauses until A, 71 words ahead on path 32, holds 85 words while nine paths send fill ahead of it, and B's line defect lets path 32 read in the cycle of A's next write: no overrun and A stays; the bench counts the case from the port timings and fails if it is not reached
+   * - ``pair_fail_leave``
+     - A failed pairing and a line defect of the active copy in one cycle at a pending switch's SPE start: the path waits for no copy and sends nothing until the next J1, where B starts alone, while a path whose defect came a cycle earlier stays on B without a hit
 
 The B-step's bench (``eco/``) runs the base's tests but ``switch_pending_leave``, whose timing assumes a switch at J1. It changes ``switch_leave``, ``switch_race`` and ``switch_repick`` and adds these tests:
 
