@@ -82,7 +82,7 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
      - minor
      - At most 22 levels including buffers, checked at the first synthesis and at placement.
      - ``make pick-loop`` on the routed netlist with the sign-off run's slow parasitics
-     - closed on slack: in base revision 3 the loop's worst path has 28 levels, 6 of them buffers or inverters, and +2.277 ns of setup slack, and the others of the five worst have 25 to 28 levels (run r30). The bound of 22 levels is exceeded, and the loop is not the design's worst path (+0.476 ns)
+     - closed on slack: in base revision 3 the loop's worst path has 26 levels, 3 of them buffers or inverters, and +1.653 ns of setup slack, and the others of the five worst have 25 to 28 levels (run r31). The bound of 22 levels is exceeded, and the loop is not the design's worst path (+0.725 ns)
    * - DR12
      - A copy joined only at a confirmed pair. With B cut from reset, or B cut and a new pointer on A, no pair could form and a healthy A sent nothing.
      - serious
@@ -148,19 +148,19 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
      - serious
      - A pair whose earlier copy had a fault after its J1, or with a J1 written during a fault, compares the B3 bytes of its own SPEs and starts the run at 1, any word of a stale copy clears the run, and the join engine refuses a copy whose read pointer is not on its J1.
      - ``test=defect_between_pairs``, ``test=pointer_between_pairs``
-     - fails on release 2.0, as the commit that added the test records, and passes in the sign-off benches of base revision 3, the B-step with both changes and the B-step with the sticky bit alone (run r30)
+     - fails on release 2.0, as the commit that added the test records, and passes in the sign-off benches of base revision 3, the B-step with both changes and the B-step with the sticky bit alone (run r31)
    * - DR23
      - Erratum E6: on the only waited-for copy a new data flag was a fault at its announcement, so the copy left and the words between the flag and the new J1 were never read, and the cut or stretched SPE ended at the word being sent.
      - serious
      - A new pointer is a fault from its first J1, where it cuts or stretches the SPE. The only waited-for copy goes on, so a cut SPE ends with its flushed word and a stretched one keeps 196 words.
      - ``test=lone_new_pointer``
-     - fails on release 2.0, as the commit that added the test records, and passes in the sign-off benches of base revision 3, the B-step with both changes and the B-step with the sticky bit alone (run r30)
+     - fails on release 2.0, as the commit that added the test records, and passes in the sign-off benches of base revision 3, the B-step with both changes and the B-step with the sticky bit alone (run r31)
    * - DR24
      - Erratum E7: a copy whose words stopped at an SPE boundary made the pairing fail out of reach before the guard acted, and the failure took out the other copy, which held the words.
      - serious
      - After a failed pairing the copy that is not read leaves only once the read copy holds the next word, so a stopped copy is left to the guard.
      - ``test=stop_between_spes``
-     - fails on release 2.0, as the commit that added the test records, and passes in the sign-off benches of base revision 3, the B-step with both changes and the B-step with the sticky bit alone (run r30)
+     - fails on release 2.0, as the commit that added the test records, and passes in the sign-off benches of base revision 3, the B-step with both changes and the B-step with the sticky bit alone (run r31)
    * - DR25
      - Erratum E8: after the guard took out a whole stopped copy, fill picks were held off by writes to the pacing copy's bank and waited for the round robin, and a pacing copy could overrun.
      - serious
@@ -172,37 +172,37 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
      - serious
      - A matching pair continues the run when its delay lies within 10 words of the pair before, taken with a sign.
      - ``test=frame_wander``
-     - fails on release 2.0, as the commit that added the test records, and passes in the sign-off benches of base revision 3, the B-step with both changes and the B-step with the sticky bit alone (run r30)
+     - fails on release 2.0, as the commit that added the test records, and passes in the sign-off benches of base revision 3, the B-step with both changes and the B-step with the sticky bit alone (run r31)
    * - DR27
      - Erratum E10: the reach of 81 words assumed evenly spread idle cycles, and with other placements the guard acted within reach at 79 to 81 words.
      - serious
      - The interface bounds every ingress word to 160 cycles from its regular position, and the reach derived for that bound is 71 words (45.3 us).
      - ``test=scattered_idle``, at the new reach
-     - fails at 81 words on release 2.0, as the commit that added the test records, and passes at 71 words in the sign-off benches of base revision 3 and both B-steps (run r30)
+     - fails at 81 words on release 2.0, as the commit that added the test records, and passes at 71 words in the sign-off benches of base revision 3 and both B-steps (run r31)
    * - DR28
      - Erratum E11: a line defect shorter than a frame counted only on the paths judged while it lasted.
      - serious
      - A held flag for each copy makes every path judge the defect once, and ``PATH_STATUS`` keeps it until the next judgment of the path.
      - ``test=short_line_defect``
-     - fails on release 2.0, as the commit that added the test records, and passes in the sign-off benches of base revision 3, the B-step with both changes and the B-step with the sticky bit alone (run r30)
+     - fails on release 2.0, as the commit that added the test records, and passes in the sign-off benches of base revision 3, the B-step with both changes and the B-step with the sticky bit alone (run r31)
    * - DR29
      - Erratum E12: in the base, the active copy leaving in the pick cycle of its own J1 sent that J1 from the old copy and the rest of the SPE from the other.
      - moderate
      - A pick in that cycle is dropped, so no word is read and the J1 is picked again from the new copy.
      - ``test=leave_at_own_j1``
-     - fails on release 2.0, as the commit that added the test records, and passes in the sign-off benches of base revision 3 and the B-step with the sticky bit alone (run r30)
+     - fails on release 2.0, as the commit that added the test records, and passes in the sign-off benches of base revision 3 and the B-step with the sticky bit alone (run r31)
    * - DR30
      - Erratum E13: ``PATH_DELAY`` showed 98 words after a J1 that found no pair within half an SPE.
      - minor
      - The 98th word of the opening copy ends the pair before a J1 of the other copy in that cycle can close it, and a time-out leaves the delay of the last concluded pair.
      - ``test=delay_without_pair``
-     - fails on release 2.0, as the commit that added the test records, and passes in the sign-off benches of base revision 3, the B-step with both changes and the B-step with the sticky bit alone (run r30)
+     - fails on release 2.0, as the commit that added the test records, and passes in the sign-off benches of base revision 3, the B-step with both changes and the B-step with the sticky bit alone (run r31)
    * - DR31
      - Erratum E14: a core reset in the middle of a register access raised ``reg_ack`` during the reset with zeroed data, or applied an acknowledged write again after it.
      - moderate
      - A reset synchronizer on ``reg_clk`` clears the port side's request and acknowledge on a core reset, and a request still waiting is raised again after the release.
      - ``test=reset_in_access``
-     - fails on release 2.0, as the commit that added the test records, and passes in the sign-off benches of base revision 3, the B-step with both changes and the B-step with the sticky bit alone (run r30)
+     - fails on release 2.0, as the commit that added the test records, and passes in the sign-off benches of base revision 3, the B-step with both changes and the B-step with the sticky bit alone (run r31)
    * - DR32
      - Base revision 3 before the turn rule, and erratum E3: the round-robin mask followed every pick one cycle late, so two rotations interleaved and picks outside a path's turn moved the mask past a path that a bank write held off. After copy A stopped on every path, a path that had finished a short fill and read B at 84 held words was passed three times and overran at the nominal rate, and after a whole-frame burst paths 35 to 47 waited for up to 953 picks of other paths.
      - serious

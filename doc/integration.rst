@@ -90,7 +90,7 @@ Clocks
      - 25 MHz (40 ns)
      - asynchronous to ``clk``
 
-No phase relation between the two clocks is needed. All crossings inside the block are synchronized and bounded to 9.4 ns. The constraints count every port budget from the mean arrival of its clock at the block's registers, over all registers of that clock, and the delivered SDC does the same. In the layout of base revision 3 that arrival is 2.378 ns after the ``clk`` pin and 0.690 ns after the ``reg_clk`` pin at the slow corner, and 1.023 ns and 0.296 ns at the fast corner (``make clock-latency`` with the flow's parasitics, run r30). In release 2.0 it was 2.376, 0.628, 1.055 and 0.267 ns (``make clock-latency``, run r29). The chip clock tree must therefore balance the block's registers, at that latency behind the ``clk`` pin, with the registers of the framers and the mapper, or the difference must be taken from the external delays.
+No phase relation between the two clocks is needed. All crossings inside the block are synchronized and bounded to 9.4 ns. The constraints count every port budget from the mean arrival of its clock at the block's registers, over all registers of that clock, and the delivered SDC does the same. In the layout of base revision 3 that arrival is 2.597 ns after the ``clk`` pin and 0.701 ns after the ``reg_clk`` pin at the slow corner, and 1.119 ns and 0.298 ns at the fast corner (``make clock-latency`` with the flow's parasitics, run r31). In release 2.0 it was 2.376, 0.628, 1.055 and 0.267 ns (``make clock-latency``, run r29). The chip clock tree must therefore balance the block's registers, at that latency behind the ``clk`` pin, with the registers of the framers and the mapper, or the difference must be taken from the external delays.
 
 Resets
 ------
@@ -112,10 +112,10 @@ The block is full scan, with 16 chains stitched by location inside the block. In
      - Length
    * - 0 to 14
      - ``clk``
-     - 1,464 to 1,484 flops each, with the spare flops (run r30)
+     - 1,463 to 1,483 flops each, with the spare flops (run r31)
    * - 15
      - ``reg_clk``
-     - 54 flops of the register port side (run r30)
+     - 54 flops of the register port side (run r31)
 
 The chains are stitched by location after the first global placement, balanced to within one flop, and the spare flops join the nearest chain afterwards, so the lengths differ by up to 20 flops. The shift simulation (``make scan-shift``) traces every chain in the routed netlist and checks the length it finds against the delay of a stream shifted through it. The scan outputs are tied low in the RTL and are driven by the chains only in the netlist after stitching, so the chip must simulate scan with the netlist.
 
