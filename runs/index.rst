@@ -306,3 +306,23 @@ Each row is one build of the flow. Slack is at the slow corner with 5% derates a
      - 
      - 103,621
      - 
+   * - `r30 <r30_base_revision_3.rst>`_
+     - 9a71293 and 55752de
+     - whole sign-off of base revision 3 and of the B-step with both changes, own checks, mask comparison
+     - +0.476 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 
+     - 0
+     - 105,770
+     - 2.442
+   * - `r31 <r31_round_robin_turn.rst>`_
+     - 326d61f
+     - whole sign-off of base revision 3 with the round-robin turn and of the B-step with both changes, own checks, mask comparison
+     - +0.725 (sign-off)
+     - 0
+     - +0.082 (sign-off)
+     - 
+     - 0
+     - 106,450
+     - 2.456
