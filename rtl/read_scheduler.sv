@@ -241,9 +241,11 @@ module read_scheduler
     end
   end
 
-  // a J1 not 196 words after the last one or a short flushed word cuts the SPE; word 21 holds B3
+  // a J1 not 196 words after the last one, or a last word that is not word 195 of its SPE or holds other than 3 bytes,
+  // cuts the SPE; word 21 holds B3
   logic [7:0][OFFSET_WIDTH-1:0] record_first;
   logic [7:0][OFFSET_WIDTH-1:0] expected_first;
+  logic [7:0][OFFSET_WIDTH-1:0] expected_last;
   logic [7:0][OFFSET_WIDTH-1:0] expected_b3;
   logic [7:0]                   write_cut;
   logic [7:0]                   write_b3_word;
@@ -263,12 +265,18 @@ module read_scheduler
       end else begin
         expected_first[b] = record_first[b] + OFFSET_WIDTH'(SPE_STEP);
       end
+      if (record_first[b] >= OFFSET_WIDTH'(WORDS_PER_PATH - SPE_STEP + 1)) begin
+        expected_last[b] = record_first[b] - OFFSET_WIDTH'(WORDS_PER_PATH - SPE_STEP + 1);
+      end else begin
+        expected_last[b] = record_first[b] + OFFSET_WIDTH'(SPE_STEP - 1);
+      end
       if (record_first[b] >= OFFSET_WIDTH'(WORDS_PER_PATH - B3_WORD)) begin
         expected_b3[b] = record_first[b] - OFFSET_WIDTH'(WORDS_PER_PATH - B3_WORD);
       end else begin
         expected_b3[b] = record_first[b] + OFFSET_WIDTH'(B3_WORD);
       end
-      write_cut[b] = (word_last[b] && word_bytes[b] != 3'd3) || (word_first[b] && write_offset[b] != expected_first[b]);
+      write_cut[b] = (word_last[b] && (word_bytes[b] != 3'd3 || write_offset[b] != expected_last[b]))
+                     || (word_first[b] && write_offset[b] != expected_first[b]);
       write_b3_word[b] = !word_first[b] && write_offset[b] == expected_b3[b];
     end
   end
@@ -354,6 +362,7 @@ module read_scheduler
   logic [PATHS-1:0] request;
   logic [PATHS-1:0] blocked;
   logic [PATHS-1:0] grant;
+  logic [PATHS-1:0] brim;
   (* keep *) logic  switch_now;
   logic             switch_taken;
   logic [PATHS-1:0] picked_last;
@@ -412,6 +421,8 @@ module read_scheduler
     logic                         join_q;
     logic                         beyond_q;
     logic                         eligible_q;
+    logic                         brim_q;
+    logic                         brim_n;
     logic [1:0][COUNT_WIDTH-1:0]  count_q;
     logic [1:0][OFFSET_WIDTH-1:0] read_q;
     logic [1:0]                   first_valid_q;
@@ -666,6 +677,11 @@ module read_scheduler
                    && (!n.waited[0] || holds_word[0]) && (!n.waited[1] || holds_word[1]);
     end
 
+    // the only waited-for copy, as after the guard, overruns at its next write when it holds a full count and the
+    // path is not picked first
+    assign brim_n = (n.waited == 2'b01 && $signed(n.count[0]) >= $signed(FULL_COUNT))
+                    || (n.waited == 2'b10 && $signed(n.count[1]) >= $signed(FULL_COUNT));
+
     always_comb begin
       first_offset_n = first_offset_q;
       last_offset_n = last_offset_q;
@@ -709,6 +725,7 @@ module read_scheduler
         join_q <= 1'b0;
         beyond_q <= 1'b0;
         eligible_q <= 1'b0;
+        brim_q <= 1'b0;
         count_q <= '0;
         read_q <= '0;
         first_valid_q <= '0;
@@ -731,6 +748,7 @@ module read_scheduler
         join_q <= n.joining;
         beyond_q <= n.beyond;
         eligible_q <= n.eligible;
+        brim_q <= brim_n;
         count_q <= n.count;
         read_q <= n.read;
         first_valid_q <= n.first_valid;
@@ -786,6 +804,7 @@ module read_scheduler
                                          $signed(count_q[0]) <= $signed(FULL_COUNT) && $signed(count_q[1]) <= $signed(FULL_COUNT));
 
     assign eligible[p] = eligible_q;
+    assign brim[p] = brim_q;
     assign path_read_copy[p] = read_copy;
     assign path_pending[p] = pending_q;
     assign path_read[p] = read_q;
@@ -993,6 +1012,8 @@ module read_scheduler
   logic [PATHS-1:0] upper_request;
   logic [PATHS-1:0] hungry;
   logic [PATHS-1:0] hungry_request;
+  logic [PATHS-1:0] brim_request;
+  logic [PATHS-1:0] grant_brim;
   logic [PATHS-1:0] grant_hungry;
   logic [PATHS-1:0] grant_upper;
   logic [PATHS-1:0] grant_lower;
@@ -1002,6 +1023,11 @@ module read_scheduler
   // a path whose bank was busy when its turn came is served first, because the writes of a lane can keep step with the pointer and starve it
   // hungry paths take turns too, or after a stall of every path the high numbers overrun while the low ones drain
   // a path that paces fill words is served first as well, because the guard left its copy two writes short of an overrun
+  // a path whose only waited-for copy holds a full count is served ahead of all of these, because its next write
+  // overruns: after the guard every path holds one word short of a full count at once, and a place in the round robin
+  // of held-off paths can come later than the second write
+  assign brim_request = request & brim;
+  assign grant_brim = (brim_request & upper_mask) != '0 ? lowest_one(brim_request & upper_mask) : lowest_one(brim_request);
   assign hungry_request = request & hungry;
   assign upper_request = request & upper_mask;
   assign grant_hungry = (hungry_request & upper_mask) != '0 ? lowest_one(hungry_request & upper_mask) : lowest_one(hungry_request);
@@ -1016,12 +1042,23 @@ module read_scheduler
   logic             grant_in_turn;
   logic             pick_in_turn;
 
-  assign waiting = hungry_request != '0 ? eligible & hungry & ~picked_last : eligible & ~picked_last;
+  always_comb begin
+    if (brim_request != '0) begin
+      waiting = eligible & brim & ~picked_last;
+    end else if (hungry_request != '0) begin
+      waiting = eligible & hungry & ~picked_last;
+    end else begin
+      waiting = eligible & ~picked_last;
+    end
+  end
+
   assign turn = (waiting & upper_mask) != '0 ? lowest_one(waiting & upper_mask) : lowest_one(waiting);
   assign grant_in_turn = (grant & turn) != '0;
 
   always_comb begin
-    if (hungry_request != '0) begin
+    if (brim_request != '0) begin
+      grant = grant_brim;
+    end else if (hungry_request != '0) begin
       grant = grant_hungry;
     end else if (upper_request != '0) begin
       grant = grant_upper;
