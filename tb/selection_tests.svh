@@ -368,3 +368,144 @@
     expect_progress(0, PATHS - 1, words_before_mark, 2, "same_offset_ndf");
     expect_no_hits("same_offset_ndf");
   endtask
+
+  // both copies waited for and A active on every path, A 5 to 40 words later than B; in frame 11 A takes a new data
+  // flag 4m bytes below its offset on paths 0 to 35 (m = 1 to 24), which cuts its SPE to 783 - 4m bytes, so the
+  // flushed word holds 3 bytes as the last word of a whole SPE does
+  // A must leave at that word, which is not sent: B fills words 195 - m to 195, starts the next SPE without a hit and
+  // stays waited for, and A rejoins at the eighth pair from its new J1, in frame 18; paths 36 to 47 keep their pointers
+  localparam int FLUSHED_PATHS = 36;
+  localparam int FLUSHED_FRAME = JOINED_FRAME + 1;
+
+  bit flushed_watch = 1'b0;
+  int flushed_word [PATHS];
+  int flushed_serial [PATHS];
+  int flushed_fill_word [PATHS];
+  int flushed_fill_serial [PATHS];
+  bit flushed_filled [PATHS];
+
+  function automatic int flushed_delay(int path);
+    return 5 + path * 11 % 36;
+  endfunction
+
+  function automatic int flushed_step(int path);
+    return 1 + path % 24;
+  endfunction
+
+  // the bench's checker lets these paths end an SPE short, so that a short SPE is reported here with its place
+  always @(negedge clk)
+    if (flushed_watch && rst_n && egress_valid && int'(egress_path) < FLUSHED_PATHS) begin
+      automatic int path = int'(egress_path);
+      automatic int count = int'(egress_byte_count);
+      if (egress_spe_start) begin
+        if (flushed_word[path] >= 0 && flushed_word[path] != SPE_WORDS - 1)
+          fail($sformatf("flushed_three_bytes: path %0d SPE %0d ended after %0d words, short of %0d", path,
+                         flushed_serial[path], flushed_word[path] + 1, SPE_WORDS));
+        flushed_word[path] = 0;
+        flushed_serial[path] = egress_data == 32'hFFFFFFFF ? -1 : int'(egress_data[23:0]);
+      end else if (flushed_word[path] >= 0 && flushed_word[path] < SPE_WORDS - 1) begin
+        flushed_word[path]++;
+        if (count != (flushed_word[path] == SPE_WORDS - 1 ? 3 : 4))
+          fail($sformatf("flushed_three_bytes: path %0d SPE %0d word %0d left with %0d bytes, so the SPE ends after %0d words: A's flushed word was sent in place of fill to word %0d",
+                         path, flushed_serial[path], flushed_word[path], count, flushed_word[path] + 1,
+                         SPE_WORDS - 1));
+        if (egress_data == ones_word(count) && flushed_fill_word[path] < 0) begin
+          flushed_fill_word[path] = flushed_word[path];
+          flushed_fill_serial[path] = flushed_serial[path];
+        end
+      end
+    end
+
+  task automatic test_flushed_three_bytes();
+    int serial;
+    int slot;
+    int difference;
+    int reached;
+    for (int path = 0; path < PATHS; path++) begin
+      pointer[1][path] = 40 + 6 * path;
+      pointer[0][path] = pointer[1][path] + 4 * flushed_delay(path);
+      flushed_word[path] = -1;
+      flushed_fill_word[path] = -1;
+      flushed_fill_serial[path] = -1;
+      flushed_filled[path] = 1'b0;
+    end
+    start_copies(21);
+    wait_frame(JOINED_FRAME);
+    flushed_watch = 1'b1;
+
+    // new data flag on A in frame 11
+    wait_frame(FLUSHED_FRAME);
+    for (int path = 0; path < FLUSHED_PATHS; path++) begin
+      pending_pointer[0][path] = pointer[0][path] - 4 * flushed_step(path);
+      pending_action[0][path] = POINTER_NEW;
+    end
+    permit(0, FLUSHED_PATHS - 1, 1'b0, 1'b1, 1'b1, 1'b0);
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001F, 16'h000C, "flushed_three_bytes, both waited for and A active");
+    for (int path = 0; path < PATHS; path += 5)
+      expect_delay(path, flushed_delay(path), 1'b0, 1'b1);
+    mark_words(words_before_mark);
+    return_watch_on = 1'b1;
+    fork
+      return_watch("flushed_three_bytes", 0);
+    join_none
+
+    // the fill ends with B's J1 of frame 11, before the end of frame 12
+    wait_frame(FLUSHED_FRAME + 2);
+    permit(0, FLUSHED_PATHS - 1, 1'b0, 1'b0, 1'b0, 1'b0);
+    serial = sequence_base[0] + FLUSHED_FRAME - 1;
+    slot = serial % 4;
+    for (int path = 0; path < FLUSHED_PATHS; path++) begin
+      if (cut_sequence[0][path][slot] != serial || cut_length[0][path][slot] != SPE_BYTES - 4 * flushed_step(path))
+        fail($sformatf("flushed_three_bytes: A's SPE %0d of path %0d was not cut to %0d bytes", serial, path,
+                       SPE_BYTES - 4 * flushed_step(path)));
+      else if (flushed_fill_serial[path] != serial || flushed_fill_word[path] != SPE_WORDS - 1 - flushed_step(path))
+        fail($sformatf("flushed_three_bytes: path %0d filled SPE %0d from word %0d, expected SPE %0d from word %0d, A's flushed word",
+                       path, flushed_fill_serial[path], flushed_fill_word[path], serial,
+                       SPE_WORDS - 1 - flushed_step(path)));
+      else if (fill_spes[path] != 1 || hit_events[path] != 0 || short_spes[path] != 0)
+        fail($sformatf("flushed_three_bytes: path %0d had %0d SPEs with fill, %0d hits and %0d short SPEs after A's new pointer, expected 1, 0 and 0",
+                       path, fill_spes[path], hit_events[path], short_spes[path]));
+      else
+        flushed_filled[path] = 1'b1;
+    end
+    expect_no_hits("flushed_three_bytes, paths without a new pointer", 0, FLUSHED_PATHS - 1);
+
+    // seven pairs from the new J1, and B's J1 of the eighth comes in row 3 of frame 18 at the earliest
+    wait_frame(FLUSHED_FRAME + CONFIRM_PAIRS - 1, 3240);
+    return_watch_on = 1'b0;
+    while (port_busy) @(negedge reg_clk);
+    if (return_rounds < 20)
+      fail($sformatf("flushed_three_bytes: PATH_STATUS watched in %0d rounds only", return_rounds));
+    reached = 0;
+    for (int path = 0; path < PATHS; path++) begin
+      reached += int'(path < FLUSHED_PATHS && flushed_filled[path] && return_out[path]);
+      if (path < FLUSHED_PATHS && !return_out[path])
+        fail($sformatf("flushed_three_bytes: copy A of path %0d was never seen out after its new pointer", path));
+      expect_path_status(path, 16'h001F, path < FLUSHED_PATHS ? 16'h0009 : 16'h000C,
+                         "flushed_three_bytes, seven pairs after A's new pointer");
+    end
+    $display("flushed_three_bytes: %0d of %0d paths cut A's SPE to 783 - 4m bytes (m = 1 to 24) with both copies waited for, took A out at its flushed word and filled the SPE from B, which stayed",
+             reached, FLUSHED_PATHS);
+
+    // A back at the eighth pair, and active again at the next SPE start
+    wait_frame(FLUSHED_FRAME + CONFIRM_PAIRS);
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001C, 16'h000C, "flushed_three_bytes, A back");
+    for (int path = 0; path < FLUSHED_PATHS; path += 3) begin
+      difference = flushed_delay(path) - flushed_step(path);
+      if (difference > 1 || difference < -1)
+        expect_delay(path, difference < 0 ? -difference : difference, difference < 0, 1'b1);
+      else
+        expect_confirmed(path, path, 1'b1, "flushed_three_bytes, copies about a word apart");
+    end
+    wait_frame(FLUSHED_FRAME + CONFIRM_PAIRS + 1);
+    flushed_watch = 1'b0;
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001F, 16'h000C, "flushed_three_bytes, A active again");
+    expect_progress(0, PATHS - 1, words_before_mark, CONFIRM_PAIRS, "flushed_three_bytes");
+    for (int path = 0; path < PATHS; path++)
+      if (fill_spes[path] != int'(path < FLUSHED_PATHS) || hit_events[path] != 0 || short_spes[path] != 0)
+        fail($sformatf("flushed_three_bytes: path %0d had %0d SPEs with fill, %0d hits and %0d short SPEs, expected %0d, 0 and 0",
+                       path, fill_spes[path], hit_events[path], short_spes[path], path < FLUSHED_PATHS));
+  endtask
