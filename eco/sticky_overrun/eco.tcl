@@ -44,7 +44,7 @@ eco_log "read data bit 15 [$read_flop getName], next state [$read_next getName],
 # The base reads the write strobe nowhere, so its logic may take the port's write flag without the hold
 # delays that the flag has on the way to the base's own registers. In the strobe's cone, within two
 # gates, a pin on the flag itself moves behind those delays: the same signal, later. A layout whose
-# cone already takes the delayed copy needs no move.
+# cone already takes the delayed copy needs no move. Repair buffers and inverters count as no gate.
 set write_flop [find_inst "u_register_file.port_write\$*"]
 set write_flag [pin_net $write_flop Q]
 lassign [behind_hold_delays $write_flag] write_flag_late delays
@@ -52,13 +52,27 @@ if {$delays == 0} {
   eco_fail "the write flag [$write_flag getName] has no hold delays to take"
 }
 set moved 0
-set cone [list [driver_inst $status_write]]
-foreach gate [list [driver_inst $status_write]] {
+set cone {}
+set front [list [list [driver_inst $status_write] 0]]
+while {[llength $front] > 0} {
+  set front [lassign $front entry]
+  lassign $entry gate level
+  if {$gate eq "" || $gate eq $write_flop || [lsearch -exact $cone $gate] >= 0} {
+    continue
+  }
+  set master [[$gate getMaster] getName]
+  if {[regexp {^sg13g2_(s?df|dl)} $master]} {
+    continue
+  }
+  if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+    incr level
+  }
+  if {$level > 2} {
+    continue
+  }
+  lappend cone $gate
   foreach iterm [input_iterms $gate] {
-    set driver [driver_inst [$iterm getNet]]
-    if {$driver ne "" && $driver ne $write_flop} {
-      lappend cone $driver
-    }
+    lappend front [list [driver_inst [$iterm getNet]] $level]
   }
 }
 set late 0
