@@ -338,3 +338,164 @@
                          data, cycles, hold));
       end
   endtask
+
+  // A stops in mid-SPE on every path, as in stop_all_in_spe, but comes back before B's fill has drained, and both
+  // copies share one random placement of idle cycles that keeps every word within 160 cycles of its regular position
+  // the guard leaves every path with 84 words of B at once; a path that finishes a short fill then reads B at a full
+  // count while the others still pace fill words, and must be picked before B's second write after the guard
+  localparam int RESUME_LEAD_BYTES = 55;
+  localparam int unsigned RESUME_POINTER_SEED = 32'd1843546982;
+  localparam int unsigned RESUME_PLACEMENT_SEED = 32'd285990743;
+  localparam int RESUME_STOP_WORD = 3372;
+  localparam int RESUME_STOP_CYCLES = 6958;
+  localparam int RESUME_PLACEMENT_SLACK = 160;
+
+  // every cycle sends with the mean word rate, except where a word would fall outside the slack or the frame
+  function automatic void placement_bounded(int unsigned seed);
+    int unsigned state;
+    int word;
+    int regular;
+    state = seed;
+    word = 0;
+    for (int cycle = 0; cycle < FRAME_CYCLES; cycle++) begin
+      regular = int'(longint'(FRAME_CYCLES) * word / longint'(FRAME_WORDS));
+      if (word >= FRAME_WORDS || cycle < regular - RESUME_PLACEMENT_SLACK)
+        placement_send[cycle] = 1'b0;
+      else if (cycle >= regular + RESUME_PLACEMENT_SLACK || FRAME_CYCLES - cycle <= FRAME_WORDS - word)
+        placement_send[cycle] = 1'b1;
+      else
+        placement_send[cycle] = placement_random(state) % FRAME_CYCLES < FRAME_WORDS;
+      word += int'(placement_send[cycle]);
+    end
+  endfunction
+
+  // runs of cycles without a pick of a path while B holds 84 or more of its words, as seen at the ports: B's words
+  // sampled less the words of the path that left egress, from the path's first fill word on
+  // a count of 86 means that B has overrun, and the path is then watched no more
+  localparam int RESUME_GUARD_COUNT = 84;
+
+  bit resume_watch = 1'b0;
+  bit resume_from_fill [PATHS];
+  bit resume_overrun [PATHS];
+  int resume_run [PATHS];
+  int resume_words_seen [PATHS];
+  int resume_run_max;
+  int resume_run_path;
+
+  // A is still the selected copy, so each path beyond reach takes A back at A's first J1 after the stop, with a hit;
+  // B's fill and SPEs are judged up to the edge that samples A's first J1 word after the stop; a path whose A stopped
+  // at the end of an SPE takes B at once and sends no fill
+  int resume_a_serial [PATHS];
+  bit resume_fill_expected [PATHS];
+  bit resume_judged [PATHS];
+  int resume_fill [PATHS];
+  int resume_short [PATHS];
+  int resume_hits [PATHS];
+  bit resume_filling [PATHS];
+
+  function automatic int resume_held(int path);
+    int written;
+    int sent;
+    written = spe_sequence[1][path] * SPE_WORDS
+              + (spe_index[1][path] == SPE_BYTES ? SPE_WORDS : spe_index[1][path] / 4);
+    sent = egress_sequence[path] * SPE_WORDS + egress_word[path] + 1;
+    return written - sent;
+  endfunction
+
+  always @(posedge clk)
+    if (resume_watch)
+      for (int path = 0; path < PATHS; path++) begin
+        if (!resume_judged[path] && (spe_sequence[0][path] > resume_a_serial[path]
+                                     || (spe_sequence[0][path] == resume_a_serial[path] && spe_index[0][path] >= 4))) begin
+          resume_judged[path] = 1'b1;
+          resume_fill[path] = fill_spes[path];
+          resume_short[path] = short_spes[path];
+          resume_hits[path] = hit_events[path];
+          resume_filling[path] = egress_filling[path];
+        end
+        if (egress_filling[path])
+          resume_from_fill[path] = 1'b1;
+        if (!resume_from_fill[path] || resume_overrun[path] || hit_events[path] != 0)
+          continue;
+        if (path_words[path] != resume_words_seen[path]) begin
+          resume_words_seen[path] = path_words[path];
+          resume_run[path] = 0;
+        end else if (resume_held(path) >= RESUME_GUARD_COUNT) begin
+          resume_run[path]++;
+        end else begin
+          resume_run[path] = 0;
+        end
+        if (resume_held(path) > RESUME_GUARD_COUNT + 1)
+          resume_overrun[path] = 1'b1;
+        if (resume_run[path] > resume_run_max) begin
+          resume_run_max = resume_run[path];
+          resume_run_path = path;
+        end
+      end
+
+  task automatic test_stop_all_resume_with(string name, int lead, int unsigned pointer_seed,
+                                           int unsigned placement_seed, int stop_word, int stop_cycles);
+    int unsigned state;
+    int overruns_seen;
+    state = pointer_seed;
+    for (int path = 0; path < PATHS; path++) begin
+      pointer[1][path] = int'(placement_random(state) % (SPE_BYTES - lead));
+      pointer[0][path] = pointer[1][path] + lead;
+      resume_from_fill[path] = 1'b0;
+      resume_overrun[path] = 1'b0;
+      resume_run[path] = 0;
+      resume_judged[path] = 1'b1;
+    end
+    resume_run_max = 0;
+    resume_run_path = -1;
+    placement_bounded(placement_seed);
+    placement_on[0] = 1'b1;
+    placement_on[1] = 1'b1;
+    start_copies(0);
+
+    wait_frame(JOINED_FRAME + 2);
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001F, 16'h000C, $sformatf("%s, A active and both waited for", name));
+
+    // hits and cuts are counted here rather than failed at once, so that an overrun shows in OVERRUN_COUNT first
+    permit(0, PATHS - 1, 1'b1, 1'b1, 1'b1, 1'b0);
+    mark_words(resume_words_seen);
+    resume_watch = 1'b1;
+    // A's framer holds its words while valid is low, so A comes back with the word after the stop, later by the stop
+    do @(posedge clk);
+    while (frame_now() < JOINED_FRAME + 2 || (frame_now() == JOINED_FRAME + 2 && word_index[0] < stop_word));
+    copy_running[0] = 1'b0;
+    for (int path = 0; path < PATHS; path++) begin
+      resume_a_serial[path] = spe_index[0][path] < 4 ? spe_sequence[0][path] : spe_sequence[0][path] + 1;
+      resume_fill_expected[path] = spe_index[0][path] >= 4 && spe_index[0][path] < SPE_BYTES;
+      resume_judged[path] = 1'b0;
+    end
+    mark_words(words_before_mark);
+    repeat (stop_cycles) @(posedge clk);
+    copy_running[0] = 1'b1;
+
+    wait_frame(JOINED_FRAME + 4, stop_word);
+    resume_watch = 1'b0;
+    overruns_seen = 0;
+    for (int path = 0; path < PATHS; path++)
+      overruns_seen += int'(resume_overrun[path]);
+    $display("%s: lead %0d bytes, stop at word %0d for %0d cycles; longest wait for a pick at %0d or more held words %0d cycles, on path %0d; %0d paths seen at %0d",
+             name, lead, stop_word, stop_cycles, RESUME_GUARD_COUNT, resume_run_max, resume_run_path, overruns_seen,
+             RESUME_GUARD_COUNT + 2);
+    expect_no_overruns(name);
+    for (int path = 0; path < PATHS; path++)
+      if (!resume_judged[path])
+        fail($sformatf("%s: A sent no J1 of path %0d after it came back", name, path));
+      else if (resume_fill[path] != int'(resume_fill_expected[path]) || resume_short[path] != 0 || resume_hits[path] != 0 || resume_filling[path])
+        fail($sformatf("%s: path %0d had %0d SPEs with fill, %0d short SPEs and %0d hits%s before A's J1 came back, expected %0d and then B's next SPE",
+                       name, path, resume_fill[path], resume_short[path], resume_hits[path],
+                       resume_filling[path] ? " and still paced fill" : "", int'(resume_fill_expected[path])));
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001D, 16'h0014, $sformatf("%s, A taken back alone at its J1", name));
+    expect_progress(0, PATHS - 1, words_before_mark, 2, name);
+  endtask
+
+  task automatic test_stop_all_resume();
+    test_stop_all_resume_with("stop_all_resume", RESUME_LEAD_BYTES, RESUME_POINTER_SEED, RESUME_PLACEMENT_SEED,
+                              RESUME_STOP_WORD, RESUME_STOP_CYCLES);
+  endtask
