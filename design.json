@@ -35,9 +35,9 @@
       "+test=join_leave+join_keep,stop_between_spes,stop_all_in_spe,alone_commit_write",
       "+test=idle,start_copy,reach_fail,far_delay,switch_reselect,stop_in_spe,pick_turns",
       "+test=offset+midspe_fail,lone_new_pointer,frame_wander",
-      "+test=registers+revertive,commit_at_full",
+      "+test=registers+revertive,commit_at_full,stop_all_resume",
       "+test=late_join+latency,overrun_join",
-      "+test=both_failed,switch_leave,switch_race,switch_repick,pair_fail_leave",
+      "+test=both_failed,switch_leave,switch_race,switch_repick,pair_fail_leave,flushed_three_bytes",
       "+test=resets,overrun_rejoin,restart_pick",
       "+test=pointers,invalid_run,scattered_idle",
       "+test=switch_busy+overrun_guard,overrun_active",
