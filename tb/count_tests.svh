@@ -318,6 +318,8 @@
   // B's line defect then ends the pacers' fill and B of path 32 in the cycle that samples the last byte of A's next
   // word, so that path 32, now alone in the pick, reads a fill word that commits in the cycle in which A writes at 85
   // held words; the read frees a word first, so there is no overrun, A stays, and path 32 finishes its SPE with fill
+  // commit_at_full_b swaps the copies throughout, A forced on path 32 and B forced on the pacers, so that B is the
+  // copy written at 85 held words; A's port stays paused, so that test counts its frames on B
   // the case rests on the pick order, so it is counted from the port timings and the test fails when it is not reached
   localparam int FULL_FRAME = JOINED_FRAME + 2;
   localparam int FULL_LEAD = 71;
@@ -326,100 +328,115 @@
 
   int full_stage = 0;
   int full_serial;
+  int full_early = 0;
 
-  // B's port paused and let go at the words above; drive_copy reads copy_running at the next negedge
+  // the later copy's port paused and let go at the words above; drive_copy reads copy_running at the next negedge
   always @(posedge clk)
     case (full_stage)
-      1: if (spe_sequence[1][COMMIT_PATH] == full_serial && spe_index[1][COMMIT_PATH] >= 4 * FULL_PAUSE_WORD + 3) begin
-        copy_running[1] = 1'b0;
+      1: if (spe_sequence[1 - full_early][COMMIT_PATH] == full_serial
+             && spe_index[1 - full_early][COMMIT_PATH] >= 4 * FULL_PAUSE_WORD + 3) begin
+        copy_running[1 - full_early] = 1'b0;
         full_stage = 2;
       end
-      2: if (spe_sequence[0][COMMIT_PATH] == full_serial
-             && spe_index[0][COMMIT_PATH] >= 4 * (FULL_PAUSE_WORD + FULL_LEAD + 12)) begin
-        copy_running[1] = 1'b1;
+      2: if (spe_sequence[full_early][COMMIT_PATH] == full_serial
+             && spe_index[full_early][COMMIT_PATH] >= 4 * (FULL_PAUSE_WORD + FULL_LEAD + 12)) begin
+        copy_running[1 - full_early] = 1'b1;
         full_stage = 3;
       end
-      3: if (spe_index[1][COMMIT_PATH] >= 4 * FULL_PAUSE_WORD + 4) begin
-        copy_running[1] = 1'b0;
+      3: if (spe_index[1 - full_early][COMMIT_PATH] >= 4 * FULL_PAUSE_WORD + 4) begin
+        copy_running[1 - full_early] = 1'b0;
         full_stage = 4;
       end
       default: ;
     endcase
 
-  task automatic test_commit_at_full();
+  task automatic test_commit_at_full(string name, int early);
+    int late;
     int critical;
     int last_edge;
+    string early_name;
+    late = 1 - early;
+    early_name = early ? "B" : "A";
     for (int path = 0; path < PATHS; path++) begin
       ais_on[0][path] = 1'b1;
       ais_on[1][path] = 1'b1;
     end
     ais_on[0][COMMIT_PATH] = 1'b0;
     ais_on[1][COMMIT_PATH] = 1'b0;
-    pointer[0][COMMIT_PATH] = 0;
-    pointer[1][COMMIT_PATH] = 4 * FULL_LEAD;
+    pointer[early][COMMIT_PATH] = 0;
+    pointer[late][COMMIT_PATH] = 4 * FULL_LEAD;
     foreach (FULL_PACERS[i]) begin
       ais_on[0][FULL_PACERS[i]] = 1'b0;
       ais_on[1][FULL_PACERS[i]] = 1'b0;
-      pointer[0][FULL_PACERS[i]] = 680;
-      pointer[1][FULL_PACERS[i]] = 400;
+      pointer[early][FULL_PACERS[i]] = 680;
+      pointer[late][FULL_PACERS[i]] = 400;
     end
-    force_paths(COMMIT_PATH, COMMIT_PATH, 16'h0002);
+    force_paths(COMMIT_PATH, COMMIT_PATH, 16'(late + 1));
+    if (early == 1)
+      foreach (FULL_PACERS[i])
+        force_paths(FULL_PACERS[i], FULL_PACERS[i], 16'h0002);
     full_stage = 0;
+    full_early = early;
     start_copies(0);
 
     wait_frame(FULL_FRAME);
-    expect_path_status(COMMIT_PATH, 16'h001F, 16'h000F, "commit_at_full, B active");
-    expect_delay(COMMIT_PATH, FULL_LEAD, 1'b1, 1'b1);
+    expect_path_status(COMMIT_PATH, 16'h001F, early ? 16'h000C : 16'h000F,
+                       $sformatf("%s, %s active", name, early ? "A" : "B"));
+    expect_delay(COMMIT_PATH, FULL_LEAD, late == 1, 1'b1);
     // the cut SPE keeps 482 bytes, so that its flushed word has 2 bytes; a flushed word of 3 bytes looks like the end of
-    // a whole SPE, and B would leave at its read, before the new pointer's flag
+    // a whole SPE, and the copy that paces the fill would leave at its read, before the new pointer's flag
     foreach (FULL_PACERS[i]) begin
-      expect_path_status(FULL_PACERS[i], 16'h001F, 16'h000C, "commit_at_full, pacer with A active");
-      pending_pointer[0][FULL_PACERS[i]] = 379;
-      pending_action[0][FULL_PACERS[i]] = POINTER_NEW;
+      expect_path_status(FULL_PACERS[i], 16'h001F, early ? 16'h000F : 16'h000C,
+                         $sformatf("%s, pacer with %s active", name, early_name));
+      pending_pointer[early][FULL_PACERS[i]] = 379;
+      pending_action[early][FULL_PACERS[i]] = POINTER_NEW;
       permit(FULL_PACERS[i], FULL_PACERS[i], 1'b1, 1'b1, 1'b1, 1'b0);
     end
-    expect_no_overruns("commit_at_full before the pause");
+    expect_no_overruns($sformatf("%s before the pause", name));
 
-    // B's pause, the pacers' fill and the climb of A's count, watched from the ports
-    full_serial = sequence_base[0] + FULL_FRAME;
-    commit_copy = 0;
+    // the pause, the pacers' fill and the climb of the earlier copy's count, watched from the ports
+    full_serial = sequence_base[early] + FULL_FRAME;
+    commit_copy = early;
     commit_restart();
     commit_watch = 1'b1;
     full_stage = 1;
     permit(COMMIT_PATH, COMMIT_PATH, 1'b0, 1'b0, 1'b1, 1'b0);
     critical = FULL_PAUSE_WORD + FULL_LEAD + 14;
-    while (full_stage != 4 || spe_sequence[0][COMMIT_PATH] != full_serial
-           || spe_index[0][COMMIT_PATH] < 4 * critical + 3) begin
+    while (full_stage != 4 || spe_sequence[early][COMMIT_PATH] != full_serial
+           || spe_index[early][COMMIT_PATH] < 4 * critical + 3) begin
       @(negedge clk);
       #1;
     end
-    last_edge = edge_count + 1 + send_edges(0, words_to_path_byte(0, COMMIT_PATH));
+    last_edge = edge_count + 1 + send_edges(early, words_to_path_byte(early, COMMIT_PATH));
     while (edge_count < last_edge - 1)
       @(negedge clk);
-    line_defect[1] = 1'b1;
+    line_defect[late] = 1'b1;
     @(negedge clk);
-    line_defect[1] = 1'b0;
-    if (arrival[0][COMMIT_PATH][full_serial % 4][critical] != last_edge)
-      fail($sformatf("commit_at_full: A's word %0d of SPE %0d sampled at edge %0d, B's line defect at edge %0d",
-                     critical, full_serial, arrival[0][COMMIT_PATH][full_serial % 4][critical], last_edge));
+    line_defect[late] = 1'b0;
+    if (arrival[early][COMMIT_PATH][full_serial % 4][critical] != last_edge)
+      fail($sformatf("%s: %s's word %0d of SPE %0d sampled at edge %0d, %s's line defect at edge %0d", name,
+                     early_name, critical, full_serial, arrival[early][COMMIT_PATH][full_serial % 4][critical],
+                     early ? "A" : "B", last_edge));
 
-    // no overrun counted and A still waited for, then the case as the port timings show it
+    // no overrun counted and the earlier copy still waited for, then the case as the port timings show it
     wait_cycles(400);
-    expect_no_overruns("commit_at_full, write at a full count in a commit cycle");
-    expect_path_status(COMMIT_PATH, 16'h000C, 16'h0004, "commit_at_full, A after its write at a full count");
+    expect_no_overruns($sformatf("%s, write at a full count in a commit cycle", name));
+    expect_path_status(COMMIT_PATH, 16'h000C, early ? 16'h0008 : 16'h0004,
+                       $sformatf("%s, %s after its write at a full count", name, early_name));
     commit_watch = 1'b0;
     full_stage = 0;
-    $display("commit_at_full: A of path %0d held up to %0d words, %0d writes at %0d held in the commit cycle of a read, %0d with no read",
-             COMMIT_PATH, commit_held_max, commit_at_full, BANK_WORDS, commit_overruns);
+    $display("%s: %s of path %0d held up to %0d words, %0d writes at %0d held in the commit cycle of a read, %0d with no read",
+             name, early_name, COMMIT_PATH, commit_held_max, commit_at_full, BANK_WORDS, commit_overruns);
     if (commit_at_full == 0 || commit_overruns != 0)
-      fail($sformatf("commit_at_full: %0d writes of A at %0d held words in the commit cycle of a read and %0d with no read, expected at least one and none: the case is not reached",
-                     commit_at_full, BANK_WORDS, commit_overruns));
+      fail($sformatf("%s: %0d writes of %s at %0d held words in the commit cycle of a read and %0d with no read, expected at least one and none: the case is not reached",
+                     name, commit_at_full, early_name, BANK_WORDS, commit_overruns));
 
-    // A finishes the SPE with fill and is active from its next J1
-    wait_frame(FULL_FRAME + 2);
-    expect_no_overruns("commit_at_full, after the SPE");
-    expect_path_status(COMMIT_PATH, 16'h000D, 16'h0004, "commit_at_full, A alone");
+    // the earlier copy finishes the SPE with fill and is active from its next J1
+    while (frame_count[early] - frame_base < FULL_FRAME + 2)
+      @(negedge clk);
+    expect_no_overruns($sformatf("%s, after the SPE", name));
+    expect_path_status(COMMIT_PATH, 16'h000D, early ? 16'h0009 : 16'h0004, $sformatf("%s, %s alone", name, early_name));
     if (fill_spes[COMMIT_PATH] != 1 || hit_events[COMMIT_PATH] != 0 || short_spes[COMMIT_PATH] != 0)
-      fail($sformatf("commit_at_full: path %0d had %0d SPEs with fill, %0d hits and %0d short SPEs, expected 1, 0 and 0",
+      fail($sformatf("%s: path %0d had %0d SPEs with fill, %0d hits and %0d short SPEs, expected 1, 0 and 0", name,
                      COMMIT_PATH, fill_spes[COMMIT_PATH], hit_events[COMMIT_PATH], short_spes[COMMIT_PATH]));
   endtask

@@ -2664,7 +2664,7 @@ module path_selector_tb;
       "same_offset_ndf": return 15;
       "flushed_three_bytes": return 21;
       "alone_commit_write": return 13;
-      "commit_at_full": return 16;
+      "commit_at_full", "commit_at_full_b": return 16;
       "pair_fail_leave": return 17;
     endcase
     if (going_on)
@@ -2842,7 +2842,8 @@ module path_selector_tb;
         "same_offset_ndf": test_same_offset_ndf();
         "flushed_three_bytes": test_flushed_three_bytes();
         "alone_commit_write": test_alone_commit_write();
-        "commit_at_full": test_commit_at_full();
+        "commit_at_full": test_commit_at_full("commit_at_full", 0);
+        "commit_at_full_b": test_commit_at_full("commit_at_full_b", 1);
         "pair_fail_leave": test_pair_fail_leave();
         "offset": test_offset();
         "midspe_fail": test_midspe_fail();
