@@ -2665,7 +2665,7 @@ module path_selector_tb;
       "flushed_three_bytes": return 21;
       "alone_commit_write": return 13;
       "commit_at_full", "commit_at_full_b": return 16;
-      "pair_fail_leave": return 17;
+      "pair_fail_leave", "pair_fail_leave_6": return 17;
     endcase
     if (going_on)
       case (name)
@@ -2844,7 +2844,8 @@ module path_selector_tb;
         "alone_commit_write": test_alone_commit_write();
         "commit_at_full": test_commit_at_full("commit_at_full", 0);
         "commit_at_full_b": test_commit_at_full("commit_at_full_b", 1);
-        "pair_fail_leave": test_pair_fail_leave();
+        "pair_fail_leave": test_pair_fail_leave("pair_fail_leave", 8, 13, 40);
+        "pair_fail_leave_6": test_pair_fail_leave("pair_fail_leave_6", 6, 9, 41);
         "offset": test_offset();
         "midspe_fail": test_midspe_fail();
         "both_failed": test_both_failed();
