@@ -1,5 +1,5 @@
 [
- "+test=workload,reset_in_access,delay_without_pair,short_line_defect,same_offset_ndf",
+ "+test=workload,reset_in_access,delay_without_pair,short_line_defect,same_offset_ndf,commit_at_full_b",
  "+test=join_leave+join_keep,bstep_overrun,stop_between_spes,stop_all_in_spe,alone_commit_write",
  "+test=idle,start_copy,reach_fail,far_delay,switch_reselect,stop_in_spe,pick_turns",
  "+test=offset+midspe_fail,lone_new_pointer,frame_wander",
@@ -8,7 +8,7 @@
  "+test=both_failed,switch_leave,switch_race,switch_repick,pair_fail_leave,flushed_three_bytes",
  "+test=resets,bstep_overrun_clear,overrun_rejoin,restart_pick",
  "+test=pointers,invalid_run,scattered_idle",
- "+test=switch_busy+overrun_guard,overrun_active",
+ "+test=switch_busy+overrun_guard,overrun_active,pair_fail_leave_6",
  "+test=b3_errors,lone_copy,switch_pending_leave,stop_all_short_fill",
  "+test=defect_between_pairs,pointer_between_pairs,leave_at_own_j1"
 ]
