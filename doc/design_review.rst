@@ -3,7 +3,7 @@ Design review
 
 The design review of the plan worked concrete cases through it and recomputed its budgets before design work began. Each finding below was shown with a failing case. The fix is part of the `Specification`_, and no requirement was eased. The last column says whether the test or run that covers the finding exists and passes. Testbench tests are named as in their plusargs (``test=NAME``), and several tests share one run of the sign-off bench.
 
-A second reading of the plan against the requirements gave DR12 to DR17, which were found by reasoning and then run on the design as built. Where the design already behaved as required, the row says so and names the run that shows it. DR18 came from the work on B7, DR19 to DR21 from the errata of release 1.1, cured in base revision 2, and DR22 to DR31 from the errata of release 2.0, cured in base revision 3. DR32 came from probes of base revision 3 and is cured in it.
+A second reading of the plan against the requirements gave DR12 to DR17, which were found by reasoning and then run on the design as built. Where the design already behaved as required, the row says so and names the run that shows it. DR18 came from the work on B7, DR19 to DR21 from the errata of release 1.1, cured in base revision 2, and DR22 to DR31 from the errata of release 2.0, cured in base revision 3. DR32 to DR34 came from probes of base revision 3 and are cured in it.
 
 .. _Specification: specification.rst
 
@@ -82,7 +82,7 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
      - minor
      - At most 22 levels including buffers, checked at the first synthesis and at placement.
      - ``make pick-loop`` on the routed netlist with the sign-off run's slow parasitics
-     - closed on slack: in base revision 3 the loop's worst path has 26 levels, 3 of them buffers or inverters, and +1.653 ns of setup slack, and the others of the five worst have 25 to 28 levels (run r31). The bound of 22 levels is exceeded, and the loop is not the design's worst path (+0.725 ns)
+     - closed on slack: in base revision 3 the loop's worst path has 33 levels, 7 of them buffers or inverters, and +1.478 ns of setup slack, and the others of the five worst have 30 to 33 levels (run r32). The bound of 22 levels is exceeded, and the loop is not the design's worst path (+0.526 ns)
    * - DR12
      - A copy joined only at a confirmed pair. With B cut from reset, or B cut and a new pointer on A, no pair could form and a healthy A sent nothing.
      - serious
@@ -164,7 +164,7 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
    * - DR25
      - Erratum E8: after the guard took out a whole stopped copy, fill picks were held off by writes to the pacing copy's bank and waited for the round robin, and a pacing copy could overrun.
      - serious
-     - A fill word is requested whatever its bank does, and a path that paces fill words is served with the paths that writes held off. The round-robin turn of DR32 bounds the wait of every path.
+     - A fill word is requested whatever its bank does, and a path that paces fill words is served with the paths that writes held off. The round-robin turn of DR32 and the full-count class of DR34 bound the wait of a path after the guard.
      - ``test=stop_all_in_spe``, ``test=stop_in_spe``
      - ``stop_all_in_spe`` fails on release 2.0 (two paths overrun) and passes on base revision 3, as the commit that added it records; ``stop_in_spe`` passes on both; both pass in the sign-off benches of run r31
    * - DR26
@@ -209,6 +209,18 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
      - The mask moves only when the pick went to the path whose turn it was, so a held-off path keeps its turn (section Eligibility and the pick of the specification).
      - ``test=stop_all_short_fill``, ``test=pick_turns``
      - both fail on base revision 3 before the rule and pass after it, as the commit of the rule records; they pass in the sign-off benches of run r31
+   * - DR33
+     - A new pointer that cut the active copy's SPE to 783 - 4m bytes left a flushed word of 3 bytes, which the scheduler took for the last word of a whole SPE. With A active, 5 to 40 words later than B, reading that word made B leave, and the SPE ended after 186 words with a hit, while B held words 186 to 195.
+     - serious
+     - A last word that is not word 195 after its copy's J1 is a cut as well as one of other than 3 bytes, so A leaves at the write of its flushed word and B paces the fill (section Alignment of the specification).
+     - ``test=flushed_three_bytes``
+     - fails on base revision 3 before the cure (the 3-byte flushed word is sent and the SPE ends after 195 - m words) and passes after it, as the commit that added the test records; passes in the sign-off benches of the base and both B-steps (run r32)
+   * - DR34
+     - After copy A stopped on every path for 6,332 cycles, the guard left every path with 84 words of B. A path that had just been served became a held-off path only at the next write of its bank and then waited behind up to 46 other held-off paths, so B wrote twice more and overran bank 7 at the nominal rate (1 of 40 draws).
+     - serious
+     - A path whose only waited-for copy holds a full count is picked ahead of every other path, and the bound that this gives is stated with its limit in section Beyond reach and overrun of the specification. A placement of idle cycles that shortens a word time below 60 cycles while the counts stay at the guard is not covered.
+     - ``test=stop_all_resume``
+     - passes in the sign-off benches of the base and both B-steps (run r32), but does not show the fault: none of 166 draws of this input with leads of 20 to 80 bytes and stops of 6,100 to 8,100 cycles overran on base revision 3 before the cure, so the cure has no test that fails before it (pending item ``guard_test``)
 
 B-step cases
 ------------

@@ -90,7 +90,7 @@ Clocks
      - 25 MHz (40 ns)
      - asynchronous to ``clk``
 
-No phase relation between the two clocks is needed. All crossings inside the block are synchronized and bounded to 9.4 ns. The constraints count every port budget from the mean arrival of its clock at the block's registers, over all registers of that clock, and the delivered SDC does the same. In the layout of base revision 3 that arrival is 2.597 ns after the ``clk`` pin and 0.701 ns after the ``reg_clk`` pin at the slow corner, and 1.119 ns and 0.298 ns at the fast corner (``make clock-latency`` with the flow's parasitics, run r31). In release 2.0 it was 2.376, 0.628, 1.055 and 0.267 ns (``make clock-latency``, run r29). The chip clock tree must therefore balance the block's registers, at that latency behind the ``clk`` pin, with the registers of the framers and the mapper, or the difference must be taken from the external delays.
+No phase relation between the two clocks is needed. All crossings inside the block are synchronized and bounded to 9.4 ns. The constraints count every port budget from the mean arrival of its clock at the block's registers, over all registers of that clock, and the delivered SDC does the same. In the layout of base revision 3 that arrival is 2.778 ns after the ``clk`` pin and 0.615 ns after the ``reg_clk`` pin at the slow corner, and 1.158 ns and 0.265 ns at the fast corner (``make clock-latency`` with the flow's parasitics, run r32). In release 2.0 it was 2.376, 0.628, 1.055 and 0.267 ns (``make clock-latency``, run r29). The chip clock tree must therefore balance the block's registers, at that latency behind the ``clk`` pin, with the registers of the framers and the mapper, or the difference must be taken from the external delays.
 
 Resets
 ------
@@ -237,3 +237,5 @@ The interface allows idle cycles anywhere between ingress words as long as every
 - Bursts on one copy of at most 145 words while the other runs at the nominal pace kept both copies in at every delay tried, and bursts on both copies of at most 210 x (83 - D) words gave no overrun.
 
 These bounds are samples of equal bursts at one byte phase on every path (runs r22 and r23), not proofs. A later copy taken out by a one-copy burst gives no hit.
+
+A whole copy that stops while the other goes on leaves every path with a full count of the kept copy once the guard has acted, and the counts fall back only slowly, over some thousands of cycles. The pick serves the paths at a full count first, which keeps them from an overrun while every word time of the kept copy (48 ingress words) lasts at least 60 cycles, as the `Specification`_ derives in section Beyond reach and overrun. A placement within the interface's bound that shortens word times below that during those cycles is not covered, and a path of the kept copy may then overrun, with a hit.

@@ -104,14 +104,14 @@ A path with no waited-for copy takes the first copy that writes a J1 in the norm
 
 A copy is waited for while it is in the normal pointer state, its line has no defect and its pairing is confirmed within reach. It leaves on AIS-P, LOP-P, a line defect, a new pointer while the other copy is waited for, an overrun, a pairing that fails, or when the other copy is about to overrun. A copy that is not waited for continues to write its bank, and its count holds the words written since its last J1, up to ``WORDS_PER_PATH``. Its read pointer stands on that J1 until it joins. A count of ``WORDS_PER_PATH`` means that the J1 may have been overwritten, so it holds at that value, and the copy cannot join until its next J1 sets the pointer and the count again. A copy that overruns leaves with that count.
 
-A new pointer is a fault from its first J1. The pointer interpreter flags it at the J1 byte at the new offset, and the monitor's watch passes the flag to the scheduler within 18 cycles that carry ingress words, while the packer writes that J1 word at least 36 ingress words later. At that word the B3 bytes and the pairs of the copy are handled as after any other fault. While both copies are waited for, the copy leaves at the flushed word of a cut SPE, or at the J1 word when the SPE was stretched or kept its length. The only waited-for copy goes on, so its SPE ends with the flushed word or after its 196 words, and the new J1 follows.
+A new pointer is a fault from its first J1. The pointer interpreter flags it at the J1 byte at the new offset, and the monitor's watch passes the flag to the scheduler within 18 cycles that carry ingress words, while the packer writes that J1 word at least 36 ingress words later. At that word the B3 bytes and the pairs of the copy are handled as after any other fault. While both copies are waited for, the copy leaves at the flushed word of a cut SPE, or at the J1 word when the SPE was stretched or kept its length. The scheduler knows the flushed word at its write: a last word that holds other than 3 bytes, or that is not word 195 after the copy's last J1, is a cut. A cut to 783 - 4m bytes therefore leaves at its flushed word of 3 bytes too, before the path can read that word as the end of a whole SPE. The only waited-for copy goes on, so its SPE ends with the flushed word or after its 196 words, and the new J1 follows.
 
 Eligibility and the pick
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 A path is eligible when its active copy is waited for and holds the next word, every other waited-for copy holds that word too, and the bank that the word is read from is not busy with a write. A fill word reads no bank, so a path that paces fill words is never held off by writes. A path without a waited-for copy is not eligible, and it sends nothing.
 
-The 48-way round-robin pick is the only loop that closes in a single cycle, and it holds one arbiter. The round-robin mask follows the pick register, and it moves only when the pick went to the path whose turn it was. The turn is the lowest waiting path above the mask, or the lowest waiting path when none lies above it, where the waiting paths are the held-off paths while one of them requests and all eligible paths otherwise. A path that a write held off when its turn came therefore keeps the turn, and the paths picked meanwhile leave the mask where it is. A pick takes effect at the next edge, where the read pointers of the picked path step, its count falls and its eligibility is formed again, and the path is not requested in the cycle between. A path is therefore read at most every second cycle, far above its word rate of about one word in 65 cycles. At most one word is read in a cycle. Paths that a write held off since their last pick, and paths that pace fill words, are served ahead of the others and take turns in the same round robin.
+The 48-way round-robin pick is the only loop that closes in a single cycle, and it holds one arbiter. The round-robin mask follows the pick register, and it moves only when the pick went to the path whose turn it was. The turn is the lowest waiting path above the mask, or the lowest waiting path when none lies above it, where the waiting paths are the held-off paths while one of them requests and all eligible paths otherwise. A path that a write held off when its turn came therefore keeps the turn, and the paths picked meanwhile leave the mask where it is. A pick takes effect at the next edge, where the read pointers of the picked path step, its count falls and its eligibility is formed again, and the path is not requested in the cycle between. A path is therefore read at most every second cycle, far above its word rate of about one word in 65 cycles. At most one word is read in a cycle. Paths that a write held off since their last pick, and paths that pace fill words, are served ahead of the others and take turns in the same round robin. A path whose only waited-for copy holds ``WORDS_PER_PATH`` words, one write from an overrun, is served ahead of both, and these paths take turns in the same round robin too. Its flag is formed with the count and falls at the commit of its pick.
 
 The pick register holds the word offset of the picked copy and of its pending copy, and the bank address, path in lane x ``WORDS_PER_PATH`` + offset, and the bank read enable are formed behind it. The read address has a full cycle to the bank pins, so the sum costs no pipeline stage, and no path keeps a bank address of its own.
 
@@ -133,7 +133,9 @@ Reach is not a condition for sending. A path beyond reach waits for its active c
 
 A copy that starts alone at its J1, on a path that waits for no copy or as the pending copy of a path beyond reach, holds none of the words that were picked before. When the path was picked in the cycle of the start, the commit of that pick is dropped at the next edge, so the start takes precedence and the J1 is the next word of the path that is sent. The pick itself sent a word of the old copy or a fill word.
 
-When both copies are waited for and the held count of one reaches ``WORDS_PER_PATH`` - 1 while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The copy that holds the words is kept, because it is the other copy that stalls the path, and it takes two more writes of that copy to overrun, about 130 cycles, in which the path is picked. When the copy taken out was the active one, the path then paces fill words, which no write holds off and which are served ahead of the round robin with the paths that writes held off. Within reach the earlier copy holds at most 83 words while the later one lacks the next word, for every placement of idle cycles that the interface allows (section Reach), so the rule never acts within reach. A write of a waited-for copy to a path whose held count is already ``WORDS_PER_PATH`` is an overrun. It raises the overrun event of that bank, which the register file counts, and the copy stops being waited for. A pick of that path reading that copy that commits at the same edge as the write frees a word first, because the picked word leaves the bank one edge before the written word reaches it, so the count stays at ``WORDS_PER_PATH`` and no overrun is raised. When the copy that is read overruns, the path is flagged beyond reach and the other copy leaves with it, so the SPE ends short at the last word sent, and the path starts again at the next J1 of a copy that joins alone. Only ingress above the nominal rate overruns a bank. An earlier copy that is read at a delay near reach has only a few words of room, so while such a burst lasts it can overrun again at each new start. With the rule before it, an overrun is left only for a path that is not picked for 85 word times. Such a path exists when both copies send a whole frame as one burst at the same byte phase on every path, so that all eight banks write in the same cycles and egress can read in only about 75% of them. The held counts then grow while the later copy holds the next word, the guard does not act, and the copy with the longest lead overruns (B-step test ``bstep_overrun``).
+When both copies are waited for and the held count of one reaches ``WORDS_PER_PATH`` - 1 while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The copy that holds the words is kept, because it is the other copy that stalls the path, and it takes two more writes of that copy to overrun. The words of a path come at least 48 ingress words apart, because the path has one byte in every 12 ingress words of its lane. After the first of the two writes the path holds ``WORDS_PER_PATH`` words and is served ahead of every other path, so it is picked before the second. When the copy taken out was the active one, the path then paces fill words, which no write holds off.
+
+After a whole copy stops, the guard leaves every path with 84 words of the kept copy at once, and each path reaches a full count at its next write. The paths at a full count are picked one a cycle, and only a write of the kept copy to the path's own bank holds one off. Each path of the class waits for the others in the class, each picked at most once before its next write, and for the cycles in which its bank is written. In a word time of a path, 48 ingress words, every lane of the kept copy writes each of its 12 paths once, so the writes take at most 12 cycles of each bank, and all four banks lose the same 12 cycles only when every path has the same byte phase. At the nominal rate a word time lasts about 65 cycles, which leaves at least 53 cycles for the 48 picks that the paths need, and every path at a full count is picked before its next write. The bound needs a word time of at least 60 cycles, 48 picks and 12 cycles of writes, while the counts stay at the guard. The placement of idle cycles that the interface allows can shorten a word time below 60 cycles for a while, by moving idle cycles out of it, and in such a stretch the guard's margin does not cover the paths at a full count. The counts fall only by the reads that the cycles left over give, about one word in ten word times, so this state lasts for some thousands of cycles after the guard. Within reach the earlier copy holds at most 83 words while the later one lacks the next word, for every placement of idle cycles that the interface allows (section Reach), so the rule never acts within reach. A write of a waited-for copy to a path whose held count is already ``WORDS_PER_PATH`` is an overrun. It raises the overrun event of that bank, which the register file counts, and the copy stops being waited for. A pick of that path reading that copy that commits at the same edge as the write frees a word first, because the picked word leaves the bank one edge before the written word reaches it, so the count stays at ``WORDS_PER_PATH`` and no overrun is raised. When the copy that is read overruns, the path is flagged beyond reach and the other copy leaves with it, so the SPE ends short at the last word sent, and the path starts again at the next J1 of a copy that joins alone. Only ingress above the nominal rate overruns a bank. An earlier copy that is read at a delay near reach has only a few words of room, so while such a burst lasts it can overrun again at each new start. With the rule before it, an overrun is left only for a path that is not picked for 85 word times. Such a path exists when both copies send a whole frame as one burst at the same byte phase on every path, so that all eight banks write in the same cycles and egress can read in only about 75% of them. The held counts then grow while the later copy holds the next word, the guard does not act, and the copy with the longest lead overruns (B-step test ``bstep_overrun``).
 
 Bank load
 ^^^^^^^^^
@@ -510,6 +512,14 @@ The testbench (``tb/path_selector_tb.sv``) drives both ingress ports and the reg
      - B pauses until A, 71 words ahead on path 32, holds 85 words while nine paths send fill ahead of it, and B's line defect lets path 32 read in the cycle of A's next write: no overrun and A stays; the bench counts the case from the port timings and fails if it is not reached
    * - ``pair_fail_leave``
      - A failed pairing and a line defect of the active copy in one cycle at a pending switch's SPE start: the path waits for no copy and sends nothing until the next J1, where B starts alone, while a path whose defect came a cycle earlier stays on B without a hit
+   * - ``commit_at_full_b``
+     - As ``commit_at_full`` with the copies swapped: B, ahead on path 32, is written at 85 held words in the commit cycle of a read, and no overrun is counted and B stays
+   * - ``pair_fail_leave_6``
+     - ``pair_fail_leave`` on paths 6 and 9 at offset 41
+   * - ``stop_all_resume``
+     - Copy A, 55 bytes later than B, stops in mid-SPE on every path for 6,958 cycles and resumes, with one random placement of idle cycles within 160 cycles of the regular positions on both copies: no overrun, fill to word 195 and B's next SPE start with no hit, then A taken back alone at its first J1; the longest run without a pick at 84 or more held words, seen from the ports, is printed
+   * - ``flushed_three_bytes``
+     - New data flags on A, 5 to 40 words later than B, cut the SPE to 783 - 4m bytes (m = 1 to 24) on 36 paths, so that each flushed word holds 3 bytes: A leaves at that word, B paces fill words to word 195 and stays, and A is back at the eighth new pair, with no hit
 
 The B-step's bench (``eco/``) runs the base's tests but ``switch_pending_leave``, whose timing assumes a switch at J1. It changes ``switch_leave``, ``switch_race`` and ``switch_repick`` and adds these tests:
 
