@@ -112,10 +112,10 @@ The block is full scan, with 16 chains stitched by location inside the block. In
      - Length
    * - 0 to 14
      - ``clk``
-     - 1,463 to 1,483 flops each, with the spare flops (run r31)
+     - 1,468 to 1,486 flops each, with the spare flops (run r32)
    * - 15
      - ``reg_clk``
-     - 54 flops of the register port side (run r31)
+     - 54 flops of the register port side (run r32)
 
 The chains are stitched by location after the first global placement, balanced to within one flop, and the spare flops join the nearest chain afterwards, so the lengths differ by up to 20 flops. The shift simulation (``make scan-shift``) traces every chain in the routed netlist and checks the length it finds against the delay of a stream shifted through it. The scan outputs are tied low in the RTL and are driven by the chains only in the netlist after stitching, so the chip must simulate scan with the netlist.
 

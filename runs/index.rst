@@ -326,3 +326,13 @@ Each row is one build of the flow. Slack is at the slow corner with 5% derates a
      - 0
      - 106,450
      - 2.456
+   * - `r32 <r32_full_count_pick.rst>`_
+     - f9e9bbe
+     - whole sign-off of base revision 3 with the cut on a last word's place and the full-count pick, and of the B-step with both changes, own checks, mask comparison
+     - +0.526 (sign-off)
+     - 0
+     - +0.063 (sign-off)
+     - 
+     - 0
+     - 107,825
+     - 2.473

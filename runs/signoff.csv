@@ -1,34 +1,34 @@
 name,figure,value
 path_selector,bench_egress_words_per_frame,9408
 path_selector,bench_uncontended_latency_cycles,8
-path_selector,cell_area_um2,2.45621e+06
+path_selector,cell_area_um2,2.47285e+06
 path_selector,core_area_um2,6.29071e+06
 path_selector,die_area_um2,6.40306e+06
 path_selector,excepted_endpoints,712
 path_selector,exceptions,10
-path_selector,hold_slack_ns,0.082071
+path_selector,hold_slack_ns,0.063107
 path_selector,max_delays_ns,9.4
 path_selector,period_ns,9.433
-path_selector,power_mw,51.9562
-path_selector,setup_slack_ns,0.724797
-path_selector,synth_cells,106450
-path_selector,timed_endpoints,133507
-path_selector,wire_length_um,9.14726e+06
+path_selector,power_mw,46.3269
+path_selector,setup_slack_ns,0.526094
+path_selector,synth_cells,107825
+path_selector,timed_endpoints,133821
+path_selector,wire_length_um,9.64601e+06
 path_selector_bstep,bench_egress_words_per_frame,9408
 path_selector_bstep,bench_uncontended_latency_cycles,8
-path_selector_bstep,cell_area_um2,2.45621e+06
+path_selector_bstep,cell_area_um2,2.47285e+06
 path_selector_bstep,core_area_um2,6.29071e+06
 path_selector_bstep,die_area_um2,6.40306e+06
 path_selector_bstep,excepted_endpoints,714
 path_selector_bstep,exceptions,10
-path_selector_bstep,hold_slack_ns,0.034227
+path_selector_bstep,hold_slack_ns,0.063107
 path_selector_bstep,max_delays_ns,9.4
 path_selector_bstep,period_ns,9.433
-path_selector_bstep,power_mw,51.9516
-path_selector_bstep,setup_slack_ns,0.673595
-path_selector_bstep,synth_cells,106444
-path_selector_bstep,timed_endpoints,133511
-path_selector_bstep,wire_length_um,9.15361e+06
+path_selector_bstep,power_mw,46.32
+path_selector_bstep,setup_slack_ns,0.513285
+path_selector_bstep,synth_cells,107882
+path_selector_bstep,timed_endpoints,133825
+path_selector_bstep,wire_length_um,9.64716e+06
 path_selector_bstep_sticky,bench_egress_words_per_frame,9408
 path_selector_bstep_sticky,bench_uncontended_latency_cycles,8
 path_selector_bstep_sticky,cell_area_um2,2.41541e+06
