@@ -23,7 +23,8 @@ WORDS_PER_SPE = (SPE_BYTES + 3) // 4
 PERIOD_SPLIT = (ROWS - POINTER_ROW) * SPE_COLUMNS
 
 BANK_DEPTH = 1024
-REACH_MARGIN = 14
+REACH_MARGIN = 18
+GUARD_MARGIN = 5
 HALF_SPE = WORDS_PER_SPE // 2
 CONFIRM_PAIRS = 8
 DELAY_TOLERANCE = 10
@@ -940,14 +941,14 @@ class PathSelectorModel:
             path.leaving = None
             self._leave(path, leaving)
 
-    # one copy two writes short of an overrun while the other lacks the next word
+    # one copy at the guard count while the other lacks the next word
     def _guard(self, path):
         self._settle(path)
         if not (path.waited(COPY_A) and path.waited(COPY_B)):
             return
         for copy in (COPY_A, COPY_B):
             other = 1 - copy
-            full = len(path.banks[copy]) - path.read[copy] >= self.words_per_path - 1
+            full = len(path.banks[copy]) - path.read[copy] >= self.words_per_path - GUARD_MARGIN
             if full and path.read[other] >= len(path.banks[other]):
                 self._out_of_reach(path, other)
                 return

@@ -47,15 +47,17 @@ module read_scheduler
   localparam logic [OFFSET_WIDTH-1:0] LAST_OFFSET = OFFSET_WIDTH'(WORDS_PER_PATH - 1);
   localparam logic [COUNT_WIDTH-1:0] FULL_COUNT = COUNT_WIDTH'(WORDS_PER_PATH);
   // the earlier copy leads by at most the delay plus 12 words with both copies at the limits of their placement, and
-  // the guard acts at one word short of full
-  localparam logic [OFFSET_WIDTH-1:0] REACH = OFFSET_WIDTH'(WORDS_PER_PATH - 14);
+  // the guard acts at five words short of full
+  localparam logic [OFFSET_WIDTH-1:0] REACH = OFFSET_WIDTH'(WORDS_PER_PATH - 18);
   localparam logic [OFFSET_WIDTH-1:0] HALF_SPE = OFFSET_WIDTH'(SPE_WORDS / 2 - 1);
   localparam int SPE_STEP = SPE_WORDS % WORDS_PER_PATH;
   localparam int B3_WORD = 21;
   localparam logic [3:0] CONFIRM_RUN = 4'd8;
   localparam logic signed [OFFSET_WIDTH+1:0] DELAY_TOLERANCE = (OFFSET_WIDTH + 2)'(10);
   localparam logic [2:0] FAIL_RUN = 3'd4;
-  localparam logic [COUNT_WIDTH-1:0] GUARD_COUNT = COUNT_WIDTH'(WORDS_PER_PATH - 1);
+  // a copy kept by the guard gains up to 5 words while its words come early within their placement, because the pick
+  // loses a quarter of the cycles to its bank writes
+  localparam logic [COUNT_WIDTH-1:0] GUARD_COUNT = COUNT_WIDTH'(WORDS_PER_PATH - 5);
 
   typedef struct packed {
     logic [1:0][7:0]         b3;
@@ -584,7 +586,7 @@ module read_scheduler
         end
       end
 
-      // a copy that lacks the next word while the other is two writes from an overrun stalls the path, so it leaves
+      // a copy that lacks the next word while the other holds the guard count stalls the path, so it leaves
       for (int c = 0; c < 2; c++) begin
         starved[c] = waited_q == 2'b11 && !holds_word[c] && $signed(count_q[1 - c]) >= $signed(GUARD_COUNT);
       end
@@ -1022,10 +1024,10 @@ module read_scheduler
 
   // a path whose bank was busy when its turn came is served first, because the writes of a lane can keep step with the pointer and starve it
   // hungry paths take turns too, or after a stall of every path the high numbers overrun while the low ones drain
-  // a path that paces fill words is served first as well, because the guard left its copy two writes short of an overrun
+  // a path that paces fill words is served first as well, because the guard left its copy a few writes short of an overrun
   // a path whose only waited-for copy holds a full count is served ahead of all of these, because its next write
-  // overruns: after the guard every path holds one word short of a full count at once, and a place in the round robin
-  // of held-off paths can come later than the second write
+  // overruns: ingress above the nominal rate can bring every path kept by the guard there at once, and a place in the
+  // round robin of held-off paths can come later than that write
   assign brim_request = request & brim;
   assign grant_brim = (brim_request & upper_mask) != '0 ? lowest_one(brim_request & upper_mask) : lowest_one(brim_request);
   assign hungry_request = request & hungry;
