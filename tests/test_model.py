@@ -457,8 +457,8 @@ def test_hitless_switch_twenty_words_apart():
 
 
 def test_recovered_copy_joins_when_confirmed():
-    # b's J1 is 252 and 284 bytes after a's, so 63 and 71 words of a
-    offsets_b = [252, 284] + [0] * 46
+    # b's J1 is 252 and 268 bytes after a's, so 63 and 67 words of a
+    offsets_b = [252, 268] + [0] * 46
     generator_a, _, a, b = streams(16, offsets_b=offsets_b, defect_b=[(0, 3 * FRAME)])
     model = PathSelectorModel(watched=(0, 1))
     commands = {11: [(PATH_CONTROL, 2), (PATH_CONTROL + 1, 2)], 13: [(PATH_CONTROL, 1), (PATH_CONTROL + 1, 1)]}
@@ -469,7 +469,7 @@ def test_recovered_copy_joins_when_confirmed():
             statuses[path].append(model.read_register(PATH_STATUS + path))
 
     # b's first J1 after the defect is in frame 3 and its eighth matching pair in frame 10
-    for path, delay in ((0, 63), (1, 71)):
+    for path, delay in ((0, 63), (1, 67)):
         assert [status & 0xC for status in statuses[path][2:12]] == [WAITED_A] * 8 + [WAITED_A | WAITED_B] * 2
         assert model.read_register(PATH_DELAY + path) == CONFIRMED | 0x100 | delay
 
@@ -553,17 +553,17 @@ def test_beyond_reach_at_85_us():
 
 
 @pytest.mark.parametrize("delay_b, words, beyond", [
-    (3400, 68, False),
-    (3563, 71, False),
-    (3564, 72, True),
-], ids=["68", "71", "72"])
+    (3200, 64, False),
+    (3371, 67, False),
+    (3372, 68, True),
+], ids=["64", "67", "68"])
 def test_reach_edge(delay_b, words, beyond):
     _, _, a, b = streams(12, delay_b=delay_b)
     model = PathSelectorModel(watched=(0,))
     history = run_frames(model, a, b, 0, 12)
 
-    # 3,563 ticks is the last delay of 71 words, at which a holds up to 73 words after b joins.
-    # One tick more gives 72, and the first pair, in frame 2, fails.
+    # 3,371 ticks is the last delay of 67 words, at which a holds up to 69 words after b joins.
+    # One tick more gives 68, and the first pair, in frame 2, fails.
     statuses = [status & 0x1C for status, _ in history[2:]]
     delays = [delay for _, delay in history[2:]]
     if beyond:
@@ -575,14 +575,14 @@ def test_reach_edge(delay_b, words, beyond):
 
 
 def test_reach_at_placement_limits():
-    # path 0 at offset 0 completes its J1 word with frame word 3,312; b is 5,070 ticks later, and every word is
+    # path 0 at offset 0 completes its J1 word with frame word 3,312; b is 4,814 ticks later, and every word is
     # 160 ticks from its regular position: a late and b early where b's J1 word is written, the reverse elsewhere
     j1_word = 3 * 1080 + 6 * 12
-    a_window = (j1_word * FRAME_TICKS // FRAME + 5070) * FRAME // FRAME_TICKS
+    a_window = (j1_word * FRAME_TICKS // FRAME + 4814) * FRAME // FRAME_TICKS
     generator_a = FrameGenerator(0)
     a = placed_stream(generator_a, 12, lambda frame, index: 320 if a_window - 600 <= index <= a_window + 20 else 0)
     b = placed_stream(FrameGenerator(0), 12, lambda frame, index: 0 if j1_word - 600 <= index <= j1_word else 320,
-                      start=5070)
+                      start=4814)
     model = PathSelectorModel(frame_ticks=FRAME_TICKS, watched=(0,))
     path = model.paths[0]
     held = 0
@@ -594,10 +594,10 @@ def test_reach_at_placement_limits():
         if tick % FRAME_TICKS == FRAME_TICKS - 1:
             history.append((model.read_register(PATH_STATUS) & 0x1C, model.read_register(PATH_DELAY)))
 
-    # the delay is 71 words, the largest within reach, and a never holds the 84 words at which the guard acts
+    # the delay is 67 words, the largest within reach, and a never holds the 80 words at which the guard acts
     assert [status for status, _ in history[2:]] == [WAITED_A] * 7 + [WAITED_A | WAITED_B] * 2
-    assert history[-1][1] == CONFIRMED | 0x100 | 71
-    assert 0 < held <= 83
+    assert history[-1][1] == CONFIRMED | 0x100 | 67
+    assert 0 < held <= 79
     assert_hitless(path.egress, generator_a.sources[0].sent)
 
 
@@ -779,7 +779,7 @@ def test_guard_drops_later_copy(trouble, flagged):
     model = PathSelectorModel(watched=(0,))
     history = run_frames(model, a, b, 0, 14)
 
-    # a holds 84 words about 3,200 ticks after b's words stop, or halfway through frame 12
+    # a holds 80 words about 3,000 ticks after b's words stop, or within frame 12
     # when b runs at three quarters of the rate, before the next pair shows the delay
     assert [status & 0x1F for status, _ in history[10:flagged]] == [0b01100] * (flagged - 10)
     assert [status & 0x1F for status, _ in history[flagged:]] == [0b10100] * (14 - flagged)
@@ -796,7 +796,7 @@ def test_guard_drops_stalled_active_copy():
     model = PathSelectorModel(watched=(0,))
     history = run_frames(model, a, b, 0, 14)
 
-    # a's words stop and its defect comes only after b holds 84, so a leaves by the guard,
+    # a's words stop and its defect comes only after b holds 80, so a leaves by the guard,
     # the rest of the SPE is fill paced by b, and b goes on from its next SPE
     assert history[10][0] & 0x1F == 0b01100
     assert history[13][0] & 0x1F == 0b11011
@@ -929,7 +929,7 @@ def test_neighbouring_spe_never_confirmed():
 
 def test_cut_on_active_copy_fills_to_196_words():
     events_a = {(11, 0): ("ndf", 100)}
-    generator_a, generator_b, a, b = streams(21, delay_b=960, offsets_a=300, offsets_b=300,
+    generator_a, generator_b, a, b = streams(21, delay_b=864, offsets_a=300, offsets_b=300,
                                              events_a=events_a)
     model = PathSelectorModel(watched=(0,))
     history = run_frames(model, a, b, 0, 21)
@@ -948,12 +948,12 @@ def test_cut_on_active_copy_fills_to_196_words():
     assert [word.data for word in spe[145:]] == [0xFFFFFFFF] * 50 + [0xFFFFFF00]
     assert bytes(spes[8][0][:580]) == bytes(sent_a[10][:580])
 
-    # a's J1 now leads by 200 bytes and 80 column groups that cross 3 overhead groups:
-    # 277 bytes, 69 words. Bit 15 clears with the new pointer, a joins at its eighth pair, in
+    # a's J1 now leads by 200 bytes and 72 column groups that cross 3 overhead groups:
+    # 269 bytes, 67 words. Bit 15 clears with the new pointer, a joins at its eighth pair, in
     # frame 18, and as the selected copy it is taken at b's J1 of that pair.
-    assert history[11] == (0b01001, 0x100 | 69)
+    assert history[11] == (0b01001, 0x100 | 67)
     assert [status & 0x1F for status, _ in history[12:21]] == [0b01001] * 6 + [0b01100] * 3
-    assert [delay for _, delay in history[12:21]] == [0x100 | 69] * 6 + [CONFIRMED | 0x100 | 69] * 3
+    assert [delay for _, delay in history[12:21]] == [0x100 | 67] * 6 + [CONFIRMED | 0x100 | 67] * 3
     assert words[cut + 196].spe_start
     assert all(word.copy == COPY_B and not word.fill for word in words[cut + 196:cut + 8 * 196])
     assert [bytes(data) for data, _ in spes[9:16]] == [bytes(sent_b[number]) for number in range(11, 18)]
