@@ -495,6 +495,130 @@
     expect_progress(0, PATHS - 1, words_before_mark, 2, name);
   endtask
 
+  // every path at one offset gives every path one byte phase, so the four banks of a copy are written in the same
+  // cycles; B runs 158 cycles late until the fill after the guard has ended, then at the full rate until its words
+  // are 158 cycles early, which the interface allows and which loses a quarter of the cycles to B's bank writes
+  localparam int BURST_LEAD_BYTES = 55;
+  localparam int BURST_OFFSET = 100;
+  localparam int BURST_STOP_BYTE = 776;
+  localparam int BURST_SLACK = RESUME_PLACEMENT_SLACK - 2;
+
+  int burst_start_cycle;
+  int burst_late_max;
+  int burst_early_max;
+  bit burst_watch = 1'b0;
+  int burst_held_max;
+  int burst_held_path;
+
+  // placement of B's words against their regular positions, from B's start as the nominal start of frame 0
+  always @(posedge clk)
+    if (burst_watch) begin
+      if (ingress_valid[1]) begin
+        int index;
+        int regular;
+        index = word_index[1] == 0 ? FRAME_WORDS - 1 : word_index[1] - 1;
+        regular = burst_start_cycle + (frame_count[1] * FRAME_CYCLES)
+                  + int'(longint'(FRAME_CYCLES) * index / longint'(FRAME_WORDS));
+        if (edge_count - regular > burst_late_max)
+          burst_late_max = edge_count - regular;
+        if (regular - edge_count > burst_early_max)
+          burst_early_max = regular - edge_count;
+      end
+      for (int path = 0; path < PATHS; path++)
+        if (resume_from_fill[path] && !resume_overrun[path] && resume_held(path) > burst_held_max) begin
+          burst_held_max = resume_held(path);
+          burst_held_path = path;
+        end
+    end
+
+  task automatic test_stop_all_burst();
+    int words_before_burst [PATHS];
+    bit fill_expected [PATHS];
+    bit done;
+    int waited;
+    for (int path = 0; path < PATHS; path++) begin
+      pointer[1][path] = BURST_OFFSET;
+      pointer[0][path] = BURST_OFFSET + BURST_LEAD_BYTES;
+      resume_from_fill[path] = 1'b0;
+      resume_overrun[path] = 1'b0;
+      resume_run[path] = 0;
+      resume_judged[path] = 1'b1;
+    end
+    resume_run_max = 0;
+    resume_run_path = -1;
+    burst_late_max = -FRAME_CYCLES;
+    burst_early_max = -FRAME_CYCLES;
+    burst_held_max = 0;
+    burst_held_path = -1;
+    placement_even();
+    placement_on[0] = 1'b1;
+    placement_on[1] = 1'b1;
+    placement_shift[1] = BURST_SLACK;
+    copy_running[0] = 1'b1;
+    copy_running[1] = 1'b1;
+    burst_start_cycle = edge_count + 1;
+    burst_watch = 1'b1;
+
+    wait_frame(JOINED_FRAME + 2);
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001F, 16'h000C, "stop_all_burst, A active and both waited for");
+    permit(0, PATHS - 1, 1'b1, 1'b1, 1'b1, 1'b0);
+    resume_watch = 1'b1;
+    do @(posedge clk);
+    while (spe_index[0][0] != BURST_STOP_BYTE);
+    copy_running[0] = 1'b0;
+    for (int path = 0; path < PATHS; path++)
+      fill_expected[path] = spe_index[0][path] >= 4 && spe_index[0][path] < SPE_BYTES;
+
+    // the burst starts once every path has sent its fill
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      done = 1'b1;
+      for (int path = 0; path < PATHS; path++)
+        if (fill_expected[path] && (!resume_from_fill[path] || egress_filling[path]))
+          done = 1'b0;
+    end while (!done && waited < 2 * FRAME_CYCLES);
+    if (!done) begin
+      fail("stop_all_burst: the fill after the guard did not end on every path within two frames, so the case is not reached");
+      return;
+    end
+    $display("stop_all_burst: fill ended %0d cycles after A stopped, with %0d to %0d words of B held", waited,
+             burst_held_min(), burst_held_max);
+    mark_words(words_before_burst);
+    placement_shift[1] = -2 * BURST_SLACK;
+    wait (placement_shift[1] == 0);
+    wait_cycles(FRAME_CYCLES);
+
+    burst_watch = 1'b0;
+    resume_watch = 1'b0;
+    $display("stop_all_burst: B's words from %0d cycles late to %0d early, at most %0d words held, on path %0d",
+             burst_late_max, burst_early_max, burst_held_max, burst_held_path);
+    if (burst_late_max > RESUME_PLACEMENT_SLACK || burst_early_max > RESUME_PLACEMENT_SLACK)
+      fail($sformatf("stop_all_burst: B's words came outside their placement: up to %0d cycles late and %0d early",
+                     burst_late_max, burst_early_max));
+    if (burst_early_max < BURST_SLACK - 2)
+      fail($sformatf("stop_all_burst: B's words came at most %0d cycles early, so the burst did not take place", burst_early_max));
+    expect_no_overruns("stop_all_burst");
+    for (int path = 0; path < PATHS; path++)
+      if (fill_spes[path] != int'(fill_expected[path]) || short_spes[path] != 0 || hit_events[path] != 0)
+        fail($sformatf("stop_all_burst: path %0d had %0d SPEs with fill, %0d short SPEs and %0d hits, expected %0d and B's SPEs after it",
+                       path, fill_spes[path], short_spes[path], hit_events[path], int'(fill_expected[path])));
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001C, 16'h0018, "stop_all_burst, B alone and beyond reach");
+    expect_progress(0, PATHS - 1, words_before_burst, 1, "stop_all_burst");
+  endtask
+
+  function automatic int burst_held_min();
+    int low;
+    low = SPE_WORDS;
+    for (int path = 0; path < PATHS; path++)
+      if (resume_held(path) < low)
+        low = resume_held(path);
+    return low;
+  endfunction
+
   task automatic test_stop_all_resume();
     test_stop_all_resume_with("stop_all_resume", RESUME_LEAD_BYTES, RESUME_POINTER_SEED, RESUME_PLACEMENT_SEED,
                               RESUME_STOP_WORD, RESUME_STOP_CYCLES);
