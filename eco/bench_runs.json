@@ -1,6 +1,6 @@
 [
  "+test=workload,reset_in_access,delay_without_pair,short_line_defect,same_offset_ndf,commit_at_full_b",
- "+test=join_leave+join_keep,bstep_overrun,stop_between_spes,stop_all_in_spe,alone_commit_write",
+ "+test=join_leave+join_keep,bstep_overrun,stop_between_spes,stop_all_in_spe,alone_commit_write,stop_all_burst",
  "+test=idle,start_copy,reach_fail,far_delay,switch_reselect,stop_in_spe,pick_turns",
  "+test=offset+midspe_fail,lone_new_pointer,frame_wander",
  "+test=registers+revertive,commit_at_full,stop_all_resume",
