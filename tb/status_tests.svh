@@ -619,6 +619,139 @@
     return low;
   endfunction
 
+  // the reach's placement: at A's J1 A's words are 158 cycles early and B's 158 late, which shortens the delay
+  // that the pair counts, and for the rest of the frame the reverse, which lengthens B's lead; with every path at
+  // one offset the pick also loses a quarter of the cycles while a copy's words come at the full rate
+  localparam int REACH_BURST_OFFSET = 100;
+  localparam int REACH_BURST_BYTES = 288;
+  localparam int REACH_BURST_SLACK = RESUME_PLACEMENT_SLACK - 2;
+  localparam int REACH_BURST_LIMIT = 67;
+
+  int placement_start [2];
+  int placement_late_max [2];
+  int placement_early_max [2];
+  bit placement_watch = 1'b0;
+
+  // each copy's words against their regular positions, from the copy's start as the nominal start of frame 0
+  always @(posedge clk)
+    if (placement_watch)
+      for (int copy = 0; copy < 2; copy++)
+        if (ingress_valid[copy]) begin
+          int index;
+          int regular;
+          index = word_index[copy] == 0 ? FRAME_WORDS - 1 : word_index[copy] - 1;
+          regular = placement_start[copy] + frame_count[copy] * FRAME_CYCLES
+                    + int'(longint'(FRAME_CYCLES) * index / longint'(FRAME_WORDS));
+          if (edge_count - regular > placement_late_max[copy])
+            placement_late_max[copy] = edge_count - regular;
+          if (regular - edge_count > placement_early_max[copy])
+            placement_early_max[copy] = regular - edge_count;
+        end
+
+  task automatic test_reach_burst();
+    int j1_word;
+    int last_serial;
+    int distance;
+    int held_max;
+    int held_path;
+    int words_before [PATHS];
+    bit a_early;
+    bit b_early;
+    logic [15:0] data;
+    for (int path = 0; path < PATHS; path++) begin
+      pointer[1][path] = REACH_BURST_OFFSET;
+      pointer[0][path] = REACH_BURST_OFFSET + REACH_BURST_BYTES;
+    end
+    placement_even();
+    placement_on[0] = 1'b1;
+    placement_on[1] = 1'b1;
+    placement_shift[0] = REACH_BURST_SLACK;
+    placement_shift[1] = REACH_BURST_SLACK;
+    placement_late_max = '{-FRAME_CYCLES, -FRAME_CYCLES};
+    placement_early_max = '{-FRAME_CYCLES, -FRAME_CYCLES};
+    copy_running[0] = 1'b1;
+    copy_running[1] = 1'b1;
+    placement_start = '{edge_count + 1, edge_count + 1};
+    placement_watch = 1'b1;
+
+    // A goes early about 1,100 words ahead of its J1 and late 100 words after it, and B the other way
+    fork
+      begin
+        j1_word = -1;
+        last_serial = spe_sequence[0][0];
+        a_early = 1'b0;
+        b_early = 1'b0;
+        forever begin
+          @(posedge clk);
+          if (j1_word < 0 && spe_sequence[0][0] != last_serial && spe_index[0][0] >= 1)
+            j1_word = word_index[0];
+          if (j1_word < 0)
+            continue;
+          distance = (word_index[0] - j1_word + FRAME_WORDS) % FRAME_WORDS;
+          if (distance >= 100 && distance < 200) begin
+            if (a_early) begin
+              placement_shift[0] += 2 * REACH_BURST_SLACK;
+              a_early = 1'b0;
+            end
+            if (!b_early) begin
+              placement_shift[1] -= 2 * REACH_BURST_SLACK;
+              b_early = 1'b1;
+            end
+          end
+          if (distance >= FRAME_WORDS - 1100 && distance < FRAME_WORDS - 1000) begin
+            if (!a_early) begin
+              placement_shift[0] -= 2 * REACH_BURST_SLACK;
+              a_early = 1'b1;
+            end
+            if (b_early) begin
+              placement_shift[1] += 2 * REACH_BURST_SLACK;
+              b_early = 1'b0;
+            end
+          end
+        end
+      end
+    join_none
+
+    wait_frame(JOINED_FRAME + 2);
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001C, 16'h000C, "reach_burst, both copies waited for");
+    mark_words(words_before);
+    held_max = 0;
+    held_path = -1;
+    repeat (3 * FRAME_CYCLES) begin
+      @(posedge clk);
+      for (int path = 0; path < PATHS; path++)
+        if (resume_held(path) > held_max) begin
+          held_max = resume_held(path);
+          held_path = path;
+        end
+    end
+    placement_watch = 1'b0;
+
+    $display("reach_burst: A's words from %0d cycles late to %0d early, B's from %0d late to %0d early; B held at most %0d words, on path %0d",
+             placement_late_max[0], placement_early_max[0], placement_late_max[1], placement_early_max[1], held_max,
+             held_path);
+    for (int copy = 0; copy < 2; copy++) begin
+      if (placement_late_max[copy] > RESUME_PLACEMENT_SLACK || placement_early_max[copy] > RESUME_PLACEMENT_SLACK)
+        fail($sformatf("reach_burst: copy %0d came outside its placement, up to %0d cycles late and %0d early", copy,
+                       placement_late_max[copy], placement_early_max[copy]));
+      if (placement_late_max[copy] < REACH_BURST_SLACK - 2 || placement_early_max[copy] < REACH_BURST_SLACK - 2)
+        fail($sformatf("reach_burst: copy %0d came at most %0d cycles late and %0d early, so the placement was not driven",
+                       copy, placement_late_max[copy], placement_early_max[copy]));
+    end
+    expect_no_overruns("reach_burst");
+    for (int path = 0; path < PATHS; path++) begin
+      expect_path_status(path, 16'h001C, 16'h000C, "reach_burst, both copies still waited for");
+      reg_read(ADDRESS_PATH_DELAY + 10'(path), data);
+      if (!data[15] || data[8] || int'(data[7:0]) > REACH_BURST_LIMIT)
+        fail($sformatf("reach_burst: PATH_DELAY %0d reads %04h, expected a confirmed delay of at most %0d words with A later",
+                       path, data, REACH_BURST_LIMIT));
+      else if (path == 0)
+        $display("reach_burst: PATH_DELAY 0 reads %0d words", int'(data[7:0]));
+    end
+    expect_progress(0, PATHS - 1, words_before, 3, "reach_burst");
+  endtask
+
   task automatic test_stop_all_resume();
     test_stop_all_resume_with("stop_all_resume", RESUME_LEAD_BYTES, RESUME_POINTER_SEED, RESUME_PLACEMENT_SEED,
                               RESUME_STOP_WORD, RESUME_STOP_CYCLES);
