@@ -4,7 +4,7 @@
  "+test=idle,start_copy,reach_fail,far_delay,switch_reselect,stop_in_spe,pick_turns",
  "+test=offset+midspe_fail,lone_new_pointer,frame_wander",
  "+test=registers+revertive,commit_at_full,stop_all_resume",
- "+test=late_join+latency,overrun_join",
+ "+test=late_join+latency,overrun_join,reach_burst",
  "+test=both_failed,switch_leave,switch_race,switch_repick,pair_fail_leave,flushed_three_bytes",
  "+test=resets,bstep_overrun_clear,overrun_rejoin,restart_pick",
  "+test=pointers,invalid_run,scattered_idle",
