@@ -212,7 +212,7 @@
       fail($sformatf("burst_limit: +burst_copies=%s, expected a, b or ab", copies));
       return;
     end
-    if (delay < -71 || delay > 71 || phase < 0 || phase > 3 || frames < 1 || settle < 1 || burst_first_word < 0
+    if (delay < -67 || delay > 67 || phase < 0 || phase > 3 || frames < 1 || settle < 1 || burst_first_word < 0
         || burst_first_word >= FRAME_WORDS) begin
       fail($sformatf("burst_limit: delay %0d, frames %0d, settle %0d or first word %0d out of range", delay, frames,
                      settle, burst_first_word));

@@ -58,16 +58,16 @@
     expect_no_hits("invalid_run", INVALID_FIRST, INVALID_A_LAST);
   endtask
 
-  // only path 32 has a lead, the earlier copy 71 words ahead of the later one, and every other path has both copies in
+  // only path 32 has a lead, the earlier copy 67 words ahead of the later one, and every other path has both copies in
   // step, all with J1 on one byte phase; path 32 sits 3 bytes off that phase, so its bank writes fall in cycles where
   // the lane's other paths leave the bank free and the path can be picked in the cycle before
-  // bursts of 3000 words on both copies hold egress back until the later copy of path 32 has a backlog of 14 words, and
+  // bursts of 3000 words on both copies hold egress back until the later copy of path 32 has a backlog of 18 words, and
   // the earlier copy then holds 85 words when one of its writes comes in the commit cycle of a read; that write is no
   // overrun, and no other write finds 85 words held
   // overrun_commit takes A as the earlier copy and overrun_commit_b takes B
   // the case rests on the pick order, so the test counts it from the ports and fails when it is no longer reached
   localparam int COMMIT_PATH = 32;
-  localparam int COMMIT_LEAD = 71;
+  localparam int COMMIT_LEAD = 67;
   localparam int COMMIT_BURST_WORDS = 3000;
   localparam int BANK_WORDS = 85;
 
@@ -309,12 +309,14 @@
     expect_no_hits("alone_commit_write");
   endtask
 
-  // path 32 has A 71 words ahead of B, with B forced and active, and the pacer paths have B 70 words ahead of A, with
+  // path 32 has A 67 words ahead of B, with B forced and active, and the pacer paths have B 66 words ahead of A, with
   // A active; every other path is in AIS-P on both copies
-  // B's port pauses with three bytes of B's word 14 of path 32 in, so that A's held count climbs to 83 while B lacks
-  // the next word; the pacers' A then takes a new data flag that cuts its SPE, and the pacers send fill paced by B's
-  // backlog, which egress serves ahead of path 32; B sends one more word of path 32, which path 32 does not get to
-  // read, and A writes two more, to 85 held words
+  // B's port pauses with three bytes of B's word 14 of path 32 in, so that A's held count climbs to 79, one short of
+  // the guard, while B lacks the next word; the pacers' A then takes a new data flag that cuts its SPE, and the pacers
+  // send fill paced by B's backlog, which egress serves ahead of path 32; B sends one more word of path 32, which
+  // path 32 does not get to read, and A writes six more, to 85 held words
+  // the six writes take about 400 cycles, longer than nine pacers' backlog lasts, so twelve pacers hold path 32 off;
+  // path 32's J1 is at offset 16, so that the pacers' cut comes 9 bytes before A's held count reaches 79
   // B's line defect then ends the pacers' fill and B of path 32 in the cycle that samples the last byte of A's next
   // word, so that path 32, now alone in the pick, reads a fill word that commits in the cycle in which A writes at 85
   // held words; the read frees a word first, so there is no overrun, A stays, and path 32 finishes its SPE with fill
@@ -322,9 +324,11 @@
   // copy written at 85 held words; A's port stays paused, so that test counts its frames on B
   // the case rests on the pick order, so it is counted from the port timings and the test fails when it is not reached
   localparam int FULL_FRAME = JOINED_FRAME + 2;
-  localparam int FULL_LEAD = 71;
+  localparam int FULL_LEAD = 67;
+  localparam int FULL_GUARD_COUNT = 80;
   localparam int FULL_PAUSE_WORD = 14;
-  localparam int FULL_PACERS [9] = '{33, 34, 35, 37, 38, 39, 41, 42, 43};
+  localparam int FULL_OFFSET = 16;
+  localparam int FULL_PACERS [12] = '{33, 34, 35, 37, 38, 39, 41, 42, 43, 45, 46, 47};
 
   int full_stage = 0;
   int full_serial;
@@ -339,7 +343,7 @@
         full_stage = 2;
       end
       2: if (spe_sequence[full_early][COMMIT_PATH] == full_serial
-             && spe_index[full_early][COMMIT_PATH] >= 4 * (FULL_PAUSE_WORD + FULL_LEAD + 12)) begin
+             && spe_index[full_early][COMMIT_PATH] >= 4 * (FULL_PAUSE_WORD + FULL_GUARD_COUNT - 1)) begin
         copy_running[1 - full_early] = 1'b1;
         full_stage = 3;
       end
@@ -363,13 +367,13 @@
     end
     ais_on[0][COMMIT_PATH] = 1'b0;
     ais_on[1][COMMIT_PATH] = 1'b0;
-    pointer[early][COMMIT_PATH] = 0;
-    pointer[late][COMMIT_PATH] = 4 * FULL_LEAD;
+    pointer[early][COMMIT_PATH] = FULL_OFFSET;
+    pointer[late][COMMIT_PATH] = FULL_OFFSET + 4 * FULL_LEAD;
     foreach (FULL_PACERS[i]) begin
       ais_on[0][FULL_PACERS[i]] = 1'b0;
       ais_on[1][FULL_PACERS[i]] = 1'b0;
       pointer[early][FULL_PACERS[i]] = 680;
-      pointer[late][FULL_PACERS[i]] = 400;
+      pointer[late][FULL_PACERS[i]] = 416;
     end
     force_paths(COMMIT_PATH, COMMIT_PATH, 16'(late + 1));
     if (early == 1)
@@ -401,7 +405,7 @@
     commit_watch = 1'b1;
     full_stage = 1;
     permit(COMMIT_PATH, COMMIT_PATH, 1'b0, 1'b0, 1'b1, 1'b0);
-    critical = FULL_PAUSE_WORD + FULL_LEAD + 14;
+    critical = FULL_PAUSE_WORD + BANK_WORDS;
     while (full_stage != 4 || spe_sequence[early][COMMIT_PATH] != full_serial
            || spe_index[early][COMMIT_PATH] < 4 * critical + 3) begin
       @(negedge clk);

@@ -1,5 +1,5 @@
   // overrun layout of bstep_overrun
-  // bank k holds copy k / 4 on lane k % 4, and on three paths of that lane the copy leads by 70 - 2 * stage words
+  // bank k holds copy k / 4 on lane k % 4, and on three paths of that lane the copy leads by 67 - 2 * stage words
   localparam int OVERRUN_STAGES = 8;
 
   int overrun_order [OVERRUN_STAGES] = '{0, 5, 2, 7, 1, 4, 3, 6};
@@ -38,7 +38,7 @@
         int path;
         path = 4 * (overrun_order[stage] / 4 + 2 * member) + overrun_order[stage] % 4;
         overrun_lead_copy[path] = overrun_order[stage] / 4;
-        overrun_lead[path] = 70 - 2 * stage;
+        overrun_lead[path] = 67 - 2 * stage;
         overrun_stage[path] = stage;
       end
     for (int path = 0; path < PATHS; path++) begin
@@ -182,7 +182,7 @@
   // the earlier copy is read on every stage, so the copy that overruns is the one read; the path is then beyond
   // reach and the later copy leaves with it, so that SPE ends short with no fill, and the path starts again at the
   // next J1 of a copy
-  // with a lead of up to 70 words the earlier copy has 15 words of room, so it overruns again, with another short SPE,
+  // with a lead of up to 67 words the earlier copy has 18 words of room, so it overruns again, with another short SPE,
   // until the egress has read the burst's backlog of every path, about two frames
   // the overrun restarts the pairing, so once the backlog is read a path that ended an SPE short still waits for one
   // copy only and is beyond reach, and both copies are back at the eighth new matching pair; after that both copies

@@ -1402,11 +1402,11 @@ module path_selector_tb;
     expect_path_status(41, 16'hFF01, 16'h8000, "both_failed, two B3 errors a frame on B");
   endtask
 
-  // B later by 85 us on paths 0 to 19, by 90 words on 20 to 39, and by 71 words, the largest delay within reach, on 40 to 47
+  // B later by 85 us on paths 0 to 19, by 90 words on 20 to 39, and by 67 words, the largest delay within reach, on 40 to 47
   task automatic test_far_delay();
     for (int path = 0; path < PATHS; path++) begin
       pointer[0][path] = 40 + 2 * (path % 4);
-      pointer[1][path] = pointer[0][path] + (path < 20 ? 532 : path < 40 ? 360 : 284);
+      pointer[1][path] = pointer[0][path] + (path < 20 ? 532 : path < 40 ? 360 : 268);
     end
     permit(0, 39, 1'b1, 1'b1, 1'b0, 1'b0);
     start_copies(21);
@@ -1449,7 +1449,7 @@ module path_selector_tb;
     wait_frame(JOINED_FRAME);
     for (int path = 40; path < PATHS; path += 3) begin
       expect_path_status(path, 16'h001D, 16'h000C, "far_delay within reach");
-      expect_delay(path, 71, 1'b1, 1'b1);
+      expect_delay(path, 67, 1'b1, 1'b1);
     end
     for (int path = 0; path < 40; path += 3) begin
       expect_path_status(path, 16'h001C, path inside {[0:3], [20:23]} ? 16'h0018 : 16'h0014,
@@ -1848,7 +1848,7 @@ module path_selector_tb;
       fail($sformatf("PATH_STATUS 0 reads %04h after the switch to B", previous));
 
     // B sends one frame with all its idle cycles first, which is outside the placement that the ports allow and
-    // adds about 52 words to its lag of 40, so A comes to hold 84 unsent words on every path and B leaves before A
+    // adds about 52 words to its lag of 40, so A comes to hold 80 unsent words on every path and B leaves before A
     // overruns, while bank 0 is read back to back
     // path 0, where B is active, may finish its SPE with fill
     permit(0, 0, 1'b1, 1'b1, 1'b1, 1'b1);
@@ -2112,7 +2112,7 @@ module path_selector_tb;
     expect_no_hits("start_copy");
   endtask
 
-  // B's line is cut until frame 3 while A runs alone, and B is then 63 words later on paths 0 to 23 and 71 on
+  // B's line is cut until frame 3 while A runs alone, and B is then 63 words later on paths 0 to 23 and 67 on
   // 24 to 47, so it joins at its eighth matching pair, in frame 10
   // a B3 byte that B received before its fault must not be compared: the last one is wrong on paths 32 to 39,
   // so their first pair must take the B3 bytes of its own SPEs, and the three after it are wrong on 40 to 47,
@@ -2120,7 +2120,7 @@ module path_selector_tb;
   task automatic test_late_join();
     for (int path = 0; path < PATHS; path++) begin
       pointer[0][path] = 30 + 2 * path;
-      pointer[1][path] = pointer[0][path] + (path < 24 ? 252 : 284);
+      pointer[1][path] = pointer[0][path] + (path < 24 ? 252 : 268);
     end
     set_b3(1, 32, 39, 2, 2, 8'h01, 0);
     set_b3(1, 40, 47, 3, 5, 8'h01, 0);
@@ -2150,7 +2150,7 @@ module path_selector_tb;
     for (int path = 0; path < 40; path++)
       expect_path_status(path, 16'h001C, 16'h000C, "late_join, B joined");
     for (int path = 0; path < 40; path += 3)
-      expect_delay(path, path < 24 ? 63 : 71, 1'b1, 1'b1);
+      expect_delay(path, path < 24 ? 63 : 67, 1'b1, 1'b1);
     for (int path = 40; path < PATHS; path++)
       expect_path_status(path, 16'h001D, 16'h0014, "late_join, B still out after four mismatches");
 
@@ -2167,13 +2167,13 @@ module path_selector_tb;
     expect_no_hits("late_join");
   endtask
 
-  // both copies waited for on every path, B 70 words later on even paths and within 8 words of A, at delays of either
+  // both copies waited for on every path, B 66 words later on even paths and within 8 words of A, at delays of either
   // sign, on odd ones, and the selection forced to B and back in every frame, so that switches meet writes to the
   // pending copy's bank; the even paths are as overrun_guard needs them, so that it can go on from here
   task automatic test_switch_busy();
     for (int path = 0; path < PATHS; path++) begin
       pointer[0][path] = 20 + 6 * path;
-      pointer[1][path] = pointer[0][path] + (path % 2 == 0 ? 280 : (path * 13) % 61 - 30);
+      pointer[1][path] = pointer[0][path] + (path % 2 == 0 ? 264 : (path * 13) % 61 - 30);
     end
     start_copies(21);
     wait_frame(JOINED_FRAME);
@@ -2197,7 +2197,7 @@ module path_selector_tb;
     expect_no_hits("switch_busy");
   endtask
 
-  // both copies waited for, A leading, B 70 words later on even paths and 10 on odd ones; B first drifts about
+  // both copies waited for, A leading, B 66 words later on even paths and 10 on odd ones; B first drifts about
   // 22 words later within two frames, which takes the even paths beyond reach, and then stops sending before its
   // line defect rises, which takes the odd paths there too; A goes on without a hit and nothing overruns
   // going on from switch_busy, the odd paths start within 8 words of A, B earlier on some, and the drift leaves them
@@ -2207,7 +2207,7 @@ module path_selector_tb;
     if (!continued) begin
       for (int path = 0; path < PATHS; path++) begin
         pointer[0][path] = 20 + 6 * path;
-        pointer[1][path] = pointer[0][path] + (path % 2 == 0 ? 280 : 40);
+        pointer[1][path] = pointer[0][path] + (path % 2 == 0 ? 264 : 40);
       end
       start_copies(21);
     end else begin
@@ -2246,7 +2246,7 @@ module path_selector_tb;
       expect_path_status(path, 16'h001D, 16'h0014, "overrun_guard, B stopped");
     mark_words(words_before_mark);
 
-    // the odd paths drain 84 words each meanwhile, so a frame's progress is checked over a little more
+    // the odd paths drain 80 words each meanwhile, so a frame's progress is checked over a little more
     wait_frame(JOINED_FRAME + 4);
     watch_on = 1'b0;
     expect_progress(0, PATHS - 1, words_before_mark, 1, "overrun_guard, B cut");

@@ -1,5 +1,6 @@
-  localparam int REJOIN_DELAY = 71;
-  localparam int REJOIN_BURST_WORDS = 3000;
+  localparam int REJOIN_DELAY = 67;
+  localparam int REJOIN_BURST_WORDS = 5000;
+  localparam int REJOIN_FIRST_WORD = 5000;
   localparam int REJOIN_SETTLE_FRAMES = 3;
 
   bit rejoin_watch_on = 1'b0;
@@ -70,9 +71,12 @@
     end
   endtask
 
-  // A leads by 71 words on every path, and both copies send whole frames as bursts of 3000 words at the same byte
-  // phase, so egress falls behind and A overruns on many paths; B's J1 closes the pair of an overrun that came after
-  // A's J1, and A must still wait for its own next J1 before it joins again, and B for a new eighth matching pair
+  // A leads by 67 words on every path, and both copies send two bursts of 5000 words from word 5000 of a frame at the
+  // same byte phase, so egress falls behind and A overruns on many paths; B's J1 closes the pair of an overrun that
+  // came after A's J1, and A must still wait for its own next J1 before it joins again, and B for a new eighth
+  // matching pair
+  // at a lead of 67 words bursts of 3500 words no longer overrun, and bursts from word 0 put no overrun between A's J1
+  // and B's J1
   // the J1s are spread over 110 words in an order unrelated to the path number, so that some overruns fall between
   // A's J1 and B's J1 whatever the order of the picks; where B's J1 falls in rows 0 to 2 the pairing is confirmed a
   // frame later
@@ -107,7 +111,7 @@
 
     // one frame of bursts on both copies
     burst_words = REJOIN_BURST_WORDS;
-    burst_first_word = 0;
+    burst_first_word = REJOIN_FIRST_WORD;
     burst_window_words = (FRAME_WORDS + REJOIN_BURST_WORDS - 1) / REJOIN_BURST_WORDS * REJOIN_BURST_WORDS;
     permit(0, PATHS - 1, 1'b1, 1'b0, 1'b1, 1'b0);
     rejoin_rounds = 0;

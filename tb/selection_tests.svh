@@ -231,7 +231,7 @@
   // the paths whose J1 delay, counted from the words sent, is within SCATTER_DELAY must be confirmed and stay so with no
   // guard action and no hit; B is forced on half of them, so that a guard action there also shows at egress
   // SCATTER_DELAY is the largest delay within reach
-  localparam int SCATTER_DELAY = 71;
+  localparam int SCATTER_DELAY = 67;
   localparam int unsigned SCATTER_SEED = 32'hE5BA7A6F;
   localparam int SCATTER_MIN_PATHS = 16;
 

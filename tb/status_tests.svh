@@ -33,7 +33,7 @@
     for (int path = 0; path < PATHS; path++)
       expect_path_status(path, 16'h001F, 16'h000C, "stop_between_spes, A active and both waited for");
 
-    // B holds 84 words about 74 word times later at the most, and A must leave then
+    // B holds 80 words about 70 word times later at the most, and A must leave then
     stop_copy(0, JOINED_FRAME + 1, STOP_J1_WORD);
     mark_words(words_before_mark);
     wait_cycles(6500);
@@ -67,7 +67,7 @@
     stop_copy(0, JOINED_FRAME + 1, STOP_MID_WORD);
     mark_words(words_before_mark);
 
-    // the guard acts about 72 word times after the stop, and B's backlog of 84 words drains within a frame after
+    // the guard acts about 68 word times after the stop, and B's backlog of 80 words drains within a frame after
     wait_frame(JOINED_FRAME + 3, STOP_MID_WORD);
     expect_no_overruns("stop_in_spe");
     for (int path = 0; path < PATHS; path++) begin
@@ -80,13 +80,13 @@
   endtask
 
   // random pointers with A a fixed number of words later than B on every path, so that B reaches the guard's count
-  // on all paths within one word time and every path then paces fill words from B with 84 words held
+  // on all paths within one word time and every path then paces fill words from B with 80 words held
   // A stops in row 5 for good, and every path must send fill words to word 195 and then B's next SPE
   // the pick reaches a path about once in 48 cycles and passes it when its bank is written in that cycle, so a path
   // with 85 words held overruns when it is passed three times running
   // whether that happens depends on the draw of pointers, and these draws were chosen for it
   // stop_all_in_spe overruns paths 19 and 25 in their fill when fill picks wait for writes
-  // in stop_all_short_fill, A of path 25 stops on word 195, so the path reads B with 84 words held after one fill
+  // in stop_all_short_fill, A of path 25 stops on word 195, so the path reads B with 80 words held after one fill
   // word while the other paths still pace fill words, which no write holds off
   localparam int STOP_ALL_WORD = 5 * ROW_WORDS + 15 * 12 + 1;
 
@@ -341,8 +341,8 @@
 
   // A stops in mid-SPE on every path, as in stop_all_in_spe, but comes back before B's fill has drained, and both
   // copies share one random placement of idle cycles that keeps every word within 160 cycles of its regular position
-  // the guard leaves every path with 84 words of B at once; a path that finishes a short fill then reads B at a full
-  // count while the others still pace fill words, and must be picked before B's second write after the guard
+  // the guard leaves every path with 80 words of B at once; a path that finishes a short fill then reads B and comes
+  // to a full count while the others still pace fill words, and must be picked before B's sixth write after the guard
   localparam int RESUME_LEAD_BYTES = 55;
   localparam int unsigned RESUME_POINTER_SEED = 32'd1843546982;
   localparam int unsigned RESUME_PLACEMENT_SEED = 32'd285990743;
@@ -369,10 +369,11 @@
     end
   endfunction
 
-  // runs of cycles without a pick of a path while B holds 84 or more of its words, as seen at the ports: B's words
+  // runs of cycles without a pick of a path while B holds 80 or more of its words, as seen at the ports: B's words
   // sampled less the words of the path that left egress, from the path's first fill word on
   // a count of 86 means that B has overrun, and the path is then watched no more
-  localparam int RESUME_GUARD_COUNT = 84;
+  localparam int RESUME_GUARD_COUNT = 80;
+  localparam int RESUME_FULL_COUNT = 85;
 
   bit resume_watch = 1'b0;
   bit resume_from_fill [PATHS];
@@ -425,7 +426,7 @@
         end else begin
           resume_run[path] = 0;
         end
-        if (resume_held(path) > RESUME_GUARD_COUNT + 1)
+        if (resume_held(path) > RESUME_FULL_COUNT)
           resume_overrun[path] = 1'b1;
         if (resume_run[path] > resume_run_max) begin
           resume_run_max = resume_run[path];
@@ -481,7 +482,7 @@
       overruns_seen += int'(resume_overrun[path]);
     $display("%s: lead %0d bytes, stop at word %0d for %0d cycles; longest wait for a pick at %0d or more held words %0d cycles, on path %0d; %0d paths seen at %0d",
              name, lead, stop_word, stop_cycles, RESUME_GUARD_COUNT, resume_run_max, resume_run_path, overruns_seen,
-             RESUME_GUARD_COUNT + 2);
+             RESUME_FULL_COUNT + 1);
     expect_no_overruns(name);
     for (int path = 0; path < PATHS; path++)
       if (!resume_judged[path])

@@ -56,7 +56,7 @@
 +
 +  // each bank is overrun alone in its turn, from the ports with a frame sent as one burst: bank k holds copy k / 4 on
 +  // lane k % 4, and on three paths of that lane that copy leads by a delay that falls by two words from one bank
-+  // to the next, from 70 words; the later copy is active, as an overrun of the active copy restarts the path
++  // to the next, from 67 words; the later copy is active, as an overrun of the active copy restarts the path
 +  // both copies then send a frame as one burst, and with every offset equal modulo four bytes all banks write in
 +  // the same cycles, so the egress reads in only about 75% of them against the 97% that the burst brings; the held
 +  // count of every path grows by a word in about 230 cycles while the later copy holds the next word, so the guard
@@ -79,7 +79,7 @@
 +        int path;
 +        path = 4 * (order[stage] / 4 + 2 * member) + order[stage] % 4;
 +        lead_copy[path] = order[stage] / 4;
-+        lead[path] = 70 - 2 * stage;
++        lead[path] = 67 - 2 * stage;
 +      end
 +    for (int path = 0; path < PATHS; path++) begin
 +      pointer[lead_copy[path]][path] = 520 - 4 * lead[path];
