@@ -135,7 +135,7 @@ unit-cells:
 # the largest ingress burst without an overrun, by the bench's burst_limit test (not a sign-off run)
 BURST_DIR = build/burst
 BURST_WORDS ?= 426,434
-BURST_PLUSARGS ?= +burst_delay=81 +burst_first_word=6500
+BURST_PLUSARGS ?= +burst_delay=67 +burst_first_word=6500
 
 .PHONY: burst-limit
 burst-limit:
