@@ -210,7 +210,7 @@ Base revision 3 cures errata E5 to E14 of release 2.0 (`Design review`_, DR22 to
      - A core reset in a register access: ``reg_ack`` during the reset with zeroed data, or an acknowledged write applied again.
      - ``reset_in_access``
 
-Base revision 3 also lowers the reach from 81 to 71 words, because the interface now bounds the placement of ingress words (Interface, section Ingress ports), and a copy taken out by the guard or an overrun now rejoins only at a new eighth matching pair. It also cures erratum E3 of releases 1.0 to 2.0:
+Base revision 3 also lowers the reach from 81 to 67 words and the guard count from 84 to 80 words. The interface now bounds the placement of ingress words (Interface, section Ingress ports), and a copy kept by the guard needs room for the words that wait for the pick while its words come early. Delays of 68 words and more are therefore flagged beyond reach, and a switch there is taken with a hit. A copy taken out by the guard or an overrun now rejoins only at a new eighth matching pair. It also cures erratum E3 of releases 1.0 to 2.0:
 
 .. list-table::
    :header-rows: 1
@@ -232,10 +232,10 @@ Ingress above the nominal rate
 
 The interface allows idle cycles anywhere between ingress words as long as every word arrives within 160 cycles of its regular position. Bursts go beyond that placement, and bursts beyond the banks' depth cost hits as the `Interface`_ states, with no wrong word (run r23):
 
-- Bursts on both copies of more than about 210 x (83 - D) words, where D is the delay between the copies in words, overrun a bank (from about 2,500 words at a delay of 71 words, the largest within reach, and with a whole-frame burst at a delay of 48). The copy that overruns leaves and the path is beyond reach. When it is the copy being read, its SPE ends short, and an earlier copy read at a delay near reach can overrun again at each restart while the burst lasts.
+- Bursts on both copies of more than about 210 x (83 - D) words, where D is the delay between the copies in words, overrun a bank (from about 2,500 words at a delay of 71 words, and with a whole-frame burst at a delay of 48). The copy that overruns leaves and the path is beyond reach. When it is the copy being read, its SPE ends short, and an earlier copy read at a delay near reach can overrun again at each restart while the burst lasts.
 - A burst of 15,450 words or more on the active copy alone at a delay of 0 makes the overrun guard take that copy out. The path fills the rest of the SPE, a hit as the guard intends, and goes on from the other copy's next J1. Release 1.1 misframed 3 or 4 paths here (E4).
 - Bursts on one copy of at most 145 words while the other runs at the nominal pace kept both copies in at every delay tried, and bursts on both copies of at most 210 x (83 - D) words gave no overrun.
 
-These bounds are samples of equal bursts at one byte phase on every path (runs r22 and r23), not proofs. A later copy taken out by a one-copy burst gives no hit.
+These bounds are samples of equal bursts at one byte phase on every path (runs r22 and r23, with the guard at 84 words and the reach at 71 and 81 words), not proofs, and they were not measured again at the guard count of 80, which takes a copy out after a shorter one-copy burst. A later copy taken out by a one-copy burst gives no hit.
 
-A whole copy that stops while the other goes on leaves every path with a full count of the kept copy once the guard has acted, and the counts fall back only slowly, over some thousands of cycles. The pick serves the paths at a full count first, which keeps them from an overrun while every word time of the kept copy (48 ingress words) lasts at least 60 cycles, as the `Specification`_ derives in section Beyond reach and overrun. A placement within the interface's bound that shortens word times below that during those cycles is not covered, and a path of the kept copy may then overrun, with a hit.
+A whole copy that stops while the other goes on leaves every path with 80 words of the kept copy once the guard has acted. The guard leaves 5 words of room, which covers the words that wait for the pick while the kept copy's words come early within the interface's bound, as the `Specification`_ derives in section Beyond reach and overrun (bench test ``stop_all_burst``, at most 83 words held).

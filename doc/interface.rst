@@ -100,11 +100,11 @@ For each path the selector has an active copy, whose words are sent, and a pendi
 
 A copy is waited for when it is in the normal pointer state, its line has no defect, and its J1 pairing with the other copy is confirmed within reach. It joins at the pair that confirms the pairing and leaves on AIS-P, LOP-P, a line defect, a new pointer while the other copy is waited for, an overrun of its bank, or a pairing that fails. The only waited-for copy goes on at the J1 of its new pointer. When a pairing fails, the copy that is not active leaves as soon as the active copy holds the next word of the path. Until then the guard below can still take out an active copy whose words have stopped.
 
-When both copies are waited for and one of them holds 84 words of the path that have not been sent, two writes before an overrun of its 85 words, while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The full copy goes on without loss. This happens when the delay of the later copy drifts beyond reach or its words stop before its defect is flagged, and it keeps the good copy from an overrun.
+When both copies are waited for and one of them holds 80 words of the path that have not been sent, five words short of its 85, while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The full copy goes on without loss. This happens when the delay of the later copy drifts beyond reach or its words stop before its defect is flagged, and it keeps the good copy from an overrun.
 
 A path with no waited-for copy takes the first copy that reaches a J1 in the normal pointer state with no line defect, and that copy joins alone at that J1. This is how a path starts after a reset with only one working copy, and how a path beyond reach resumes. The other copy joins later, when its pairing is confirmed.
 
-J1 pairing. The J1 of each SPE is paired with the nearest J1 of the other copy, which is the other copy's J1 written less than 98 words (half an SPE) before it. The differential delay is the number of words that the later copy's J1 word is written after the earlier one's. A path is within reach when the delay is at most 71 words (about 45 us). A pair matches when the B3 bytes of the two copies are equal. The B3 bytes compared are those that each copy received in the SPE before the pair, or, where a copy had a fault since, those of the pair's own SPEs, which arrive 21 words after the J1.
+J1 pairing. The J1 of each SPE is paired with the nearest J1 of the other copy, which is the other copy's J1 written less than 98 words (half an SPE) before it. The differential delay is the number of words that the later copy's J1 word is written after the earlier one's. A path is within reach when the delay is at most 67 words (about 43 us). A pair matches when the B3 bytes of the two copies are equal. The B3 bytes compared are those that each copy received in the SPE before the pair, or, where a copy had a fault since, those of the pair's own SPEs, which arrive 21 words after the J1.
 
 The pairing is confirmed by 8 matching pairs in a row within reach, each at a delay within 10 words of the pair before it, and it stays confirmed while later pairs match in the same way. Delays are compared with their sign, so a pair at 2 words with A later and one at 3 words with B later are 5 words apart. The 10 words cover the wander of the delay that the placement of idle cycles allows (section Ingress ports). A matching pair more than 10 words from the pair before and a pair that does not match start the count again, and a waited-for copy stays waited for all the same. After a fault of either copy, every pair with a J1 of that copy written before the fault ended, or with its first J1 after the fault, compares the B3 bytes of its own two SPEs and starts the count again at 1. The pairing fails on 4 pairs in a row that do not match, and at once on a delay beyond reach or when no J1 of the other copy comes within half an SPE. A path whose other copy sends no J1, as in AIS-P or LOP-P, is therefore flagged beyond reach, and a switch to that copy before its pairing is confirmed again, 8 frames after its return, is taken at its J1 with a hit. A fault of a copy is a line defect, AIS-P, LOP-P or a new pointer. A single B3 error on either copy therefore neither fails a good pairing nor confirms a wrong one. Two unrelated SPEs match in one pair out of 256.
 

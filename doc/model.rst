@@ -28,7 +28,7 @@ Structure
    * - ``egress_spes``
      - Splits the egress words of one path into SPEs, for checking.
 
-``PathSelectorModel(bank_depth=1024)`` gives ``WORDS_PER_PATH`` = 85 and a reach of ``WORDS_PER_PATH`` - 14 = 71 words. The margin covers a lead of the earlier copy of up to the delay plus 12 words, which the placement of idle cycles that the interface allows can give (Specification, section Reach), so that within reach the earlier copy holds at most 83 unsent words, one below the 84 at which the overrun guard acts. The model's streams carry a word in every tick, where the lead is at most the delay plus 2 words. The ``watched`` argument limits the paths that the receivers interpret, to shorten single-path cases.
+``PathSelectorModel(bank_depth=1024)`` gives ``WORDS_PER_PATH`` = 85, a guard count of ``WORDS_PER_PATH`` - 5 = 80 words and a reach of ``WORDS_PER_PATH`` - 18 = 67 words. The margin covers a lead of the earlier copy of up to the delay plus 12 words, which the placement of idle cycles that the interface allows can give (Specification, section Reach), so that within reach the earlier copy holds at most 79 unsent words, one below the 80 at which the overrun guard acts. The model sends every eligible word in its tick, so the words that wait for the pick, which the guard's room of 5 words covers in the RTL, do not arise in it. The model's streams carry a word in every tick, where the lead is at most the delay plus 2 words. The ``watched`` argument limits the paths that the receivers interpret, to shorten single-path cases.
 
 Generator
 ---------
@@ -78,7 +78,7 @@ The interface page leaves the following points open. The model takes the reading
 - An SPE cut short by a new pointer ends in a flushed word of 1 to 3 bytes, unless the cut falls on a word boundary. On the active copy with the other copy waited for, that word is not sent and the fill starts there. Otherwise it is sent as the last word of the SPE.
 - A pending copy that is not waited for is taken only once it joins. Until then the active copy goes on. A pending copy that joins at a pair is taken at that pair's SPE start when both copies still hold it.
 - The overrun guard is checked in every tick after both copies have written and before any word of that tick is sent.
-- The guard is applied as written at every delay, but within reach it does not act on steady copies. With copy B 3,563 ticks behind copy A at offset 0, the delay is 71 words, and B joins at its eighth pair and stays joined. One tick more gives 72 words. The first pair then fails, B never joins and the guard is not reached, also at 4,084 ticks, where A would hold 84 words with B joined.
+- The guard is applied as written at every delay, but within reach it does not act on steady copies. With copy B 3,371 ticks behind copy A at offset 0, the delay is 67 words, and B joins at its eighth pair and stays joined. One tick more gives 68 words. The first pair then fails, B never joins and the guard is not reached, also at 3,880 ticks (78 words), where A would hold 80 words with B joined.
 - When the guard removes the active copy, the full copy stays joined and waited for although the path is beyond reach. It paces fill words to the end of the SPE and becomes active at its next SPE start, as after any mid-SPE leave of the active copy.
 - A path beyond reach otherwise waits for its active copy alone, and a pending copy that is not active is taken at its own next J1. An overrun makes the copy that is not active leave, and so does a failed pairing once the active copy holds the next word. When the active copy leaves too, the path resumes as one with no waited-for copy. A copy that returns from a fault of more than half an SPE and is selected again before its eighth matching pair is therefore taken with a hit.
 - A switch is one tick in the model, so the RTL's pick and commit cycles are taken as the tick of the switch word and the next. When the copy that the switch has just made active leaves in either tick, before another word is sent, the switch is undone and the old copy, which holds the same word, goes on without a hit. When the old copy leaves then, the switch stands and no fill is sent.
@@ -132,7 +132,7 @@ Every expected value in ``tests/test_model.py`` is worked by hand from the frame
    * - One copy
      - Copy A alone on all 48 paths while B's line is defective, with egress SPE format and content, a new pointer on A that cuts an SPE on a word boundary, start with one working copy, an NDF cut on the only copy ending in a short word, an NDF stretch and an NDF at the offset in use on the only copy with every word sent, and both copies in AIS-P
    * - Pairing
-     - B joining at the eighth matching pair with the copies 20 words apart, and after a line defect at 63 and 71 words on two paths, A kept out until the eighth pair after a line defect between its J1 and B's, no pair at 98 words, reach edge at 68, 71 and 72 words with no guard action at 71, no guard action either at 71 words with every word of both copies 160 ticks from its regular position, a delay that alternates between 19 and 21 words from frame to frame and confirms at the eighth pair, a move of 10 words that keeps the run and one of 11 that starts it again, a delay of 85 us flagged beyond reach (nearest J1 63 words off), a delay of 100 us flagged from the first unpaired J1 and never confirmed although 7 pairs in a row are forced to match, one corrupted B3 byte on either copy that clears ``PATH_DELAY`` bit 15 until 8 new matches and changes nothing else, and four in a row that fail the pairing with A or with B active
+     - B joining at the eighth matching pair with the copies 20 words apart, and after a line defect at 63 and 67 words on two paths, A kept out until the eighth pair after a line defect between its J1 and B's, no pair at 98 words, reach edge at 64, 67 and 68 words with no guard action at 67, no guard action either at 67 words with every word of both copies 160 ticks from its regular position, a delay that alternates between 19 and 21 words from frame to frame and confirms at the eighth pair, a move of 10 words that keeps the run and one of 11 that starts it again, a delay of 85 us flagged beyond reach (nearest J1 63 words off), a delay of 100 us flagged from the first unpaired J1 and never confirmed although 7 pairs in a row are forced to match, one corrupted B3 byte on either copy that clears ``PATH_DELAY`` bit 15 until 8 new matches and changes nothing else, and four in a row that fail the pairing with A or with B active
    * - Switching
      - Hitless forced switches to B and back, all-ones fill after a mid-SPE line defect, revertive and non-revertive wait-to-restore with A taken back without a hit at its eighth pair after its defect, a one-copy NDF that clears bit 15 and rejoins at the new delay, the same for an NDF at the offset in use, failure beyond reach with one hit, and an NDF cut on the active copy filled to 196 words
    * - Overrun guard

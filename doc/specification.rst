@@ -133,9 +133,11 @@ Reach is not a condition for sending. A path beyond reach waits for its active c
 
 A copy that starts alone at its J1, on a path that waits for no copy or as the pending copy of a path beyond reach, holds none of the words that were picked before. When the path was picked in the cycle of the start, the commit of that pick is dropped at the next edge, so the start takes precedence and the J1 is the next word of the path that is sent. The pick itself sent a word of the old copy or a fill word.
 
-When both copies are waited for and the held count of one reaches ``WORDS_PER_PATH`` - 1 while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The copy that holds the words is kept, because it is the other copy that stalls the path, and it takes two more writes of that copy to overrun. The words of a path come at least 48 ingress words apart, because the path has one byte in every 12 ingress words of its lane. After the first of the two writes the path holds ``WORDS_PER_PATH`` words and is served ahead of every other path, so it is picked before the second. When the copy taken out was the active one, the path then paces fill words, which no write holds off.
+When both copies are waited for and the held count of one reaches the guard count of ``WORDS_PER_PATH`` - 5 (80 words) while the other copy does not hold the next word, the other copy leaves and the path is flagged beyond reach. The copy that holds the words is kept, because it is the other copy that stalls the path, and it has room for 5 more words before a write overruns. When the copy taken out was the active one, the path then paces fill words, which no write holds off.
 
-After a whole copy stops, the guard leaves every path with 84 words of the kept copy at once, and each path reaches a full count at its next write. The paths at a full count are picked one a cycle, and only a write of the kept copy to the path's own bank holds one off. Each path of the class waits for the others in the class, each picked at most once before its next write, and for the cycles in which its bank is written. In a word time of a path, 48 ingress words, every lane of the kept copy writes each of its 12 paths once, so the writes take at most 12 cycles of each bank, and all four banks lose the same 12 cycles only when every path has the same byte phase. At the nominal rate a word time lasts about 65 cycles, which leaves at least 53 cycles for the 48 picks that the paths need, and every path at a full count is picked before its next write. The bound needs a word time of at least 60 cycles, 48 picks and 12 cycles of writes, while the counts stay at the guard. The placement of idle cycles that the interface allows can shorten a word time below 60 cycles for a while, by moving idle cycles out of it, and in such a stretch the guard's margin does not cover the paths at a full count. The counts fall only by the reads that the cycles left over give, about one word in ten word times, so this state lasts for some thousands of cycles after the guard. Within reach the earlier copy holds at most 83 words while the later one lacks the next word, for every placement of idle cycles that the interface allows (section Reach), so the rule never acts within reach. A write of a waited-for copy to a path whose held count is already ``WORDS_PER_PATH`` is an overrun. It raises the overrun event of that bank, which the register file counts, and the copy stops being waited for. A pick of that path reading that copy that commits at the same edge as the write frees a word first, because the picked word leaves the bank one edge before the written word reaches it, so the count stays at ``WORDS_PER_PATH`` and no overrun is raised. When the copy that is read overruns, the path is flagged beyond reach and the other copy leaves with it, so the SPE ends short at the last word sent, and the path starts again at the next J1 of a copy that joins alone. Only ingress above the nominal rate overruns a bank. An earlier copy that is read at a delay near reach has only a few words of room, so while such a burst lasts it can overrun again at each new start. With the rule before it, an overrun is left only for a path that is not picked for 85 word times. Such a path exists when both copies send a whole frame as one burst at the same byte phase on every path, so that all eight banks write in the same cycles and egress can read in only about 75% of them. The held counts then grow while the later copy holds the next word, the guard does not act, and the copy with the longest lead overruns (B-step test ``bstep_overrun``).
+After a whole copy stops, the guard leaves every path with 80 words of the kept copy at once. The counts then grow only while the kept copy's words come faster than the pick serves them. The pick reads one bank a cycle, and a bank that is written in a cycle cannot be read in it, so the pick loses the cycles in which the banks of every requesting path are written. When every path has the same byte phase, the four banks of the copy are written in the same 12 of every 48 ingress words, the column group in which each path completes a word. At the full rate of one ingress word a cycle the pick then serves 36 words in 48 cycles while the copy writes up to 48. The interface lets a copy's words come at the full rate only until they are 160 cycles early, which from 160 cycles late takes 320 / (1 - 9,720 / 13,250) = 881 cycles. In that time the copy writes at most 881 x 87 / 90 = 852 words of SPE, and the pick serves at least 881 - 852 / 4 = 668, so the 48 paths fall 184 words behind, 3.8 words each. Held-off paths and paths at a full count take turns, which spreads the shortfall, and 5 words of room leave one word for a path that is served less than the average. Over a longer stretch the words come at no more than the nominal rate, and the pick gains. In the bench test ``stop_all_burst``, which drives this case after the guard, at most 83 words were held. A path whose only waited-for copy holds a full count is picked ahead of every other path, because its next write overruns. Only ingress above the nominal rate brings a path there. The same shortfall adds to the held count of the earlier copy within reach, where it is covered by the reach (section Reach).
+
+A write of a waited-for copy to a path whose held count is already ``WORDS_PER_PATH`` is an overrun. It raises the overrun event of that bank, which the register file counts, and the copy stops being waited for. A pick of that path reading that copy that commits at the same edge as the write frees a word first, because the picked word leaves the bank one edge before the written word reaches it, so the count stays at ``WORDS_PER_PATH`` and no overrun is raised. When the copy that is read overruns, the path is flagged beyond reach and the other copy leaves with it, so the SPE ends short at the last word sent, and the path starts again at the next J1 of a copy that joins alone. Only ingress above the nominal rate overruns a bank. An earlier copy that is read at a delay near reach has only a few words of room, so while such a burst lasts it can overrun again at each new start. With the guard, an overrun is left only for a path that is not picked for 85 word times. Such a path exists when both copies send a whole frame as one burst at the same byte phase on every path, so that all eight banks write in the same cycles and egress can read in only about 75% of them. The held counts then grow while the later copy holds the next word, the guard does not act, and the copy with the longest lead overruns (B-step test ``bstep_overrun``).
 
 Bank load
 ^^^^^^^^^
@@ -177,11 +179,11 @@ Reach
 
 One word of a path arrives every 13,250 / 196 = 67.6 cycles on average, or 0.638 us. Within a row the words of a path are 48 ingress words apart, which is at least 65 cycles at the regular positions. The bank holds 85 words of the path, which is 54.2 us.
 
-The lead of the earlier copy is the number of its words written less the number of words that the later copy has written. While the later copy holds no unsent word, the held count of the earlier copy equals its lead. Words that wait for the pick are held by both copies and leave the lead as it is. The overrun guard therefore never acts while the lead stays below 84 words.
+The lead of the earlier copy is the number of its words written less the number of words that the later copy has written. While the later copy holds no unsent word, the held count of the earlier copy equals its lead. Words that wait for the pick are held by both copies and leave the lead as it is. The overrun guard therefore never acts while the lead stays below 80 words.
 
-When the later copy writes its J1 word, the lead equals the delay. At the regular positions of the ingress words the lead exceeds the delay by at most two words at any other time: one for the part of a word that the earlier copy has received when the delay is counted, and one because the last word of every SPE holds 3 bytes, so that the earlier copy starts its next word one byte early. The words of each copy may arrive up to 160 cycles from their regular positions (Interface, section Ingress ports). Against the regular positions, the delay is shortened when at the later J1 the earlier copy's words are late and the later copy's early, by the words of a path in 2 x 160 cycles, and the lead at another time is lengthened by as many words when the reverse holds. Together these are at most the words of a path in 640 cycles, which is 10 words. The lead therefore stays within the delay plus 12 words, and the largest delay within reach is 83 - 12 = 71 words, or 45.3 us. In the same way the delays of two pairs of steady copies differ by at most 10 words, which is the tolerance of a run of pairs (section Alignment).
+When the later copy writes its J1 word, the lead equals the delay. At the regular positions of the ingress words the lead exceeds the delay by at most two words at any other time: one for the part of a word that the earlier copy has received when the delay is counted, and one because the last word of every SPE holds 3 bytes, so that the earlier copy starts its next word one byte early. The words of each copy may arrive up to 160 cycles from their regular positions (Interface, section Ingress ports). Against the regular positions, the delay is shortened when at the later J1 the earlier copy's words are late and the later copy's early, by the words of a path in 2 x 160 cycles, and the lead at another time is lengthened by as many words when the reverse holds. Together these are at most the words of a path in 640 cycles, which is 10 words. The lead therefore stays within the delay plus 12 words. The words that wait for the pick add up to 5 words to the held count of the earlier copy while the later copy's words come early (section Beyond reach and overrun). The largest delay within reach is 79 - 12 = 67 words, or 42.7 us, so that within reach the earlier copy holds at most 79 words while the later copy lacks the next word, and the guard never acts, and at most 84 words in all, so that no write overruns. In the same way the delays of two pairs of steady copies differ by at most 10 words, which is the tolerance of a run of pairs (section Alignment).
 
-The reach is less than half a frame (62.5 us), so the nearest J1 is the right one for any true delay within reach. At a depth of 512 words the reach is 42 - 14 = 28 words, about 18 us.
+The reach is less than half a frame (62.5 us), so the nearest J1 is the right one for any true delay within reach. At a depth of 512 words the reach is 42 - 18 = 24 words, about 15 us.
 
 SRAM timing
 ^^^^^^^^^^^
@@ -463,7 +465,7 @@ The testbench (``tb/path_selector_tb.sv``) drives both ingress ports and the reg
    * - ``start_copy``
      - Start on the other copy when the pending copy has a fault
    * - ``late_join``
-     - A repaired copy 63 and 71 words behind joins at the eighth matching pair, and switches lose or repeat no byte
+     - A repaired copy 63 and 67 words behind joins at the eighth matching pair, and switches lose or repeat no byte
    * - ``switch_busy``
      - Forced switches on every path in every frame under full load, with the banks busy with writes
    * - ``overrun_guard``
@@ -501,7 +503,7 @@ The testbench (``tb/path_selector_tb.sv``) drives both ingress ports and the reg
    * - ``stop_all_in_spe``
      - Copy A, 16 words later than B on every path with random pointers, stops for good in mid-SPE with no line defect: no overrun, every path ends the SPE with fill and goes on from B at its next SPE start; the widest gap between fill words of a path is printed
    * - ``stop_all_short_fill``
-     - As ``stop_all_in_spe`` with A 20 words later and other pointers, so that some paths finish a short fill and then read B at 84 held words while the other paths still pace fill words: no overrun and no short SPE
+     - As ``stop_all_in_spe`` with A 20 words later and other pointers, so that some paths finish a short fill and then read B at 80 held words while the other paths still pace fill words: no overrun and no short SPE
    * - ``pick_turns``
      - The layout of ``overrun_active`` with a burst of exactly one frame: while the burst lasts, no path without a lead waits for more than 96 words of other paths, and the burst overruns some bank
    * - ``same_offset_ndf``
@@ -509,7 +511,7 @@ The testbench (``tb/path_selector_tb.sv``) drives both ingress ports and the reg
    * - ``alone_commit_write``
      - Path 32 alone, B 6 bytes behind A; B's line defect leaves A alone, and the read of A's word 99 commits in the cycle in which word 100 is written: word 100 leaves within 9 cycles of its last byte
    * - ``commit_at_full``
-     - B pauses until A, 71 words ahead on path 32, holds 85 words while nine paths send fill ahead of it, and B's line defect lets path 32 read in the cycle of A's next write: no overrun and A stays; the bench counts the case from the port timings and fails if it is not reached
+     - B pauses until A, 67 words ahead on path 32, holds 85 words while twelve paths send fill ahead of it, and B's line defect lets path 32 read in the cycle of A's next write: no overrun and A stays; the bench counts the case from the port timings and fails if it is not reached
    * - ``pair_fail_leave``
      - A failed pairing and a line defect of the active copy in one cycle at a pending switch's SPE start: the path waits for no copy and sends nothing until the next J1, where B starts alone, while a path whose defect came a cycle earlier stays on B without a hit
    * - ``commit_at_full_b``
@@ -517,7 +519,11 @@ The testbench (``tb/path_selector_tb.sv``) drives both ingress ports and the reg
    * - ``pair_fail_leave_6``
      - ``pair_fail_leave`` on paths 6 and 9 at offset 41
    * - ``stop_all_resume``
-     - Copy A, 55 bytes later than B, stops in mid-SPE on every path for 6,958 cycles and resumes, with one random placement of idle cycles within 160 cycles of the regular positions on both copies: no overrun, fill to word 195 and B's next SPE start with no hit, then A taken back alone at its first J1; the longest run without a pick at 84 or more held words, seen from the ports, is printed
+     - Copy A, 55 bytes later than B, stops in mid-SPE on every path for 6,958 cycles and resumes, with one random placement of idle cycles within 160 cycles of the regular positions on both copies: no overrun, fill to word 195 and B's next SPE start with no hit, then A taken back alone at its first J1; the longest run without a pick at 80 or more held words, seen from the ports, is printed
+   * - ``stop_all_burst``
+     - Every path at offset 100, so that the four banks of a copy are written in the same cycles, and A 55 bytes later than B. A stops near the end of an SPE, the guard takes it out on every path, and after the fill B's words go at the full rate from 159 cycles late to 158 cycles early, which the bench measures against the 160-cycle bound: no overrun, one SPE of fill on every path and B's SPEs after it with no hit; the largest held count seen from the ports is printed
+   * - ``reach_burst``
+     - Every path at offset 100 and A 288 bytes later than B. At A's J1 A's words are 158 cycles early and B's 158 late, and for the rest of the frame the reverse, each move made at the full rate, which the bench measures against the 160-cycle bound: the pairs read 67 words, both copies stay waited for and confirmed, nothing overruns, and B's largest held count seen from the ports is printed
    * - ``flushed_three_bytes``
      - New data flags on A, 5 to 40 words later than B, cut the SPE to 783 - 4m bytes (m = 1 to 24) on 36 paths, so that each flushed word holds 3 bytes: A leaves at that word, B paces fill words to word 195 and stays, and A is back at the eighth new pair, with no hit
 
