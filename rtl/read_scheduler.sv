@@ -855,9 +855,10 @@ module read_scheduler
     logic                         first_valid_waited_q;
     logic                         last_valid_waited_q;
     logic                         on_j1_q;
-    logic [COUNT_WIDTH-1:0]       count_joined;
-    logic [COUNT_WIDTH-1:0]       span;
-    logic [COUNT_WIDTH-1:0]       read_sum;
+    logic [COUNT_WIDTH:0]         read_past_wide;
+    logic [COUNT_WIDTH:0]         count_joined;
+    logic [COUNT_WIDTH:0]         span;
+    logic [COUNT_WIDTH:0]         read_sum;
     logic [OFFSET_WIDTH-1:0]      read_joined;
     logic [OFFSET_WIDTH-1:0]      read_q;
     logic [COUNT_WIDTH-1:0]       count_q;
@@ -906,15 +907,18 @@ module read_scheduler
         read_past_j1 = read_minus_j1 + COUNT_WIDTH'(WORDS_PER_PATH);
       end
     end
-    assign count_joined = count[copy] + COUNT_WIDTH'(hit_joining) - read_past_j1_q;
-    assign span = count_waited_q - count_joining_q + read_past_j1_q;
-    assign read_sum = COUNT_WIDTH'(read_joining_q) + read_past_j1_q;
+    // one bit wider than a count, because a pointer or count plus the words read past the J1 can exceed 127
+    assign read_past_wide = {read_past_j1_q[COUNT_WIDTH-1], read_past_j1_q};
+    assign count_joined = {count[copy][COUNT_WIDTH-1], count[copy]} + (COUNT_WIDTH + 1)'(hit_joining) - read_past_wide;
+    assign span = {count_waited_q[COUNT_WIDTH-1], count_waited_q} - {count_joining_q[COUNT_WIDTH-1], count_joining_q}
+                  + read_past_wide;
+    assign read_sum = (COUNT_WIDTH + 1)'(read_joining_q) + read_past_wide;
 
     always_comb begin
-      if (read_sum[COUNT_WIDTH-1]) begin
-        read_joined = OFFSET_WIDTH'(read_sum + COUNT_WIDTH'(WORDS_PER_PATH));
-      end else if (read_sum >= COUNT_WIDTH'(WORDS_PER_PATH)) begin
-        read_joined = OFFSET_WIDTH'(read_sum - COUNT_WIDTH'(WORDS_PER_PATH));
+      if (read_sum[COUNT_WIDTH]) begin
+        read_joined = OFFSET_WIDTH'(read_sum + (COUNT_WIDTH + 1)'(WORDS_PER_PATH));
+      end else if (read_sum >= (COUNT_WIDTH + 1)'(WORDS_PER_PATH)) begin
+        read_joined = OFFSET_WIDTH'(read_sum - (COUNT_WIDTH + 1)'(WORDS_PER_PATH));
       end else begin
         read_joined = OFFSET_WIDTH'(read_sum);
       end
@@ -966,11 +970,12 @@ module read_scheduler
         end
         if (phase == 3'd4) begin
           read_q <= read_joined;
-          count_q <= count_joined;
+          count_q <= count_joined[COUNT_WIDTH-1:0];
           // the waited copy must hold every word until the joining one catches up, which the counts of step 3 tell,
           // and the joining copy must still hold the word under its new pointer, with one write to come before step 6
           // a copy that left after its J1 has its pointer and count elsewhere, so it joins at a later pair
-          ok_q <= (span[COUNT_WIDTH-1] || span < FULL_COUNT) && $signed(count_joined) < $signed(FULL_COUNT) && on_j1_q;
+          ok_q <= (span[COUNT_WIDTH] || span < (COUNT_WIDTH + 1)'(WORDS_PER_PATH))
+                  && $signed(count_joined) < $signed((COUNT_WIDTH + 1)'(WORDS_PER_PATH)) && on_j1_q;
           first_valid_q <= first_valid_waited_q;
           last_valid_q <= last_valid_waited_q;
         end
