@@ -2117,6 +2117,51 @@ module path_selector_tb;
   // a B3 byte that B received before its fault must not be compared: the last one is wrong on paths 32 to 39,
   // so their first pair must take the B3 bytes of its own SPEs, and the three after it are wrong on 40 to 47,
   // so their first pair must count as a mismatch, and the fourth fails the pairing
+  // B 67 words behind A, the reach; a B3 byte of B's that fails one pair in frame 2, 3, 4 or 5, by groups of 12
+  // paths, makes B join one to four SPEs later, so that its J1 stands at four places of its bank, 26 words apart;
+  // where that place plus the 67 words that A was read past its own J1 goes beyond 127, the join's sum needs a ninth bit
+  localparam int JOIN_WRAP_DELAY_BYTES = 268;
+
+  bit join_wrap_seen [PATHS];
+
+  // B, once seen waited for, must stay so: a join on the wrong word leaves B at A's next last word
+  task automatic join_wrap_poll(int until_frame);
+    logic [15:0] data;
+    while (frame_now() < until_frame)
+      for (int path = 0; path < PATHS; path++) begin
+        reg_read(ADDRESS_PATH_STATUS + 10'(path), data);
+        if (data[WAITED_B])
+          join_wrap_seen[path] = 1'b1;
+        else if (join_wrap_seen[path])
+          fail($sformatf("join_wrap: B of path %0d left after it joined, PATH_STATUS reads %04h", path, data));
+      end
+  endtask
+
+  task automatic test_join_wrap();
+    for (int path = 0; path < PATHS; path++) begin
+      pointer[0][path] = 30 + 8 * path;
+      pointer[1][path] = pointer[0][path] + JOIN_WRAP_DELAY_BYTES;
+      join_wrap_seen[path] = 1'b0;
+    end
+    for (int group = 0; group < 4; group++)
+      set_b3(1, 12 * group, 12 * group + 11, 2 + group, 2 + group, 8'h01, 0);
+    start_copies(0);
+
+    // every B joins at its eighth matching pair, and is forced once all have joined
+    join_wrap_poll(JOINED_FRAME + 6);
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001C, 16'h000C, "join_wrap, B joined");
+    force_paths(0, PATHS - 1, 16'h0002);
+    mark_words(words_before_mark);
+
+    // a switch to B at the next SPE start, with no hit, and B still waited for a frame later
+    join_wrap_poll(JOINED_FRAME + 8);
+    for (int path = 0; path < PATHS; path++)
+      expect_path_status(path, 16'h001F, 16'h000F, "join_wrap, switched to B");
+    expect_progress(0, PATHS - 1, words_before_mark, 2, "join_wrap");
+    expect_no_hits("join_wrap");
+  endtask
+
   task automatic test_late_join();
     for (int path = 0; path < PATHS; path++) begin
       pointer[0][path] = 30 + 2 * path;
@@ -2667,6 +2712,7 @@ module path_selector_tb;
       "alone_commit_write": return 13;
       "commit_at_full", "commit_at_full_b": return 16;
       "pair_fail_leave", "pair_fail_leave_6": return 17;
+      "join_wrap": return 20;
     endcase
     if (going_on)
       case (name)
@@ -2846,6 +2892,7 @@ module path_selector_tb;
         "same_offset_ndf": test_same_offset_ndf();
         "flushed_three_bytes": test_flushed_three_bytes();
         "alone_commit_write": test_alone_commit_write();
+        "join_wrap": test_join_wrap();
         "commit_at_full": test_commit_at_full("commit_at_full", 0);
         "commit_at_full_b": test_commit_at_full("commit_at_full_b", 1);
         "pair_fail_leave": test_pair_fail_leave("pair_fail_leave", 8, 13, 40);
