@@ -6,7 +6,7 @@
  "+test=registers+revertive,commit_at_full,stop_all_resume",
  "+test=late_join+latency,overrun_join,reach_burst",
  "+test=both_failed,switch_leave,switch_race,switch_repick,pair_fail_leave,flushed_three_bytes",
- "+test=resets,bstep_overrun_clear,overrun_rejoin,restart_pick",
+ "+test=resets,bstep_overrun_clear,overrun_rejoin,restart_pick,join_wrap",
  "+test=pointers,invalid_run,scattered_idle",
  "+test=switch_busy+overrun_guard,overrun_active,pair_fail_leave_6",
  "+test=b3_errors,lone_copy,switch_pending_leave,stop_all_short_fill",
