@@ -1,12 +1,56 @@
 eco_log "change: sticky overrun bit in STATUS bit 15"
 
+# Of an event net, its buffered copies and the copies behind inverters, the one with a load nearest to a
+# point and room for one more, with its polarity. Where repair put an inverter on the only branch that
+# reaches the register file, the event net itself would take a wire across the die.
+proc nearest_either {net x y {fanout_limit 8}} {
+  set best ""
+  set best_distance inf
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry current inverted
+    set loads 0
+    set nearest inf
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      lassign [center $inst] cx cy
+      set nearest [expr {min($nearest, abs($cx - $x) + abs($cy - $y))}]
+      if {[is_buffer $inst]} {
+        lappend queue [list [[output_iterm $inst] getNet] $inverted]
+      } elseif {[regexp {^sg13g2_inv_} [[$inst getMaster] getName]]} {
+        lappend queue [list [[output_iterm $inst] getNet] [expr {!$inverted}]]
+      }
+    }
+    if {$loads < $fanout_limit && $nearest < $best_distance} {
+      set best [list $current $inverted]
+      set best_distance $nearest
+    }
+  }
+  if {$best eq ""} {
+    eco_fail "no copy of [$net getName] has room for another load"
+  }
+  return $best
+}
+
 # nets of the base, taken near the register file where the overrun counters already load them
 set read_flop [find_inst "u_register_file.core_read_data\\\[15\\\]*"]
 lassign [center $read_flop] target_x target_y
 set overrun_nets {}
 for {set bank 0} {$bank < 8} {incr bank} {
   set flop [find_inst "u_scheduler.overrun\\\[$bank\\\]*"]
-  lappend overrun_nets [nearest_copy [root_net [pin_net $flop Q]] $target_x $target_y]
+  lassign [nearest_either [root_net [pin_net $flop Q]] $target_x $target_y] net inverted
+  if {$inverted} {
+    set gate [take_spare sg13g2_inv_2 $target_x $target_y]
+    rewire $gate A $net
+    set net [new_net "eco_overrun_$bank"]
+    rewire $gate Y $net
+  }
+  lappend overrun_nets $net
 }
 eco_log "overrun events: [lmap net $overrun_nets {$net getName}]"
 
