@@ -649,15 +649,18 @@
             placement_early_max[copy] = regular - edge_count;
         end
 
+  // the placement process forked by the test keeps its state here, not in the task: a forked process
+  // that reads a task's variables made the compiled model of the bench take over an hour to build
+  int reach_burst_j1;
+  int reach_burst_serial;
+  int reach_burst_distance;
+  bit reach_burst_a_early;
+  bit reach_burst_b_early;
+
   task automatic test_reach_burst();
-    int j1_word;
-    int last_serial;
-    int distance;
     int held_max;
     int held_path;
     int words_before [PATHS];
-    bit a_early;
-    bit b_early;
     logic [15:0] data;
     for (int path = 0; path < PATHS; path++) begin
       pointer[1][path] = REACH_BURST_OFFSET;
@@ -678,35 +681,35 @@
     // A goes early about 1,100 words ahead of its J1 and late 100 words after it, and B the other way
     fork
       begin
-        j1_word = -1;
-        last_serial = spe_sequence[0][0];
-        a_early = 1'b0;
-        b_early = 1'b0;
+        reach_burst_j1 = -1;
+        reach_burst_serial = spe_sequence[0][0];
+        reach_burst_a_early = 1'b0;
+        reach_burst_b_early = 1'b0;
         forever begin
           @(posedge clk);
-          if (j1_word < 0 && spe_sequence[0][0] != last_serial && spe_index[0][0] >= 1)
-            j1_word = word_index[0];
-          if (j1_word < 0)
+          if (reach_burst_j1 < 0 && spe_sequence[0][0] != reach_burst_serial && spe_index[0][0] >= 1)
+            reach_burst_j1 = word_index[0];
+          if (reach_burst_j1 < 0)
             continue;
-          distance = (word_index[0] - j1_word + FRAME_WORDS) % FRAME_WORDS;
-          if (distance >= 100 && distance < 200) begin
-            if (a_early) begin
+          reach_burst_distance = (word_index[0] - reach_burst_j1 + FRAME_WORDS) % FRAME_WORDS;
+          if (reach_burst_distance >= 100 && reach_burst_distance < 200) begin
+            if (reach_burst_a_early) begin
               placement_shift[0] += 2 * REACH_BURST_SLACK;
-              a_early = 1'b0;
+              reach_burst_a_early = 1'b0;
             end
-            if (!b_early) begin
+            if (!reach_burst_b_early) begin
               placement_shift[1] -= 2 * REACH_BURST_SLACK;
-              b_early = 1'b1;
+              reach_burst_b_early = 1'b1;
             end
           end
-          if (distance >= FRAME_WORDS - 1100 && distance < FRAME_WORDS - 1000) begin
-            if (!a_early) begin
+          if (reach_burst_distance >= FRAME_WORDS - 1100 && reach_burst_distance < FRAME_WORDS - 1000) begin
+            if (!reach_burst_a_early) begin
               placement_shift[0] -= 2 * REACH_BURST_SLACK;
-              a_early = 1'b1;
+              reach_burst_a_early = 1'b1;
             end
-            if (b_early) begin
+            if (reach_burst_b_early) begin
               placement_shift[1] += 2 * REACH_BURST_SLACK;
-              b_early = 1'b0;
+              reach_burst_b_early = 1'b0;
             end
           end
         end
