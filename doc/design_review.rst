@@ -3,7 +3,7 @@ Design review
 
 The design review of the plan worked concrete cases through it and recomputed its budgets before design work began. Each finding below was shown with a failing case. The fix is part of the `Specification`_, and no requirement was eased. The last column says whether the test or run that covers the finding exists and passes. Testbench tests are named as in their plusargs (``test=NAME``), and several tests share one run of the sign-off bench.
 
-A second reading of the plan against the requirements gave DR12 to DR17, which were found by reasoning and then run on the design as built. Where the design already behaved as required, the row says so and names the run that shows it. DR18 came from the work on B7, DR19 to DR21 from the errata of release 1.1, cured in base revision 2, and DR22 to DR31 from the errata of release 2.0, cured in base revision 3. DR32 to DR34 came from probes of base revision 3 and are cured in it.
+A second reading of the plan against the requirements gave DR12 to DR17, which were found by reasoning and then run on the design as built. Where the design already behaved as required, the row says so and names the run that shows it. DR18 came from the work on B7, DR19 to DR21 from the errata of release 1.1, cured in base revision 2, and DR22 to DR31 from the errata of release 2.0, cured in base revision 3. DR32 to DR36 came from probes of base revision 3 and are cured in it.
 
 .. _Specification: specification.rst
 
@@ -104,7 +104,7 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
    * - DR15
      - With both copies waited for and B stalled or drifting beyond reach, A reached a full bank and overran, so the good copy left and B, or nothing, was sent.
      - serious
-     - When one copy holds 84 unsent words and the other lacks the next word, the other copy leaves and the path is flagged beyond reach. The full copy goes on without loss.
+     - When one copy holds 80 unsent words (the guard count, five short of full since DR35) and the other lacks the next word, the other copy leaves and the path is flagged beyond reach. The full copy goes on without loss.
      - ``test=overrun_guard``
      - fixed, passes (run r10); failed before the guard and the round-robin of hungry paths
    * - DR16
@@ -176,9 +176,9 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
    * - DR27
      - Erratum E10: the reach of 81 words assumed evenly spread idle cycles, and with other placements the guard acted within reach at 79 to 81 words.
      - serious
-     - The interface bounds every ingress word to 160 cycles from its regular position, and the reach derived for that bound is 71 words (45.3 us).
+     - The interface bounds every ingress word to 160 cycles from its regular position. The reach derived for that bound was 71 words, and with the guard's room of DR35 it is 67 words (42.7 us).
      - ``test=scattered_idle``, at the new reach
-     - fails at 81 words on release 2.0, as the commit that added the test records, and passes at 71 words in the sign-off benches of base revision 3 and both B-steps (run r31)
+     - fails at 81 words on release 2.0, as the commit that added the test records, and passes at 67 words in the sign-off bench of the base that CI ran on commit b6ab02d, and in the simulator's runs of the base's and both B-steps' run lists (run r33)
    * - DR28
      - Erratum E11: a line defect shorter than a frame counted only on the paths judged while it lasted.
      - serious
@@ -218,9 +218,21 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
    * - DR34
      - After copy A stopped on every path for 6,332 cycles, the guard left every path with 84 words of B. A path that had just been served became a held-off path only at the next write of its bank and then waited behind up to 46 other held-off paths, so B wrote twice more and overran bank 7 at the nominal rate (1 of 40 draws).
      - serious
-     - A path whose only waited-for copy holds a full count is picked ahead of every other path, and the bound that this gives is stated with its limit in section Beyond reach and overrun of the specification. A placement of idle cycles that shortens a word time below 60 cycles while the counts stay at the guard is not covered.
-     - ``test=stop_all_resume``
-     - passes in the sign-off benches of the base and both B-steps (run r32), but does not show the fault: none of 166 draws of this input with leads of 20 to 80 bytes and stops of 6,100 to 8,100 cycles overran on base revision 3 before the cure, so the cure has no test that fails before it (pending item ``guard_test``)
+     - A path whose only waited-for copy holds a full count is picked ahead of every other path. That bound needed word times of the kept copy of at least 60 cycles, which the interface's placement does not give, and DR35 covers the rest.
+     - ``test=stop_all_resume``, ``test=stop_all_burst``
+     - ``stop_all_resume`` passes on base revision 3 before the cure as well (166 draws gave no overrun). ``stop_all_burst`` fails there, and passes once the guard of DR35 is in. Both pass in the sign-off bench of the base that CI ran on commit b6ab02d, and in the simulator's runs of the base's and both B-steps' run lists (run r33)
+   * - DR35
+     - After the guard took out a whole stopped copy at 84 held words, with every path at one offset, B's words coming early within their 160-cycle bound, at the full rate for 881 cycles, gained about 4 words on every path, because the pick lost the cycles in which all four of B's banks were written. Bank 4 overran three times. The same shortfall adds to the earlier copy's held count within reach.
+     - serious
+     - The guard acts at 80 held words, which leaves 5 words of room, and the reach is 80 - 13 = 67 words (42.7 us). Sections Beyond reach and overrun and Reach of the specification derive both.
+     - ``test=stop_all_burst``, ``test=reach_burst``
+     - ``stop_all_burst`` fails on base revision 3 before and after the full-count pick of DR34 (``OVERRUN_COUNT`` 4 reads 3) and passes with the guard at 80, with at most 83 words held. ``reach_burst`` holds at most 78 words at a delay of 67 words, and fails with the guard at 78 words. Both pass in the sign-off bench of the base that CI ran on commit b6ab02d, and in the simulator's runs of the base's and both B-steps' run lists (run r33)
+   * - DR36
+     - Erratum E15: the join engine formed the joining copy's read pointer, its J1's place plus the words that the waited copy had been read past its own J1, in the 8-bit signed width of a count. A sum of 128 or more read as negative, so 85 was added where it should have been taken away. A probe of ``overrun_rejoin`` with its bursts from ingress word 3,000 saw B of path 46 join at word 88, step through other words, come out one word behind A, leave at A's next last word and be taken back at the next pair without a new run. With a line defect of A in that SPE, B sent from the wrong pointer, and path 0's SPE ended with a last word of 4 bytes.
+     - serious
+     - The pointer sum, the joined count and the span of the refusal test are formed one bit wider than a count.
+     - ``test=join_wrap``
+     - fails on base revision 3 before the cure (B of path 1 leaves after joining) and passes after it, as the commit that added the test records; passes in the sign-off bench of the base that CI ran on commit b6ab02d, and in the simulator's runs of the base's and both B-steps' run lists (run r33)
 
 B-step cases
 ------------

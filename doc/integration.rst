@@ -170,7 +170,7 @@ Errata
 
 Base revision 2 cures errata E1, E2 and E4 of release 1.1 in the RTL (`Design review`_, DR18 to DR21), in both revisions, and the bench tests ``switch_repick``, ``overrun_rejoin``, ``overrun_join``, ``overrun_active`` and ``restart_pick`` cover them. An overrun no longer sends a wrong or stale word.
 
-Base revision 3 cures errata E5 to E14 of release 2.0 (`Design review`_, DR22 to DR31), each with a bench test that fails on release 2.0 and passes on base revision 3:
+Base revision 3 cures errata E5 to E15 of release 2.0 (`Design review`_, DR22 to DR31 and DR36), each with a bench test that fails on release 2.0 and passes on base revision 3:
 
 .. list-table::
    :header-rows: 1
@@ -209,6 +209,9 @@ Base revision 3 cures errata E5 to E14 of release 2.0 (`Design review`_, DR22 to
    * - E14
      - A core reset in a register access: ``reg_ack`` during the reset with zeroed data, or an acknowledged write applied again.
      - ``reset_in_access``
+   * - E15
+     - A copy that joins at a confirmed pair with its J1 at word 44 or above of its bank, where that place plus the words that the waited copy has been read past its own J1 exceeds 127, which needs a delay of 44 words or more: its read pointer was set outside the path's 85 words. The copy left at the waited copy's next last word and came back at the next pair without a new run. A line defect of the other copy within that SPE left it sending from that pointer: in a probe, path 0's SPE then ended with a last word of 4 bytes.
+     - ``join_wrap``
 
 Base revision 3 also lowers the reach from 81 to 67 words and the guard count from 84 to 80 words. The interface now bounds the placement of ingress words (Interface, section Ingress ports), and a copy kept by the guard needs room for the words that wait for the pick while its words come early. Delays of 68 words and more are therefore flagged beyond reach, and a switch there is taken with a hit. A copy taken out by the guard or an overrun now rejoins only at a new eighth matching pair. It also cures erratum E3 of releases 1.0 to 2.0:
 

@@ -466,6 +466,8 @@ The testbench (``tb/path_selector_tb.sv``) drives both ingress ports and the reg
      - Start on the other copy when the pending copy has a fault
    * - ``late_join``
      - A repaired copy 63 and 67 words behind joins at the eighth matching pair, and switches lose or repeat no byte
+   * - ``join_wrap``
+     - B 67 words behind A joins with its J1 at four places of its bank, 26 words apart, set by one failed pair in frame 2, 3, 4 or 5; where the J1's place plus the 67 words read past A's J1 exceeds 127, B still stands on A's word: B never leaves once joined, and a forced switch to B is hitless
    * - ``switch_busy``
      - Forced switches on every path in every frame under full load, with the banks busy with writes
    * - ``overrun_guard``

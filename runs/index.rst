@@ -336,3 +336,13 @@ Each row is one build of the flow. Slack is at the slow corner with 5% derates a
      - 0
      - 107,825
      - 2.473
+   * - `r33 <r33_guard_room.rst>`_
+     - 1f1ffe4 and b6ab02d
+     - base sign-off stopped after the bench build timed out, partial runs of every other check of the base and of the layout checks of both B-steps, own checks of the base, mask comparison, CI
+     - +0.571 (sign-off)
+     - 0
+     - +0.068 (sign-off)
+     - 
+     - 0
+     - 107,604
+     - 2.465
