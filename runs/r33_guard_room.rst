@@ -1,5 +1,5 @@
 Base revision 3 with the guard's room, the reach of 67 words and the join's wider sums: layout and sign-off
-==========================================================================================================
+===========================================================================================================
 
 Run r33 built base revision 3 again after two changes of the scheduler, moved the bench to the new reach, added three bench tests, made both B-steps on the new routed base and judged the revisions by the sign-off. The base's sources are those of commit 1f1ffe4. Every step ran with the thread counts that the make files pin.
 
