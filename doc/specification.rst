@@ -104,7 +104,7 @@ A path with no waited-for copy takes the first copy that writes a J1 in the norm
 
 A copy is waited for while it is in the normal pointer state, its line has no defect and its pairing is confirmed within reach. It leaves on AIS-P, LOP-P, a line defect, a new pointer while the other copy is waited for, an overrun, a pairing that fails, or when the other copy is about to overrun. A copy that is not waited for continues to write its bank, and its count holds the words written since its last J1, up to ``WORDS_PER_PATH``. Its read pointer stands on that J1 until it joins. A count of ``WORDS_PER_PATH`` means that the J1 may have been overwritten, so it holds at that value, and the copy cannot join until its next J1 sets the pointer and the count again. A copy that overruns leaves with that count.
 
-A new pointer is a fault from its first J1. The pointer interpreter flags it at the J1 byte at the new offset, and the monitor's watch passes the flag to the scheduler within 18 cycles that carry ingress words, while the packer writes that J1 word at least 36 ingress words later. At that word the B3 bytes and the pairs of the copy are handled as after any other fault. While both copies are waited for, the copy leaves at the flushed word of a cut SPE, or at the J1 word when the SPE was stretched or kept its length. The scheduler knows the flushed word at its write: a last word that holds other than 3 bytes, or that is not word 195 after the copy's last J1, is a cut. A cut to 783 - 4m bytes therefore leaves at its flushed word of 3 bytes too, before the path can read that word as the end of a whole SPE. The only waited-for copy goes on, so its SPE ends with the flushed word or after its 196 words, and the new J1 follows.
+A new pointer is a fault from its first J1. The pointer interpreter flags it at the J1 byte at the new offset, and the monitor's watch passes the flag to the scheduler within 18 cycles that carry ingress words, while the packer writes that J1 word at least 36 ingress words later. At that word the B3 bytes and the pairs of the copy are handled as after any other fault. While both copies are waited for, the copy leaves at the flushed word of a cut SPE, or at the J1 word when the SPE was stretched or kept its length. The packer marks the flushed word and the J1 word that follows a cut, and the scheduler takes a marked word as a cut at its write. A cut to 783 - 4m bytes therefore leaves at its flushed word of 3 bytes too, wherever that word lies in the bank, before the path can read it as the end of a whole SPE. The only waited-for copy goes on, so its SPE ends with the flushed word or after its 196 words, and the new J1 follows.
 
 Eligibility and the pick
 ^^^^^^^^^^^^^^^^^^^^^^^^

@@ -113,11 +113,14 @@ Packer to delay bank and scheduler
    * - ``word_last``
      - 1
      - The word ends an SPE: its 783rd byte, or a flush at a J1 that came early
+   * - ``word_cut``
+     - 1
+     - The word is the flushed word of a cut SPE, or the J1 word that follows a cut
    * - ``word_bytes``
      - 3
      - Bytes in the word, 1 to 4
 
-A J1 that comes before byte 783 of the running SPE first flushes the partial word with ``word_last`` and its byte count. The J1 byte itself never completes a word, so the flush is the only word of that cycle. When the SPE was cut on a word boundary there is no partial word, no flush is written, and the last word of the cut SPE has already left without ``word_last``. The cut then shows only as a J1 that does not follow 196 words after the previous one. Bytes after byte 783 and before the next J1 are dropped.
+A J1 that comes before byte 783 of the running SPE first flushes the partial word with ``word_last`` and its byte count. The J1 byte itself never completes a word, so the flush is the only word of that cycle. When the SPE was cut on a word boundary there is no partial word, no flush is written, and the last word of the cut SPE has already left without ``word_last``. Each path context keeps a flag, set at a J1 that comes inside an SPE, and ``word_cut`` marks the flushed word and the next J1 word. The scheduler cannot tell a cut from the bank place of a word, because words 25 and 110 of an SPE lie at the place of word 195 and the J1 words after 26 and 111 words at the place of the next J1. Bytes after byte 783 and before the next J1 are dropped, and a J1 after them follows a whole SPE.
 
 Delay bank
 ----------

@@ -16,6 +16,7 @@ module lane_packer
   output logic [31:0]                word_data,
   output logic                       word_first,
   output logic                       word_last,
+  output logic                       word_cut,
   output logic [2:0]                 word_bytes,
 
   output logic                       busy
@@ -35,12 +36,14 @@ module lane_packer
   // path context, the word in progress starting with j1 while the index is 1 to 3
   typedef struct packed {
     logic [9:0]   index;
+    logic         cut_start;
     logic [W-1:0] offset;
     logic [23:0]  partial;
   } path_context_t;
 
   localparam path_context_t CONTEXT_RESET = '{
     index: INDEX_DONE,
+    cut_start: 1'b0,
     offset: '0,
     partial: '0
   };
@@ -105,6 +108,7 @@ module lane_packer
       word_data <= '0;
       word_first <= 1'b0;
       word_last <= 1'b0;
+      word_cut <= 1'b0;
       word_bytes <= '0;
     end else begin
       word_write <= emit;
@@ -114,6 +118,7 @@ module lane_packer
         word_data <= {out_byte[0], out_byte[1], out_byte[2], out_byte[3]};
         word_first <= first_word;
         word_last <= flush || spe_end;
+        word_cut <= flush || (first_word && selected.cut_start);
         word_bytes <= complete ? 3'(lane) + 3'd1 : 3'(lane);
       end
     end
@@ -128,6 +133,8 @@ module lane_packer
     path_next = selected;
     if (byte_j1) begin
       path_next.index = 10'd1;
+      // a j1 inside an spe cuts it, which marks the flushed word and the new j1 word
+      path_next.cut_start = in_spe;
     end else if (in_spe) begin
       path_next.index = selected.index + 10'd1;
     end

@@ -128,6 +128,7 @@ module path_selector
   logic [7:0][31:0]                bank_data;
   logic [7:0]                      bank_first;
   logic [7:0]                      bank_last;
+  logic [7:0]                      bank_cut;
   logic [7:0][2:0]                 bank_bytes;
   logic [7:0][7:0]                 bank_low_byte;
   logic [7:0]                      bank_read_enable;
@@ -182,6 +183,7 @@ module path_selector
       .word_data    (bank_data[b]),
       .word_first   (bank_first[b]),
       .word_last    (bank_last[b]),
+      .word_cut     (bank_cut[b]),
       .word_bytes   (bank_bytes[b]),
       .busy         (packer_busy[b])
     );
@@ -233,6 +235,7 @@ module path_selector
     .word_address    (bank_address),
     .word_first      (bank_first),
     .word_last       (bank_last),
+    .word_cut        (bank_cut),
     .word_bytes      (bank_bytes),
     .word_low_byte   (bank_low_byte),
     .line_defect     (line_defect),

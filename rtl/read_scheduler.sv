@@ -10,6 +10,7 @@ module read_scheduler
   input  logic [7:0][BANK_ADDR_WIDTH-1:0] word_address,
   input  logic [7:0]                      word_first,
   input  logic [7:0]                      word_last,
+  input  logic [7:0]                      word_cut,
   input  logic [7:0][2:0]                 word_bytes,
   input  logic [7:0][7:0]                 word_low_byte,
 
@@ -50,7 +51,6 @@ module read_scheduler
   // the guard acts at five words short of full
   localparam logic [OFFSET_WIDTH-1:0] REACH = OFFSET_WIDTH'(WORDS_PER_PATH - 18);
   localparam logic [OFFSET_WIDTH-1:0] HALF_SPE = OFFSET_WIDTH'(SPE_WORDS / 2 - 1);
-  localparam int SPE_STEP = SPE_WORDS % WORDS_PER_PATH;
   localparam int B3_WORD = 21;
   localparam logic [3:0] CONFIRM_RUN = 4'd8;
   localparam logic signed [OFFSET_WIDTH+1:0] DELAY_TOLERANCE = (OFFSET_WIDTH + 2)'(10);
@@ -243,13 +243,10 @@ module read_scheduler
     end
   end
 
-  // a J1 not 196 words after the last one, or a last word that is not word 195 of its SPE or holds other than 3 bytes,
-  // cuts the SPE; word 21 holds B3
+  // the packer marks the words of a cut, which a bank place cannot tell, since words 25 and 110 lie where word 195
+  // does; word 21 holds B3
   logic [7:0][OFFSET_WIDTH-1:0] record_first;
-  logic [7:0][OFFSET_WIDTH-1:0] expected_first;
-  logic [7:0][OFFSET_WIDTH-1:0] expected_last;
   logic [7:0][OFFSET_WIDTH-1:0] expected_b3;
-  logic [7:0]                   write_cut;
   logic [7:0]                   write_b3_word;
   logic [7:0]                   event_cut;
   logic [7:0]                   event_b3_word;
@@ -262,23 +259,11 @@ module read_scheduler
           record_first[b] = path_first_offset[LANES * s + b % LANES][b / LANES];
         end
       end
-      if (record_first[b] >= OFFSET_WIDTH'(WORDS_PER_PATH - SPE_STEP)) begin
-        expected_first[b] = record_first[b] - OFFSET_WIDTH'(WORDS_PER_PATH - SPE_STEP);
-      end else begin
-        expected_first[b] = record_first[b] + OFFSET_WIDTH'(SPE_STEP);
-      end
-      if (record_first[b] >= OFFSET_WIDTH'(WORDS_PER_PATH - SPE_STEP + 1)) begin
-        expected_last[b] = record_first[b] - OFFSET_WIDTH'(WORDS_PER_PATH - SPE_STEP + 1);
-      end else begin
-        expected_last[b] = record_first[b] + OFFSET_WIDTH'(SPE_STEP - 1);
-      end
       if (record_first[b] >= OFFSET_WIDTH'(WORDS_PER_PATH - B3_WORD)) begin
         expected_b3[b] = record_first[b] - OFFSET_WIDTH'(WORDS_PER_PATH - B3_WORD);
       end else begin
         expected_b3[b] = record_first[b] + OFFSET_WIDTH'(B3_WORD);
       end
-      write_cut[b] = (word_last[b] && (word_bytes[b] != 3'd3 || write_offset[b] != expected_last[b]))
-                     || (word_first[b] && write_offset[b] != expected_first[b]);
       write_b3_word[b] = !word_first[b] && write_offset[b] == expected_b3[b];
     end
   end
@@ -307,7 +292,7 @@ module read_scheduler
       for (int b = 0; b < 8; b++) begin
         if (word_write[b]) begin
           event_slot[b] <= word_path[b];
-          event_cut[b] <= write_cut[b];
+          event_cut[b] <= word_cut[b];
           event_b3_word[b] <= write_b3_word[b];
           event_offset[b] <= write_offset[b];
           event_first[b] <= word_first[b];
