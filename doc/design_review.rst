@@ -3,7 +3,7 @@ Design review
 
 The design review of the plan worked concrete cases through it and recomputed its budgets before design work began. Each finding below was shown with a failing case. The fix is part of the `Specification`_, and no requirement was eased. The last column says whether the test or run that covers the finding exists and passes. Testbench tests are named as in their plusargs (``test=NAME``), and several tests share one run of the sign-off bench.
 
-A second reading of the plan against the requirements gave DR12 to DR17, which were found by reasoning and then run on the design as built. Where the design already behaved as required, the row says so and names the run that shows it. DR18 came from the work on B7, DR19 to DR21 from the errata of release 1.1, cured in base revision 2, and DR22 to DR31 from the errata of release 2.0, cured in base revision 3. DR32 to DR36 came from probes of base revision 3 and are cured in it.
+A second reading of the plan against the requirements gave DR12 to DR17, which were found by reasoning and then run on the design as built. Where the design already behaved as required, the row says so and names the run that shows it. DR18 came from the work on B7, DR19 to DR21 from the errata of release 1.1, cured in base revision 2, and DR22 to DR31 from the errata of release 2.0, cured in base revision 3. DR32 to DR37 came from probes of base revision 3 and are cured in it.
 
 .. _Specification: specification.rst
 
@@ -212,7 +212,7 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
    * - DR33
      - A new pointer that cut the active copy's SPE to 783 - 4m bytes left a flushed word of 3 bytes, which the scheduler took for the last word of a whole SPE. With A active, 5 to 40 words later than B, reading that word made B leave, and the SPE ended after 186 words with a hit, while B held words 186 to 195.
      - serious
-     - A last word that is not word 195 after its copy's J1 is a cut as well as one of other than 3 bytes, so A leaves at the write of its flushed word and B paces the fill (section Alignment of the specification).
+     - The packer marks the flushed word of a cut SPE, whatever its byte count, so A leaves at the write of that word and B paces the fill (section Alignment of the specification). The first cure took a last word of 3 bytes for a cut by its bank place, which missed words 25 and 110 (DR37).
      - ``test=flushed_three_bytes``
      - fails on base revision 3 before the cure (the 3-byte flushed word is sent and the SPE ends after 195 - m words) and passes after it, as the commit that added the test records; passes in the sign-off benches of the base and both B-steps (run r32)
    * - DR34
@@ -233,6 +233,13 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
      - The pointer sum, the joined count and the span of the refusal test are formed one bit wider than a count.
      - ``test=join_wrap``
      - fails on base revision 3 before the cure (B of path 1 leaves after joining) and passes after it, as the commit that added the test records; passes in the sign-off bench of the base that CI ran on commit b6ab02d, and in the simulator's runs of the base's and both B-steps' run lists (run r33)
+
+   * - DR37
+     - A new pointer 340 or 680 bytes below the offset in use cuts the SPE to 443 or 103 bytes, with a flushed word of 3 bytes at word 110 or 25. The scheduler told a cut by the bank place of the last word, and words 25 and 110 lie at the place of word 195, so the word passed for the end of a whole SPE. With A active and 18 to 35 words later than B, egress sent it as the last word, the SPE left as 111 or 26 words, and B was taken out. The J1 words after cuts of 111 and 26 words were judged by place in the same way.
+     - serious
+     - The packer marks the flushed word and the J1 word that follows a cut, and the scheduler takes the cut from that mark (section Alignment of the specification, and the packer's signals in the units description).
+     - ``test=flushed_at_last_place``
+     - fails on base revision 3 before the cure (path 0's SPE ends after 111 words, and B is taken out) and passes after it, as the commit that added the test records
 
 B-step cases
 ------------

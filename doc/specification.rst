@@ -528,6 +528,8 @@ The testbench (``tb/path_selector_tb.sv``) drives both ingress ports and the reg
      - Every path at offset 100 and A 288 bytes later than B. At A's J1 A's words are 158 cycles early and B's 158 late, and for the rest of the frame the reverse, each move made at the full rate, which the bench measures against the 160-cycle bound: the pairs read 67 words, both copies stay waited for and confirmed, nothing overruns, and B's largest held count seen from the ports is printed
    * - ``flushed_three_bytes``
      - New data flags on A, 5 to 40 words later than B, cut the SPE to 783 - 4m bytes (m = 1 to 24) on 36 paths, so that each flushed word holds 3 bytes: A leaves at that word, B paces fill words to word 195 and stays, and A is back at the eighth new pair, with no hit
+   * - ``flushed_at_last_place``
+     - New data flags on A, 18 to 35 words later than B, 340 or 680 bytes below the offset in use, cut the SPE to 443 or 103 bytes, so that the flushed word of 3 bytes (word 110 or 25) lies at the bank place of word 195: A leaves at that word, the SPE leaves as 196 words with fill from B, which stays, and B's next SPE follows without a hit. After 340 bytes A is back at the eighth new pair with no hit, and after 680 bytes the path is beyond reach and takes A alone at its next J1, with one hit
 
 The B-step's bench (``eco/``) runs the base's tests but ``switch_pending_leave``, whose timing assumes a switch at J1. It changes ``switch_leave``, ``switch_race`` and ``switch_repick`` and adds these tests:
 

@@ -7,7 +7,7 @@
  "+test=late_join+latency,overrun_join,reach_burst",
  "+test=both_failed,switch_leave,switch_race,switch_repick,pair_fail_leave,flushed_three_bytes",
  "+test=resets,bstep_overrun_clear,overrun_rejoin,restart_pick,join_wrap",
- "+test=pointers,invalid_run,scattered_idle",
+ "+test=pointers,invalid_run,scattered_idle,flushed_at_last_place",
  "+test=switch_busy+overrun_guard,overrun_active,pair_fail_leave_6",
  "+test=b3_errors,lone_copy,switch_pending_leave,stop_all_short_fill",
  "+test=defect_between_pairs,pointer_between_pairs,leave_at_own_j1"

@@ -509,3 +509,291 @@
         fail($sformatf("flushed_three_bytes: path %0d had %0d SPEs with fill, %0d hits and %0d short SPEs, expected %0d, 0 and 0",
                        path, fill_spes[path], hit_events[path], short_spes[path], path < FLUSHED_PATHS));
   endtask
+
+  // both copies waited for and A active on every path, A 18 to 35 words later than B; A takes a new data flag 340
+  // bytes below its offset on paths 0, 3, 6 and so on in frame 11, and 680 bytes below on paths 1, 4, 7 and so on in
+  // frame 12, which cuts its SPE to 443 or 103 bytes, so that the flushed word, word 110 or 25, holds 3 bytes at the
+  // bank place of word 195; the other paths keep their pointers
+  // A must leave at that word, which is not sent, and B fills to word 195 and goes on without a hit; after 340 bytes A
+  // is 50 to 63 words earlier and rejoins at the eighth new pair, and after 680 bytes its nearest J1s lie on B's
+  // neighbouring SPEs, so the path goes beyond reach and takes A alone at its next J1, with a hit
+  localparam int PLACE_NEAR = 340;
+  localparam int PLACE_FAR = 680;
+
+  bit place_watch = 1'b0;
+  int place_serial [PATHS];
+  int place_word [PATHS];
+  int place_current [PATHS];
+  int place_fill [PATHS];
+  bit place_filled [PATHS];
+  bit place_switched [PATHS];
+
+  bit place_watch_on = 1'b0;
+  bit place_window [PATHS];
+  bit place_out [PATHS];
+  int place_rounds = 0;
+
+  function automatic int place_move(int path);
+    case (path % 3)
+      0: return PLACE_NEAR;
+      1: return PLACE_FAR;
+      default: return 0;
+    endcase
+  endfunction
+
+  // 22 words or more on the 340-byte paths, so that A's lead after the move stays clear of the reach
+  function automatic int place_delay(int path);
+    return path % 3 == 0 ? 22 + path / 3 * 5 % 14 : 18 + path / 3 * 7 % 18;
+  endfunction
+
+  // A's J1 in rows 3 to 8 but on the 680-byte paths, which cannot have it there
+  function automatic int place_offset(int path);
+    case (path % 3)
+      0: return 344 + path / 3 * 29 % 178;
+      1: return 684 + path / 3 * 13 % 99;
+      default: return 140 + path / 3 * 41 % 382;
+    endcase
+  endfunction
+
+  // A on the 680-byte paths becomes active only at its J1 of frame 11, so it is moved a frame later
+  function automatic int place_frame(int path);
+    return place_move(path) == PLACE_FAR ? JOINED_FRAME + 2 : JOINED_FRAME + 1;
+  endfunction
+
+  function automatic int place_flushed(int path);
+    return (SPE_BYTES - place_move(path)) / 4;
+  endfunction
+
+  function automatic void place_spe_end(int path, int next);
+    int words;
+    int serial;
+    words = place_word[path] + 1;
+    serial = place_current[path];
+    if (place_word[path] < 0)
+      return;
+    if (serial == place_serial[path]) begin
+      if (words != SPE_WORDS)
+        fail($sformatf("flushed_at_last_place: path %0d SPE %0d, which A's move of %0d bytes cut, ended after %0d words, expected %0d with fill from word %0d",
+                       path, serial, place_move(path), words, SPE_WORDS, place_flushed(path)));
+      else if (next != serial + 1)
+        fail($sformatf("flushed_at_last_place: path %0d SPE %0d, filled after A's cut, was followed by SPE %0d, expected B's SPE %0d without a hit",
+                       path, serial, next, serial + 1));
+      else begin
+        place_filled[path] = 1'b1;
+        if (place_move(path) == PLACE_FAR) begin
+          place_window[path] = 1'b0;
+          allow_hit[path] = 1'b1;
+        end
+      end
+    end else if (place_move(path) == PLACE_FAR && place_filled[path] && !place_switched[path]
+                 && serial == place_serial[path] + 1 && words < SPE_WORDS) begin
+      if (next != serial + 1 || arrival_sequence[1][path][next % 4] == next)
+        fail($sformatf("flushed_at_last_place: path %0d SPE %0d of B ended after %0d words and SPE %0d followed%s, expected A's SPE %0d from A alone, beyond reach",
+                       path, serial, words, next, next >= 0 && arrival_sequence[1][path][next % 4] == next ?
+                       " after B had sent its J1" : "", serial + 1));
+      place_switched[path] = 1'b1;
+    end else if (words != SPE_WORDS) begin
+      fail($sformatf("flushed_at_last_place: path %0d SPE %0d ended after %0d words, short of %0d", path, serial, words,
+                     SPE_WORDS));
+    end
+  endfunction
+
+  // the bench's checker lets these paths end an SPE short, so that a short SPE is reported here with its place
+  always @(negedge clk)
+    if (place_watch && rst_n && egress_valid && int'(egress_path) < PATHS && place_move(int'(egress_path)) != 0) begin
+      automatic int path = int'(egress_path);
+      automatic int count = int'(egress_byte_count);
+      automatic int serial = egress_data == 32'hFFFFFFFF ? -1 : int'(egress_data[23:0]);
+      if (egress_spe_start) begin
+        place_spe_end(path, serial);
+        place_word[path] = 0;
+        place_current[path] = serial;
+      end else if (place_word[path] >= 0 && place_word[path] < SPE_WORDS - 1) begin
+        place_word[path]++;
+        if (count != (place_word[path] == SPE_WORDS - 1 ? 3 : 4)) begin
+          if (place_current[path] == place_serial[path])
+            fail($sformatf("flushed_at_last_place: path %0d SPE %0d word %0d left with %0d bytes, so the SPE ends after %0d words: A's flushed word was sent as the last word of a whole SPE, in place of fill to word %0d",
+                           path, place_current[path], place_word[path], count, place_word[path] + 1, SPE_WORDS - 1));
+          else
+            fail($sformatf("flushed_at_last_place: path %0d SPE %0d word %0d left with %0d bytes", path,
+                           place_current[path], place_word[path], count));
+        end
+        if (egress_data == ones_word(count) && place_fill[path] < 0) begin
+          place_fill[path] = place_word[path];
+          if (place_current[path] != place_serial[path])
+            fail($sformatf("flushed_at_last_place: path %0d filled SPE %0d from word %0d, but A's move cut SPE %0d",
+                           path, place_current[path], place_word[path], place_serial[path]));
+        end
+      end
+    end
+
+  // PATH_STATUS of the moved paths in turn: B waited for from before the cut to the end of the fill, and on the
+  // 340-byte paths to the watch's end, with no beyond reach and A, once out, not back
+  task automatic place_status_watch();
+    logic [15:0] data;
+    place_rounds = 0;
+    while (place_watch_on) begin
+      for (int path = 0; path < PATHS && place_watch_on; path++) begin
+        if (place_move(path) == 0)
+          continue;
+        reg_read(ADDRESS_PATH_STATUS + 10'(path), data);
+        if (!place_watch_on)
+          break;
+        if (place_window[path] && !data[WAITED_B]) begin
+          place_window[path] = 1'b0;
+          fail($sformatf("flushed_at_last_place: PATH_STATUS %0d reads %04h, B taken out at A's cut by %0d bytes, where it must stay",
+                         path, data, place_move(path)));
+        end
+        if (place_move(path) == PLACE_NEAR && data[BEYOND_REACH])
+          fail($sformatf("flushed_at_last_place: PATH_STATUS %0d reads %04h, beyond reach after A's move of %0d bytes",
+                         path, data, PLACE_NEAR));
+        if (!data[WAITED_A])
+          place_out[path] = 1'b1;
+        else if (place_out[path] && place_move(path) == PLACE_NEAR)
+          fail($sformatf("flushed_at_last_place: copy A of path %0d, seen out since its new pointer, is waited for again before a new eighth matching pair (PATH_STATUS %04h)",
+                         path, data));
+      end
+      place_rounds++;
+    end
+  endtask
+
+  task automatic place_check_cut(int path);
+    int slot;
+    slot = place_serial[path] % 4;
+    if (cut_sequence[0][path][slot] != place_serial[path]
+        || cut_length[0][path][slot] != SPE_BYTES - place_move(path))
+      fail($sformatf("flushed_at_last_place: A's SPE %0d of path %0d was not cut to %0d bytes", place_serial[path],
+                     path, SPE_BYTES - place_move(path)));
+    else if (place_fill[path] < 0)
+      fail($sformatf("flushed_at_last_place: path %0d sent no fill after A's cut of SPE %0d, expected fill from word %0d, A's flushed word",
+                     path, place_serial[path], place_flushed(path)));
+    else if (place_fill[path] != place_flushed(path))
+      fail($sformatf("flushed_at_last_place: path %0d filled SPE %0d from word %0d, expected fill from word %0d, A's flushed word",
+                     path, place_serial[path], place_fill[path], place_flushed(path)));
+    else if (!place_filled[path])
+      fail($sformatf("flushed_at_last_place: path %0d SPE %0d, filled after A's cut, did not leave as %0d words followed by B's next SPE",
+                     path, place_serial[path], SPE_WORDS));
+  endtask
+
+  task automatic test_flushed_at_last_place();
+    int near;
+    int far;
+    for (int path = 0; path < PATHS; path++) begin
+      pointer[0][path] = place_offset(path);
+      pointer[1][path] = place_offset(path) - 4 * place_delay(path);
+      place_serial[path] = sequence_base[0] + place_frame(path) - 1;
+      place_word[path] = -1;
+      place_current[path] = -1;
+      place_fill[path] = -1;
+      place_filled[path] = 1'b0;
+      place_switched[path] = 1'b0;
+      place_window[path] = place_move(path) != 0;
+      place_out[path] = 1'b0;
+    end
+    start_copies(21);
+    wait_frame(JOINED_FRAME);
+    place_watch = 1'b1;
+
+    // 340 bytes in frame 11
+    wait_frame(JOINED_FRAME + 1);
+    for (int path = 0; path < PATHS; path += 3) begin
+      pending_pointer[0][path] = pointer[0][path] - PLACE_NEAR;
+      pending_action[0][path] = POINTER_NEW;
+      permit(path, path, 1'b0, 1'b1, 1'b1, 1'b0);
+    end
+    for (int path = 0; path < PATHS; path++)
+      if (place_move(path) != PLACE_FAR)
+        expect_path_status(path, 16'h001F, 16'h000C, "flushed_at_last_place, both waited for and A active");
+    for (int path = 0; path < PATHS; path += 6)
+      expect_delay(path, place_delay(path), 1'b0, 1'b1);
+    mark_words(words_before_mark);
+    place_watch_on = 1'b1;
+    fork
+      place_status_watch();
+    join_none
+
+    // 680 bytes in frame 12
+    wait_frame(JOINED_FRAME + 2);
+    for (int path = 1; path < PATHS; path += 3) begin
+      pending_pointer[0][path] = pointer[0][path] - PLACE_FAR;
+      pending_action[0][path] = POINTER_NEW;
+      permit(path, path, 1'b0, 1'b1, 1'b1, 1'b0);
+    end
+    for (int path = 1; path < PATHS; path += 3) begin
+      expect_path_status(path, 16'h001F, 16'h000C, "flushed_at_last_place, both waited for and A active");
+      expect_delay(path, place_delay(path), 1'b0, 1'b1);
+    end
+
+    // the fill of the 340-byte paths ends with B's J1 in frame 11
+    wait_frame(JOINED_FRAME + 3);
+    for (int path = 0; path < PATHS; path += 3) begin
+      permit(path, path, 1'b0, 1'b0, 1'b0, 1'b0);
+      place_check_cut(path);
+      if (fill_spes[path] != 1 || hit_events[path] != 0 || short_spes[path] != 0)
+        fail($sformatf("flushed_at_last_place: path %0d had %0d SPEs with fill, %0d hits and %0d short SPEs after A's move of %0d bytes, expected 1, 0 and 0",
+                       path, fill_spes[path], hit_events[path], short_spes[path], PLACE_NEAR));
+      expect_path_status(path, 16'h001F, 16'h0009, "flushed_at_last_place, B alone after A's move of 340 bytes");
+    end
+
+    // on the 680-byte paths B's J1 ends the fill in frame 13, and A's J1 follows in the same frame
+    wait_frame(JOINED_FRAME + 4);
+    for (int path = 1; path < PATHS; path += 3) begin
+      permit(path, path, 1'b0, 1'b0, 1'b0, 1'b0);
+      place_check_cut(path);
+      if (!place_switched[path])
+        fail($sformatf("flushed_at_last_place: path %0d, beyond reach after A's move of %0d bytes, did not take A alone at its next J1",
+                       path, PLACE_FAR));
+      else if (fill_spes[path] != 1 || hit_events[path] != 1 || short_spes[path] != 1)
+        fail($sformatf("flushed_at_last_place: path %0d had %0d SPEs with fill, %0d hits and %0d short SPEs after A's move of %0d bytes, expected 1, 1 and 1",
+                       path, fill_spes[path], hit_events[path], short_spes[path], PLACE_FAR));
+      expect_path_status(path, 16'h001F, 16'h0014, "flushed_at_last_place, A alone beyond reach");
+    end
+    for (int path = 2; path < PATHS; path += 3)
+      if (hit_events[path] != 0 || fill_spes[path] != 0)
+        fail($sformatf("flushed_at_last_place: path %0d, with no new pointer, had %0d hits and %0d SPEs with fill", path,
+                       hit_events[path], fill_spes[path]));
+
+    // seven pairs from the new J1 of the 340-byte paths
+    wait_frame(JOINED_FRAME + CONFIRM_PAIRS, 3240);
+    place_watch_on = 1'b0;
+    while (port_busy) @(negedge reg_clk);
+    if (place_rounds < 20)
+      fail($sformatf("flushed_at_last_place: PATH_STATUS watched in %0d rounds only", place_rounds));
+    near = 0;
+    far = 0;
+    for (int path = 0; path < PATHS; path++) begin
+      if (place_move(path) != 0 && !place_out[path])
+        fail($sformatf("flushed_at_last_place: copy A of path %0d was never seen out after its new pointer", path));
+      near += int'(place_move(path) == PLACE_NEAR && place_filled[path] && place_out[path]);
+      far += int'(place_move(path) == PLACE_FAR && place_filled[path] && place_switched[path] && place_out[path]);
+    end
+    $display("flushed_at_last_place: %0d of %0d paths cut A's SPE to 443 bytes and %0d of %0d to 103 bytes with both copies waited for, took A out at its flushed word, word 110 or 25, and filled the SPE from B, which stayed; the 103-byte paths then took A alone at its next J1",
+             near, PATHS / 3, far, PATHS / 3);
+
+    // A back at the eighth pair, and active again at the next SPE start
+    wait_frame(JOINED_FRAME + CONFIRM_PAIRS + 1);
+    for (int path = 0; path < PATHS; path++)
+      case (place_move(path))
+        PLACE_NEAR: begin
+          expect_path_status(path, 16'h001C, 16'h000C, "flushed_at_last_place, A back");
+          expect_delay(path, PLACE_NEAR / 4 - place_delay(path), 1'b1, 1'b1);
+        end
+        PLACE_FAR: begin
+          expect_path_status(path, 16'h001F, 16'h0014, "flushed_at_last_place, A alone beyond reach");
+          expect_delay(path, (SPE_BYTES - PLACE_FAR) / 4 + 1 + place_delay(path), 1'b0, 1'b0);
+        end
+        default:
+          expect_path_status(path, 16'h001F, 16'h000C, "flushed_at_last_place, no new pointer");
+      endcase
+    wait_frame(JOINED_FRAME + CONFIRM_PAIRS + 2);
+    place_watch = 1'b0;
+    for (int path = 0; path < PATHS; path += 3)
+      expect_path_status(path, 16'h001F, 16'h000C, "flushed_at_last_place, A active again");
+    expect_progress(0, PATHS - 1, words_before_mark, CONFIRM_PAIRS, "flushed_at_last_place");
+    for (int path = 0; path < PATHS; path++)
+      if (fill_spes[path] != int'(place_move(path) != 0) || hit_events[path] != int'(place_move(path) == PLACE_FAR)
+          || short_spes[path] != int'(place_move(path) == PLACE_FAR))
+        fail($sformatf("flushed_at_last_place: path %0d had %0d SPEs with fill, %0d hits and %0d short SPEs, expected %0d, %0d and %0d",
+                       path, fill_spes[path], hit_events[path], short_spes[path], place_move(path) != 0,
+                       place_move(path) == PLACE_FAR, place_move(path) == PLACE_FAR));
+  endtask
