@@ -119,13 +119,29 @@ while {[llength $front] > 0} {
     lappend front [list [driver_inst [$iterm getNet]] $level]
   }
 }
+# hold repair can give the flag several chains of delays, and a pin on any of them is already late
+set late_copies {}
+set chains [list [list $write_flag 0]]
+while {[llength $chains] > 0} {
+  set chains [lassign $chains entry]
+  lassign $entry net depth
+  if {$depth > 0} {
+    lappend late_copies $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      lappend chains [list [[output_iterm $inst] getNet] [expr {$depth + [string match sg13g2_dlygate* [[$inst getMaster] getName]]}]]
+    }
+  }
+}
 set late 0
 foreach gate $cone {
   foreach iterm [input_iterms $gate] {
     if {[$iterm getNet] eq $write_flag} {
       rewire $gate [[$iterm getMTerm] getName] $write_flag_late
       incr moved
-    } elseif {[$iterm getNet] eq $write_flag_late} {
+    } elseif {[lsearch -exact $late_copies [$iterm getNet]] >= 0} {
       incr late
     }
   }
@@ -133,7 +149,7 @@ foreach gate $cone {
 if {$moved == 0 && $late == 0} {
   eco_fail "no pin of the write strobe's cone takes the write flag [$write_flag getName]"
 }
-eco_log "write strobe: $moved pin(s) moved from the write flag and $late already on its copy behind $delays delay cells, [$write_flag_late getName]"
+eco_log "write strobe: $moved pin(s) moved from the write flag to its copy behind $delays delay cells, [$write_flag_late getName], and $late already on a delayed copy"
 
 # The bit must be clocked in every cycle of an overrun event or a register access, so its flop hangs
 # on the free clock or behind the register file's core gate, and on no other gate.
@@ -181,6 +197,15 @@ set used_spares([$flop getName]) 1
 incr eco_gates
 eco_log [format "spare %s at %.1f %.1f, %.0f um from the read data flop, clocked from %s" [$flop getName] {*}[center $flop] $best_distance $flop_source]
 set sticky [pin_net $flop Q]
+
+# Behind the gate the flop is clocked about 0.3 ns after the gate's own clock pin, and the strobe's path
+# from the register port's address flops, which shift mode clocks in phase with clk, then misses hold.
+# A flop behind the gate therefore takes the free clock from the gate's input, the same clock ungated.
+if {$flop_source ne "clk"} {
+  set free_clock [pin_net $core_gate CLK]
+  rewire $flop CLK $free_clock
+  eco_log "spare flop clock moved to [$free_clock getName], the core gate's input"
+}
 
 # any overrun
 set pairs {}
@@ -244,14 +269,56 @@ rewire $gate B $status_read
 set sticky_read [new_net eco_sticky_read]
 rewire $gate Y $sticky_read
 
-set gate [take_spare sg13g2_inv_2 $target_x $target_y]
-rewire $gate A $read_next
-set read_next_low [new_net eco_read_15_low]
-rewire $gate Y $read_next_low
+# The select comes from the register port's address flops, which shift mode clocks at the phase of clk,
+# so a path from the select straight to the flop misses hold. Where the flop's next state is a NAND2
+# with an input behind hold delays, the bit joins ahead of those delays: that input, low, sets the
+# bit, so its chain start is ANDed with the inverted bit term.
+set read_gate [driver_inst $read_next]
+set chain_start ""
+if {$read_gate ne "" && [regexp {^sg13g2_nand2_} [[$read_gate getMaster] getName]]} {
+  foreach iterm [input_iterms $read_gate] {
+    set net [$iterm getNet]
+    set delays 0
+    set first_delay ""
+    while {1} {
+      set driver [driver_inst $net]
+      if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+        break
+      }
+      incr delays [string match sg13g2_dlygate* [[$driver getMaster] getName]]
+      set first_delay $driver
+      set net [[lindex [input_iterms $driver] 0] getNet]
+    }
+    if {$delays > 0} {
+      set chain_start $net
+      break
+    }
+  }
+}
+if {$chain_start ne ""} {
+  lassign [center $first_delay] delay_x delay_y
+  eco_log [format "read data bit 15 joins ahead of %d delay cells at %s, %.1f %.1f" $delays [$first_delay getName] $delay_x $delay_y]
+  set gate [take_spare sg13g2_nand2_2 $delay_x $delay_y]
+  rewire $gate A $chain_start
+  rewire $gate B $sticky_read
+  set kept_low [new_net eco_read_15_low]
+  rewire $gate Y $kept_low
 
-set gate [take_spare sg13g2_nand2_2 $target_x $target_y]
-rewire $gate A $read_next_low
-rewire $gate B $sticky_read
-set read_next_new [new_net eco_read_15_next]
-rewire $gate Y $read_next_new
-rewire $read_flop D $read_next_new
+  set gate [take_spare sg13g2_inv_2 $delay_x $delay_y]
+  rewire $gate A $kept_low
+  set kept [new_net eco_read_15_next]
+  rewire $gate Y $kept
+  rewire $first_delay A $kept
+} else {
+  set gate [take_spare sg13g2_inv_2 $target_x $target_y]
+  rewire $gate A $read_next
+  set read_next_low [new_net eco_read_15_low]
+  rewire $gate Y $read_next_low
+
+  set gate [take_spare sg13g2_nand2_2 $target_x $target_y]
+  rewire $gate A $read_next_low
+  rewire $gate B $sticky_read
+  set read_next_new [new_net eco_read_15_next]
+  rewire $gate Y $read_next_new
+  rewire $read_flop D $read_next_new
+}
