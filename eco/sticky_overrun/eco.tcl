@@ -198,15 +198,6 @@ incr eco_gates
 eco_log [format "spare %s at %.1f %.1f, %.0f um from the read data flop, clocked from %s" [$flop getName] {*}[center $flop] $best_distance $flop_source]
 set sticky [pin_net $flop Q]
 
-# Behind the gate the flop is clocked about 0.3 ns after the gate's own clock pin, and the strobe's path
-# from the register port's address flops, which shift mode clocks in phase with clk, then misses hold.
-# A flop behind the gate therefore takes the free clock from the gate's input, the same clock ungated.
-if {$flop_source ne "clk"} {
-  set free_clock [pin_net $core_gate CLK]
-  rewire $flop CLK $free_clock
-  eco_log "spare flop clock moved to [$free_clock getName], the core gate's input"
-}
-
 # any overrun
 set pairs {}
 for {set bank 0} {$bank < 8} {incr bank 2} {
@@ -232,10 +223,24 @@ rewire $gate B [lindex $halves 1]
 set no_overrun [new_net eco_no_overrun]
 rewire $gate Y $no_overrun
 
-# held unless written with 1, and set by an overrun in the same cycle
+# The strobe is decoded from the register port's address flops, which shift mode clocks in phase
+# with clk, while the bit's flop hangs about 0.85 ns down the clk tree behind the core gate. The base's
+# own loads of the address meet hold through delay cells, which a metal change cannot add, so the
+# strobe passes spare multiplexers held on their first input, about 0.13 ns each at the fast corner,
+# before it clears the bit. Without them hold fails by 0.235 ns, and three leave about 0.14 ns.
 lassign [center $flop] flop_x flop_y
+set strobe_late $status_write
+set strobe_stages 3
+for {set stage 0} {$stage < $strobe_stages} {incr stage} {
+  set gate [take_spare sg13g2_mux2_1 $flop_x $flop_y]
+  rewire $gate A0 $strobe_late
+  set strobe_late [new_net "eco_strobe_late_$stage"]
+  rewire $gate X $strobe_late
+}
+
+# held unless written with 1, and set by an overrun in the same cycle
 set gate [take_spare sg13g2_nand2_2 $flop_x $flop_y]
-rewire $gate A $status_write
+rewire $gate A $strobe_late
 rewire $gate B $write_data
 set no_clear [new_net eco_sticky_no_clear]
 rewire $gate Y $no_clear
