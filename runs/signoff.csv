@@ -1,19 +1,19 @@
 name,figure,value
 path_selector,bench_egress_words_per_frame,9408
 path_selector,bench_uncontended_latency_cycles,8
-path_selector,cell_area_um2,2.47285e+06
+path_selector,cell_area_um2,2.47584e+06
 path_selector,core_area_um2,6.29071e+06
 path_selector,die_area_um2,6.40306e+06
 path_selector,excepted_endpoints,712
 path_selector,exceptions,10
-path_selector,hold_slack_ns,0.063107
+path_selector,hold_slack_ns,0.080523
 path_selector,max_delays_ns,9.4
 path_selector,period_ns,9.433
-path_selector,power_mw,46.3269
-path_selector,setup_slack_ns,0.526094
-path_selector,synth_cells,107825
-path_selector,timed_endpoints,133821
-path_selector,wire_length_um,9.64601e+06
+path_selector,power_mw,47.3667
+path_selector,setup_slack_ns,0.524977
+path_selector,synth_cells,107434
+path_selector,timed_endpoints,134441
+path_selector,wire_length_um,9.53946e+06
 path_selector_bstep,bench_egress_words_per_frame,9408
 path_selector_bstep,bench_uncontended_latency_cycles,8
 path_selector_bstep,cell_area_um2,2.47285e+06
