@@ -16,19 +16,19 @@ path_selector,timed_endpoints,134441
 path_selector,wire_length_um,9.53946e+06
 path_selector_bstep,bench_egress_words_per_frame,9408
 path_selector_bstep,bench_uncontended_latency_cycles,8
-path_selector_bstep,cell_area_um2,2.47285e+06
+path_selector_bstep,cell_area_um2,2.47584e+06
 path_selector_bstep,core_area_um2,6.29071e+06
 path_selector_bstep,die_area_um2,6.40306e+06
 path_selector_bstep,excepted_endpoints,714
 path_selector_bstep,exceptions,10
-path_selector_bstep,hold_slack_ns,0.063107
+path_selector_bstep,hold_slack_ns,0.080489
 path_selector_bstep,max_delays_ns,9.4
 path_selector_bstep,period_ns,9.433
-path_selector_bstep,power_mw,46.32
-path_selector_bstep,setup_slack_ns,0.513285
-path_selector_bstep,synth_cells,107882
-path_selector_bstep,timed_endpoints,133825
-path_selector_bstep,wire_length_um,9.64716e+06
+path_selector_bstep,power_mw,47.3598
+path_selector_bstep,setup_slack_ns,0.523299
+path_selector_bstep,synth_cells,107349
+path_selector_bstep,timed_endpoints,134445
+path_selector_bstep,wire_length_um,9.54205e+06
 path_selector_bstep_sticky,bench_egress_words_per_frame,9408
 path_selector_bstep_sticky,bench_uncontended_latency_cycles,8
 path_selector_bstep_sticky,cell_area_um2,2.41541e+06
