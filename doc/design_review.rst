@@ -239,7 +239,7 @@ A second reading of the plan against the requirements gave DR12 to DR17, which w
      - serious
      - The packer marks the flushed word and the J1 word that follows a cut, and the scheduler takes the cut from that mark (section Alignment of the specification, and the packer's signals in the units description).
      - ``test=flushed_at_last_place``
-     - fails on base revision 3 before the cure (path 0's SPE ends after 111 words, and B is taken out) and passes after it, as the commit that added the test records
+     - fails on base revision 3 before the cure (path 0's SPE ends after 111 words, and B is taken out) and passes after it, as the commit that added the test records; passes in the sign-off benches of the base and the B-step with both changes, and in the partial sign-off run of the B-step with the sticky bit alone (run r34)
 
 B-step cases
 ------------

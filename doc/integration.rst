@@ -161,7 +161,7 @@ Two revisions are delivered: the base, ``path_selector``, and the B-step, ``path
 
 The pins, their order, the outline, the supply straps, the feed points, the clock tree, the resets and the scan chains are the same in both revisions. The sticky bit's flop is a spare flop that stays in its place on chain 0 to 14, so the chain lengths do not change. ``make views VIEWS_FLOW=build/bstep/flow VIEWS_DIR=build/views/bstep`` builds the B-step's views. Its LEF equals the base's in pins and obstructions, and its GDS, netlist, SPEF and Liberty are delivered again. ``make mask-compare`` compares the two streams layer by layer and passes only when every difference lies on Metal1 to Metal5 and Via1 to Via4.
 
-Base revision 2 orders the commit of a switch before the leaves of its cycle in each path's next-state logic, so the B-step's switch at an aligned word is hitless when the old copy leaves at the switch (`Design review`_, B7), and its change is again the switch condition's SPE-start term tied high, one pin and no gate. The sticky bit takes 14 spare gates. The B-step with the sticky overrun bit alone keeps the base's switch at J1 and is built by ``make bstep-gds BSTEP_DIR=build/bstep_sticky``, for the case that mid-frame switching is not approved.
+Base revision 2 orders the commit of a switch before the leaves of its cycle in each path's next-state logic, so the B-step's switch at an aligned word is hitless when the old copy leaves at the switch (`Design review`_, B7), and its change is again the switch condition's SPE-start term tied high, one pin and no gate. The sticky bit takes 17 spare gates, three of which delay the STATUS write strobe so that the bit's flop meets hold in shift mode. The B-step with the sticky overrun bit alone keeps the base's switch at J1 and is built by ``make bstep-gds BSTEP_DIR=build/bstep_sticky``, for the case that mid-frame switching is not approved.
 
 .. _Design review: design_review.rst
 

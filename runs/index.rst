@@ -346,3 +346,13 @@ Each row is one build of the flow. Slack is at the slow corner with 5% derates a
      - 0
      - 107,604
      - 2.465
+   * - `r34 <r34_cut_mark.rst>`_
+     - 4e2314b and 4b4f82f
+     - whole sign-off of base revision 3 with the packer's cut mark and of the B-step with both changes, partial runs covering every check of the sticky-only B-step, own checks, mask comparison, views
+     - +0.525 (sign-off)
+     - 0
+     - +0.081 (sign-off)
+     - 
+     - 0
+     - 107,434
+     - 2.476
